@@ -1,0 +1,245 @@
+Pintail-RXB specification
+=========================
+
+Pintail-RXB is the reply scheduler and read-return crossbar of one
+memory-side cluster of a data-center GPU. It takes read replies, write
+acknowledgements and DRAM fills from eight L2 slices on its south edge, packs
+partial replies into 32-byte sectors, stores them in SRAM banks and returns
+them to eight core clusters on its north edge as pairs of 128-bit beats. The
+GPU carries twelve of these blocks, one per eight L2 slices. The block runs at
+850 MHz in ASAP7.
+
+The ports, packet formats, registers and the outcome of every conflict are in
+the interface document (Pintail-RXB interface). This document gives the
+structure that produces them, its clocking, its sizes and its floorplan.
+
+Structure
+---------
+
+The block is built as two levels. Eight copies of the hardened partition
+``rxb_port`` (``u_port0`` to ``u_port7``, port 0 at the west) each serve one
+slice. The top ``rxb_top`` holds the 24 SRAMs, the read registers, the
+crossbar, the credit return and the clock generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - unit
+     - job
+     - clock
+   * - ``rxb_hit_in``
+     - hit capture at the pins, crossing into clk_x, configuration
+       registers, ``hit_ready``, reset sequencing of the partition
+     - clk_s, clk_x
+   * - ``rxb_fill_in``
+     - fill buffer of two fills, crossing into clk_x, ``fill_credit``
+     - clk_f, clk_x
+   * - ``rxb_packer``
+     - ``OPEN_SECTORS`` open sectors, merge, close, bypass of full sectors,
+       fills and acknowledgements, tag byte of partial sectors
+     - clk_x
+   * - ``rxb_entry_table``
+     - 128 entries in flops, free list per bank, ranks, age stamps,
+       in-flight state, write steering
+     - clk_x
+   * - ``rxb_pick``
+     - two-cycle pick: eligibility with credit bypass, 128 to 16 group
+       winners, 16 to 1, turnaround bubble, per-cluster counts
+     - clk_x
+   * - ``rxb_bank_if``
+     - write and read request registers at the north edge, input registers
+       for the allocator's answers and for credits
+     - clk_x
+   * - ``rxb_clkgen``
+     - scan clock mux, divider phase counter, one matched set of three clock
+       gates per partition
+     - clk_x
+   * - ``rxb_bank``
+     - two data banks and one header bank of a port behind wrappers, address
+       steering, read register
+     - clk_x
+   * - ``rxb_xbar``
+     - one least-recently-granted allocator per cluster, 8 x 8 beat
+       crossbar, egress registers
+     - clk_x
+   * - ``rxb_credit_ret``
+     - credit registers at the north pins, decode to each partition
+     - clk_x
+   * - ``rxb_reset_sync``
+     - two-register reset synchronizer, used at both levels
+     - any
+
+SRAMs, clock gates, the clock mux and synchronizers are instantiated only
+through wrappers (``rxb_sram_64x256``, ``rxb_rf_128x64``, ``rxb_clock_gate``,
+``rxb_clock_mux``, ``rxb_reset_sync``), so that the kit's cells appear in
+those files alone.
+
+Pipeline
+--------
+
+The path of a full-sector hit without contention, with clk_x edges counted
+from the clk_s edge that takes the hit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - clk_x edge
+     - step
+   * - 0
+     - hit taken into the capture register on clk_s
+   * - 1
+     - moved into clk_x
+   * - 2
+     - packer decision done; sector in the write stage
+   * - 3
+     - write request register at the north edge (``wr_valid``)
+   * - 4
+     - SRAM write; entry eligible from this edge
+   * - 6 or 7
+     - end of the pick slot ``P`` (``rd_valid``)
+   * - P+1
+     - SRAM read
+   * - P+2
+     - read register
+   * - P+3
+     - allocator answer registered; beat 0 in the crossbar register
+   * - P+4, P+5
+     - beats 0 and 1 launched from the egress registers
+
+A full sector's last beat leaves 11 or 12 clk_x cycles after the hit is taken,
+against the 15 allowed. A credit is registered at the north pins at edge
+``C``, reaches the partition's input register at ``C+1`` and is counted by a
+slot that ends at ``C+3`` or ``C+4``, against 5 allowed. The testbench
+measures it at the pins as the first beat's launch edge minus 4, minus ``C``.
+
+Peak return is eight ports times 32 bytes per two cycles at 850 MHz, 108.8
+GB/s. The sustained workload sends full sectors spread so that in each slot the
+eight ports address eight different clusters, and must reach 108.5 GB/s over
+its steady part.
+
+Partition inside
+----------------
+
+The partition splits into an ingress side (``rxb_hit_in``, ``rxb_fill_in``,
+``rxb_packer``) and a store side (``rxb_entry_table``, ``rxb_pick``,
+``rxb_bank_if``). They meet at the sector stream, in clk_x:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - signal
+     - width
+     - meaning
+   * - ``sec_valid``
+     - 1
+     - a closed item is offered
+   * - ``sec_ready``
+     - 1
+     - from a register of the store side: an offered item is taken in this
+       cycle
+   * - ``sec_data``
+     - 256
+     - data as returned, tag byte included
+   * - ``sec_mask``
+     - 32
+     - byte mask (all ones for a full sector, 0 for an acknowledgement)
+   * - ``sec_cluster``
+     - 3
+     - destination cluster
+   * - ``sec_tag``
+     - 11
+     - tag
+   * - ``sec_full``
+     - 1
+     - full read sector
+   * - ``sec_ack``
+     - 1
+     - write acknowledgement
+
+The ingress side also gives the store side the configuration
+(``cfg_credit_limit`` as 8 x 4 bits, ``cfg_age_threshold``,
+``cfg_open_timeout`` to the packer) and the internal clk_x reset
+``x_rst``. ``sec_ready`` is low whenever the store side cannot take an item in
+that cycle, and the packer then holds its output; the hit path backs up into
+``hit_ready``.
+
+Write steering: the entry table keeps the lowest free row of each bank ready
+in registers. In a cycle in which the pick reads a data bank, a sector goes to
+the other bank, and waits if that bank is full. An acknowledgement may use a
+row of either bank. The entry becomes eligible when its SRAM write has
+happened.
+
+The pick's first cycle forms, for each entry, a key of ``{not aged, kind
+differs from the last sent, rank}`` (aged entries use ``{0, 0, rank}``) and
+reduces the 128 eligible keys to 16 group winners in registers. The second
+cycle reduces them to one, applies the bubble and loads the read request
+register. The per-cluster counts, the in-flight bits and the last kind are
+updated at the end of the slot.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - insertion delay limit
+     - source
+   * - clk_x
+     - 1.176 ns
+     - 35.3 ps / 8 ps
+     - 595 ps
+     - pin, from the fabric PLL
+   * - clk_s
+     - 2.352 ns
+     - 70.6 ps / 8 ps
+     - 714 ps
+     - clock gate, every second clk_x edge
+   * - clk_f
+     - 4.704 ns
+     - 141.2 ps / 8 ps
+     - 714 ps
+     - clock gate, every fourth clk_x edge
+   * - scan_clk
+     - 10 ns
+     - 300 ps / 8 ps
+     -
+     - pin, shift only
+
+``rxb_clkgen`` passes clk_x, or scan_clk when ``test_mode`` is high, through
+one mux and then to eight matched sets of three identical clock gates, one set
+at the clock pins of each partition. The clk_x gate is always enabled; the
+clk_s and clk_f gates take their enables from registered copies of the phase
+counter next to them. All three clocks of a partition therefore leave through
+the same cell type from the same root, and the divider adds no skew at the
+crossing registers. In the constraints clk_s and clk_f are generated clocks on
+the gate outputs, with edges 1, 2, 5 and 1, 2, 9 of clk_x.
+
+The crossings between clk_s or clk_f and clk_x are synchronous and timed on
+plain registers. No multicycle path is used.
+
+Resets
+------
+
+``rst_x_n`` is synchronized once in the top. The request passes one register
+stage in the top to every partition, whose input register takes it, so that
+every partition releases clk_x in the same cycle and starts its slot counter
+with the same phase. ``rst_s_n`` and ``rst_f_n`` are synchronized in each
+partition on clk_s and clk_f. Reset state crosses between the related clocks
+on timed paths.
+
+In the partition, a reset request first closes ``hit_ready`` (and holds back
+new fill credits); the internal reset of clk_s or clk_x is asserted only after
+a clk_s edge at which ``hit_ready`` was low. The fill buffer and its pointers
+are reset by the clk_f reset alone. The top's clk_x registers take the top's
+synchronized reset directly.
+
+Every register that is scanned has a synchronous reset, because the kit's
+scan flip-flops have none. Registers without a reset hold data only, behind a
+valid bit that has one.
