@@ -446,6 +446,12 @@ on credits granted before the reset wait there and are written after the
 release. The clusters clear their return buffers on ``rst_x_n``, and every
 count restarts at zero.
 
+A reset pin is held asserted for at least 16 clk_x cycles. ``hit_ready`` is
+low from at most 8 clk_x cycles after ``rst_x_n`` or ``rst_s_n`` is asserted
+until that reset has ended, and ``fill_credit`` from at most 8 clk_x cycles
+after ``rst_x_n`` or ``rst_f_n`` is asserted. A hit taken after the pin was
+asserted may be lost; every hit taken after the release is returned.
+
 After a release, ``hit_ready`` rises at the first clk_s edge after all
 domains behind it are out of reset, and a hit taken at that edge is returned
 like any other. A credit returned in the first cycle after the release of
