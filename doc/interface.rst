@@ -406,8 +406,18 @@ in that cycle is refused. Every request that does not win is refused.
 A refused item is dropped from the read register, its entry becomes eligible
 again at ``P+5`` and its credit is restored. A granted item's entry is freed
 at ``P+5``. A port keeps picking every slot whatever happened to earlier
-items, and a refused item wins within eight of its own requests, since each
-loss places one more port behind it.
+items.
+
+While a partition holds a refused item for cluster ``c``, it picks for ``c``
+only its oldest refused item, and only while none of its refused items for
+``c`` is in flight. Items for other clusters are picked as usual. Without this
+rule the partition's own younger items for ``c`` can win at the allocator
+between two requests of the refused item, which then meets its rival first
+every time and may never leave. With it, the items picked before the refusal
+was known can move their port to the end of the order once, and each later
+loss moves one rival behind the refused item, so an item is refused at most
+eight times. The bound needs the shared slot phase: with split phases a
+request can meet a cluster that is sending beat 1 any number of times.
 
 Resets
 ------

@@ -243,3 +243,40 @@ synchronized reset directly.
 Every register that is scanned has a synchronous reset, because the kit's
 scan flip-flops have none. Registers without a reset hold data only, behind a
 valid bit that has one.
+
+Protocol models
+---------------
+
+The read return protocol between the partitions, the read registers, the
+allocator and the clusters was model-checked before the pick was written, in
+two Murphi models in ``model/`` (``make model``, outside CI).
+
+``return_protocol.m`` takes reads, answers, beats and credits as messages that
+may be taken in any order, with two ports, two entries each and one credit to
+one cluster, and one clk_x reset that the top enters and leaves before the
+partitions. An answer for an entry that is not in flight is an error. It checks
+that the outstanding count and the cluster's buffer stay within the limit,
+that every outstanding credit is accounted for, that no item is delivered
+twice, and that there is no deadlock. It explores about 91,000 states in a
+second.
+
+``return_pipeline.m`` is the same path cycle by cycle, with two ports on one
+slot phase, two entries each, a credit limit of two and one cluster: the
+two-cycle pick with the credit bypass, the read at ``P+1``, the read register
+at ``P+2``, the answer at ``P+3`` and ``P+4``, the least-recently-granted
+allocator, the refusal of a cluster busy with beat 1, and the credit loop
+through the pin register. It checks the same limits, that answers match the
+entries in flight and that a refused item is refused at most twice with one
+rival. It explores about 1.2 million states in 15 seconds, and 1.9 million with
+the two ports on opposite phases, where only the limits are checked.
+
+The pipeline model found that the least-recently-granted allocator alone does
+not bound a refused item's wait: the port's own younger item for the same
+cluster wins alone, and the refused item then meets its rival first at every
+replay. The replay rule in the interface's section on reading and replay
+closes this, and the ``contend`` run repeats the counterexample. The model also
+shows that the bound depends on the shared slot phase.
+
+Both models leave out data, the packer, the banks and the header bank, the
+turnaround bubble and aging (which change only which eligible item is picked),
+the clk_s and clk_f domains, and more than two ports or one cluster.
