@@ -159,8 +159,11 @@ Second review
        refused sector returns every fourth slot lose to the same rival
        forever.
      - Each cluster keeps a least-recently-granted order in which only the
-       winner moves to the end.
-     - ``contend``
+       winner moves to the end. The pipeline model then showed the port's
+       own younger items overtaking the refused one, so a partition with a
+       refused item for a cluster picks only that item for the cluster until
+       it leaves.
+     - ``contend``; ``return_pipeline.m``
    * - S3
      - serious
      - Partitions that sample the clk_x reset release one cycle apart run
