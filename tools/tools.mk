@@ -1,0 +1,25 @@
+# commands of the installed tools; the levels' make files use only these
+# variables and recipes
+
+THREADS ?= 6
+
+SYNTH := gatesyn
+LAYOUT := laypnr -threads $(THREADS) -no_splash -exit
+EQCHECK := eqcheck
+SIM := poppy
+
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# each of these is one shell command; a level's variables for the scripts
+# go in front of it as NAME=value words
+
+# synthesis of a level: $(call synthesize,CONFIG,OUT_DIR)
+synthesize = DESIGN_CONFIG=$(1) SYNTH_DIR=$(2) THREADS=$(THREADS) \
+    $(SYNTH) $(TOOLS_DIR)synth.tcl 2>&1 | tee $(2)/synth.log
+
+# a layout script with the level's settings: $(call layout,CONFIG,BUILD_DIR,SCRIPT,LOG)
+layout = DESIGN_CONFIG=$(1) BUILD_DIR=$(2) $(LAYOUT) $(3) 2>&1 | tee $(4)
+
+# equivalence of a layout netlist with the RTL:
+# $(call equivalence,TOP,RTL_FILES,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,CONSTANTS,REMOVED_OUTPUTS)
+equivalence = THREADS=$(THREADS) $(TOOLS_DIR)eqcheck_job.sh "$(1)" "$(2)" $(3) $(4) $(5) "$(6)" "$(7)" "$(8)"
