@@ -1,0 +1,25 @@
+module rxb_rf_128x64 (
+  input  logic        write_clk,
+  input  logic        read_clk,
+  input  logic        write_enable,
+  input  logic        read_enable,
+  input  logic [6:0]  write_address,
+  input  logic [6:0]  read_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_128x64 u_rf (
+    .wclk      (write_clk),
+    .rclk      (read_clk),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .waddr_in  (write_address),
+    .raddr_in  (read_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask),
+    .rdata_out (read_data)
+  );
+
+endmodule
