@@ -1,0 +1,70 @@
+# shared steps of every layout stage
+
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
+    return $::env($name)
+}
+
+source [setting DESIGN_CONFIG]
+set build_dir [setting BUILD_DIR]
+file mkdir $build_dir
+
+proc read_libraries {corner} {
+    global dont_use
+    foreach file [corner_libs $corner] { read_liberty $file }
+    set_dont_use $dont_use
+}
+
+proc read_physical {} {
+    global tech_lef
+    read_lef $tech_lef
+    foreach file [cell_lefs] { read_lef $file }
+}
+
+proc open_stage {name} {
+    global build_dir rc_script
+    read_libraries slow
+    read_db $build_dir/$name.odb
+    source $rc_script
+}
+
+# the layout reads the functional constraints with the test pins free, so
+# that the scan enable gets its buffer tree and shift paths get hold repair;
+# sign-off holds them in each mode
+proc read_flow_constraints {} {
+    global func_sdc free_test_ports
+    read_constraints $func_sdc
+    unset_case_analysis [get_ports $free_test_ports]
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    write_def $build_dir/$name.def
+}
+
+proc report_to {file script} {
+    with_output_to_variable text { uplevel 1 $script }
+    puts -nonewline $text
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# an abstract that closes each of the level's own layers over the whole die,
+# whether or not it is routed yet; the obstructions are taken out again
+proc write_abstract {file} {
+    global own_layers
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set made {}
+    foreach name $own_layers {
+        set layer [[ord::get_db_tech] findLayer $name]
+        lappend made [odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    }
+    write_abstract_lef -bloat_occupied_layers $file
+    foreach obstruction $made { odb::dbObstruction_destroy $obstruction }
+}

@@ -1,0 +1,23 @@
+source flow/common/stage.tcl
+open_stage 1_floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 {*}$m5_strap
+add_pdn_stripe -grid core -layer M6 {*}$m6_strap
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+pdngen
+
+check_supply_nets -floorplanning
+save_stage 2_grid
+
+# abstract for the top
+write_abstract $build_dir/$design.lef

@@ -1,0 +1,58 @@
+set design rxb_port
+
+set rtl_files {
+    rtl/rxb_reset_sync.sv
+    rtl/rxb_clock_gate.sv
+    rtl/rxb_hit_in.sv
+    rtl/rxb_fill_in.sv
+    rtl/rxb_packer.sv
+    rtl/rxb_entry_table.sv
+    rtl/rxb_pick.sv
+    rtl/rxb_bank_if.sv
+    rtl/rxb_port.sv
+}
+set func_sdc constraints/rxb_port.func.sdc
+set shift_sdc constraints/rxb_port.shift.sdc
+
+# synthesis
+set synth_sdc $func_sdc
+set synth_blackboxes {}
+set synth_parameters {}
+set synth_effort medium
+set clock_gate_min_bits 4
+
+# floorplan
+set core_utilization 0.52
+set aspect_ratio 2.0
+set core_margin 1.08
+set pin_length 0.24
+set south_layer M5
+set south_margin 2.0
+set north_layer M5
+set north_span 0.6
+set clock_gap 1.5
+set west_layer M4
+
+# power grid
+# M1 and M2 follow the rows; M5 straps cross them and M6 straps carry the
+# supply pins for the top
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# every layer up to M6 is the partition's own, so the abstract closes them
+# all to the top from the first floorplan on
+set own_layers {M1 M2 M3 M4 M5 M6}
+
+# scan
+# one chain per clock domain, in the order of scan_in and scan_out
+set scan_clocks {clk_x clk_s clk_f}
+set async_inputs {rst_s_n rst_f_n}
+set free_test_ports {test_mode scan_en}
+
+# placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_R
+set setup_margin 0

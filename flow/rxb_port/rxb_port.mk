@@ -1,0 +1,48 @@
+PORT_CONFIG := flow/rxb_port/config.tcl
+PORT_BUILD := $(BUILD)/rxb_port
+PORT_SYNTH := $(BUILD)/synth/rxb_port
+
+PORT_RTL ?= $(shell tclsh <<< 'source $(PORT_CONFIG); puts $$rtl_files')
+PORT_SDC := constraints/rxb_port.func.sdc constraints/rxb_port.shift.sdc
+PORT_COMMON := $(wildcard flow/common/*.tcl) $(PORT_CONFIG)
+PORT_STAGES := 1_floorplan 2_grid 3_scan 4_global_place 5_detail_place
+
+# a scratch RTL list may stand in: make port-synth PORT_RTL="..."
+PORT_SYNTH_ENV := $(if $(filter command line,$(origin PORT_RTL)),RTL_FILES="$(PORT_RTL)")
+
+.PHONY: port-synth port-floorplan port-gpl port-place port-eqcheck port-early check-floorplan
+
+port-synth: $(PORT_SYNTH)/rxb_port.v
+$(PORT_SYNTH)/rxb_port.v: $(PORT_RTL) $(PORT_SDC) $(PORT_CONFIG) tools/synth.tcl flow/common/platform.tcl
+	rm -rf $(PORT_SYNTH)
+	mkdir -p $(PORT_SYNTH)
+	$(PORT_SYNTH_ENV) $(call synthesize,$(PORT_CONFIG),$(PORT_SYNTH))
+
+port-floorplan: $(PORT_BUILD)/2_grid.odb
+port-gpl: $(PORT_BUILD)/4_global_place.odb
+port-place: $(PORT_BUILD)/5_detail_place.odb
+
+$(PORT_BUILD)/1_floorplan.odb: $(PORT_SYNTH)/rxb_port.v
+$(PORT_BUILD)/2_grid.odb: $(PORT_BUILD)/1_floorplan.odb
+$(PORT_BUILD)/3_scan.odb: $(PORT_BUILD)/2_grid.odb
+$(PORT_BUILD)/4_global_place.odb: $(PORT_BUILD)/3_scan.odb
+$(PORT_BUILD)/5_detail_place.odb: $(PORT_BUILD)/4_global_place.odb
+
+$(PORT_BUILD)/%.odb: flow/rxb_port/%.tcl $(PORT_COMMON) $(PORT_SDC)
+	mkdir -p $(PORT_BUILD)
+	NETLIST=$(PORT_SYNTH)/rxb_port.v $(call layout,$(PORT_CONFIG),$(PORT_BUILD),$<,$(PORT_BUILD)/$*.log)
+
+# the last netlist of the flow against the RTL, in functional mode
+PORT_NETLIST = $(lastword $(wildcard $(PORT_BUILD)/4_global_place.v $(PORT_BUILD)/5_detail_place.v))
+port-eqcheck:
+	test -n "$(PORT_NETLIST)" || { echo "no layout netlist: run make port-gpl first"; exit 1; }
+	rm -rf $(PORT_BUILD)/eqcheck
+	mkdir -p $(PORT_BUILD)/eqcheck/in
+	$(call equivalence,rxb_port,$(PORT_RTL),$(PORT_NETLIST),$(PORT_SYNTH)/stages,$(PORT_BUILD)/eqcheck,clk_x clk_s clk_f,scan_en=0 test_mode=0,scan_out)
+
+port-early: $(PORT_BUILD)/5_detail_place.odb
+	signoff run signoff/rxb_port.toml --early $(PORT_BUILD)/5_detail_place.def
+
+check-floorplan: $(PORT_BUILD)/5_detail_place.odb
+	FLOORPLAN_DEF=$(PORT_BUILD)/3_scan.def PLACED_DEF=$(PORT_BUILD)/5_detail_place.def \
+	    $(call layout,$(PORT_CONFIG),$(PORT_BUILD),flow/check_floorplan.tcl,$(PORT_BUILD)/check_floorplan.log)
