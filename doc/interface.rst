@@ -163,7 +163,9 @@ If ``div_sync`` is sampled high at clk_x edge ``k`` while ``rst_s_n`` and
 ``rst_f_n`` are both low (each seen through a two-stage clk_x synchronizer),
 the counter is aligned so that edge ``k+2`` is the first clk_s edge and edge
 ``k+4`` the first clk_f edge. After that clk_s passes edges ``k+2+2n`` and
-clk_f passes edges ``k+4+4n``, so every clk_f edge is also a clk_s edge. A
+clk_f passes edges ``k+4+4n``, so every clk_f edge is also a clk_s edge.
+Edge ``k+1`` still follows the phase from before the pulse; this is harmless,
+because the pulse is taken only while both divided domains are in reset. A
 pulse at any other time is ignored and the running phase is kept. The
 neighbours derive their own clk_s and clk_f from the same pulse, and this is
 the phase that the south ports are timed to.
