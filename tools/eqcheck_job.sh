@@ -1,21 +1,26 @@
 #!/bin/bash
 # eqcheck of a layout netlist against the RTL, in a real folder with the
 # inputs one folder below it, as eqcheck asks
-# usage: eqcheck_job.sh TOP "RTL FILES" NETLIST STAGES_DIR WORK_DIR "CLOCKS" "NAME=VALUE .." "REMOVED OUTPUTS"
+# settings from the environment: TOP, RTL (files), NETLIST, HINTS (the
+# synthesis hints folder), WORK, CLOCKS, RESETS and CONSTANTS (NAME=VALUE
+# words), REMOVED (outputs that the layout rewires), THREADS, EQCHECK_BUDGET_S
 set -euo pipefail
 
-top=$1
-rtl=$2
-netlist=$3
-stages=$4
-work=$(realpath "$5")
-clocks=$6
-constants=$7
-removed=$8
+top=$TOP
+rtl=$RTL
+netlist=$NETLIST
+hints=$HINTS
+rm -rf "$WORK"
+mkdir -p "$WORK/in"
+work=$(realpath "$WORK")
+clocks=$CLOCKS
+resets=${RESETS:-}
+constants=${CONSTANTS:-}
+removed=${REMOVED:-}
 threads=${THREADS:-6}
 budget=${EQCHECK_BUDGET_S:-3600}
 
-for file in $rtl "$netlist" "$stages/ladder.txt"; do
+for file in $rtl "$netlist" "$hints/hints.lec"; do
     [ -f "$file" ] || { echo "eqcheck: missing input $file" >&2; exit 1; }
 done
 
@@ -44,24 +49,35 @@ for port in removed:
 open(target, "w").write(text)
 EOF
 
-cp -r "$stages" "$work/in/stages"
+cp -r "$hints" "$work/in/hints"
+
+# an open or undriven value of the RTL may take any value that serves
+golden_x=free
+if grep -qE "^(x|undriven|full_case|parallel_case) " "$work/in/ref.found"; then
+    golden_x=dont_care
+fi
 
 list() { local sep=""; echo -n "["; for word in "$@"; do echo -n "$sep'$word'"; sep=", "; done; echo -n "]"; }
 map() { local sep=""; echo -n "{"; for pair in "$@"; do echo -n "$sep${pair%%=*}: ${pair#*=}"; sep=", "; done; echo -n "}"; }
 
 cat > "$work/job.yaml" <<EOF
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: $(list $libs)
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: $(list $clocks)
+reset: $(map $resets)
+reset_cycles: 16
 control_rule: off
 constants: $(map $constants)
 ignored_cells: ['TAPCELL_*']
-hints: ['in/stages']
+hints: ['in/hints']
+$(sed -n 's/^# the job needs //p' "$work/in/hints/hints.lec" | sed 's/, /\n/g')
 threads: $threads
 budget_wall_s: $budget
 report_json: report.json

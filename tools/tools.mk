@@ -20,6 +20,7 @@ synthesize = DESIGN_CONFIG=$(1) SYNTH_DIR=$(2) THREADS=$(THREADS) \
 # a layout script with the level's settings: $(call layout,CONFIG,BUILD_DIR,SCRIPT,LOG)
 layout = DESIGN_CONFIG=$(1) BUILD_DIR=$(2) $(LAYOUT) $(3) 2>&1 | tee $(4)
 
-# equivalence of a layout netlist with the RTL:
-# $(call equivalence,TOP,RTL_FILES,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,CONSTANTS,REMOVED_OUTPUTS)
-equivalence = THREADS=$(THREADS) $(TOOLS_DIR)eqcheck_job.sh "$(1)" "$(2)" $(3) $(4) $(5) "$(6)" "$(7)" "$(8)"
+# equivalence of a layout netlist with the RTL, in a fresh WORK folder; the
+# level sets TOP, RTL, NETLIST, HINTS, CLOCKS, RESETS, CONSTANTS and REMOVED
+# in front: $(call equivalence,WORK)
+equivalence = WORK=$(1) THREADS=$(THREADS) $(TOOLS_DIR)eqcheck_job.sh
