@@ -36,9 +36,10 @@ $(PORT_BUILD)/%.odb: flow/rxb_port/%.tcl $(PORT_COMMON) $(PORT_SDC)
 PORT_NETLIST = $(lastword $(wildcard $(PORT_BUILD)/4_global_place.v $(PORT_BUILD)/5_detail_place.v))
 port-eqcheck:
 	test -n "$(PORT_NETLIST)" || { echo "no layout netlist: run make port-gpl first"; exit 1; }
-	rm -rf $(PORT_BUILD)/eqcheck
-	mkdir -p $(PORT_BUILD)/eqcheck/in
-	$(call equivalence,rxb_port,$(PORT_RTL),$(PORT_NETLIST),$(PORT_SYNTH)/stages,$(PORT_BUILD)/eqcheck,clk_x clk_s clk_f,scan_en=0 test_mode=0,scan_out)
+	TOP=rxb_port RTL="$(PORT_RTL)" NETLIST=$(PORT_NETLIST) HINTS=$(PORT_SYNTH)/hints \
+	CLOCKS="clk_x clk_s clk_f" RESETS="rst_x_req=1 rst_s_n=0 rst_f_n=0" \
+	CONSTANTS="scan_en=0 test_mode=0" REMOVED=scan_out \
+	    $(call equivalence,$(PORT_BUILD)/eqcheck)
 
 port-early: $(PORT_BUILD)/5_detail_place.odb
 	signoff run signoff/rxb_port.toml --early $(PORT_BUILD)/5_detail_place.def

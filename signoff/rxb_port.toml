@@ -1,0 +1,80 @@
+include = "signoff/rxb_port.limits.toml"
+design = "designs/rxb_port.json"
+
+[files]
+synth = "build/synth/rxb_port/rxb_port.v"
+def = "build/rxb_port/5_detail_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxb_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxb_port.shift.sdc"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become their scan twins after the floorplan and are stitched into one chain per clock after placement; the clock gates that synthesis infers get test_mode on their test enable then"
+
+# reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_s_n", "rst_f_n"]
+modes = ["func"]
+reason = "the top's raw reset pins of clk_s and clk_f, taken into two-register synchronizers of rxb_reset_sync in each domain that they reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_s_n", "rst_f_n"]
+modes = ["shift"]
+reason = "in shift every synchronizer stage is an ordinary cell of its chain on scan_clk, and the reset pins stay released"
+
+# port budgets, derived in the constraints from the top's budgets and wires
+[[timing.port]]
+name = ["hit_valid", "hit_data*", "hit_mask*", "hit_header*"]
+modes = ["func"]
+input_ns = [0.0, 0.89]
+
+[[timing.port]]
+name = ["hit_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.89]
+
+[[timing.port]]
+name = ["fill_valid", "fill_header*", "fill_data*"]
+modes = ["func"]
+input_ns = [0.0, 1.94]
+
+[[timing.port]]
+name = ["fill_credit"]
+modes = ["func"]
+output_ns = [0.0, 1.94]
+
+[[timing.port]]
+name = ["wr_*", "rd_*"]
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["xb_*", "crd_in*", "rst_x_req", "test_mode", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
