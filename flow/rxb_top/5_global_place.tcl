@@ -1,0 +1,42 @@
+source flow/common/stage.tcl
+open_stage 4_power
+foreach file $macro_libs { read_liberty $file }
+read_constraints $func_sdc
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# port buffers
+# the south ports' buffers land in the strip between the die edge and the
+# partitions, the north ports' in the logic strip under the pins
+buffer_ports -buffer_cell $port_buffer
+
+# inputs that reach only partition pins are left out above, so each gets
+# its buffer in the strip, straight under its pin
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip_y [expr {$south_strip / 2}]
+set added 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    set bare 1
+    foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] getName] ne "rxb_port"} { set bare 0 }
+    }
+    if {!$bare} continue
+    set x [expr {[lindex [$bterm getFirstPinLocation] 1] / double($dbu)}]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $strip_y] \
+        -buffer_name port_buffer -net_name port_net
+    incr added
+}
+puts "port buffers added under $added inputs"
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+estimate_parasitics -placement
+repair_design
+
+save_stage 5_global_place

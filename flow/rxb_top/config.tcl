@@ -1,0 +1,80 @@
+set design rxb_top
+
+set rtl_files [lsort [glob rtl/*.sv]]
+set func_sdc constraints/rxb_top.func.sdc
+set shift_sdc constraints/rxb_top.shift.sdc
+
+# macro views
+# the partition's abstract comes from its own flow; its Liberty is read once
+# the partition has written it
+set port_lef build/rxb_port/rxb_port.lef
+if {[info exists ::env(PORT_LEF)] && $::env(PORT_LEF) ne ""} { set port_lef $::env(PORT_LEF) }
+set port_lib ""
+if {[info exists ::env(PORT_LIB)]} { set port_lib $::env(PORT_LIB) }
+set sram_masters {fakeram7_64x256 fakeregfile_128x64}
+set macro_lefs [concat [lmap name $sram_masters { file join $lef_dir $name.lef }] [list $port_lef]]
+set macro_libs [lmap name $sram_masters { file join $lib_dir $name.lib }]
+if {$port_lib ne ""} { lappend macro_libs $port_lib }
+
+# synthesis
+set synth_sdc $func_sdc
+set synth_blackboxes {rxb_port}
+set synth_parameters {}
+set synth_effort medium
+set clock_gate_min_bits 4
+
+# floorplan
+# partition origins stay on a common multiple of the site width and the M3
+# and M5 pitches, so that the partitions' pins land on the top's tracks
+set port_count 8
+set port_grid 0.432
+set channel_max 12.0
+set south_strip 8.1
+set clock_channel 12.15
+# the crossbar's source buses (8 beats of 148 bits) run along the middle of
+# the logic strip on M4 and M6, of whose tracks 60% are counted as usable
+set beat_bits [expr {8 * (128 + 20)}]
+set beat_layers {M4 M6}
+set beat_track_use 0.6
+
+# macros
+# SRAM origins stay on a multiple of the row height and the M4 pitch, so the
+# fakeram pins on M4 stay on track
+set sram_y_grid 2.16
+set sram_x_grid 0.048
+set sram_halo 2.16
+# the pin channel takes the 256-bit write bus up to both data banks on M3
+# and M5 at half use (about 11 um) and the read register beside it
+set pin_channel 20.16
+set header_gap 5.4
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set bank_pattern {u_bank(\d+)}
+set data_pattern {gen_data\D*(\d+)}
+set header_pattern {u_header}
+set gate_pattern {u_clkgen.*gen_port\D*(\d+)\D}
+
+# pins
+set pin_length 0.5
+set south_layers {M5 M7}
+set north_layers {M5 M7}
+set west_layer M4
+set north_groups {cl_data 128 cl_side 20 crd_valid 1 crd_port 3}
+set clock_pins {rst_x_n rst_s_n clk_x rst_f_n div_sync}
+set test_pins {scan_clk test_mode scan_en scan_in scan_out}
+
+# power
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_strap {-width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0}
+# the last pair of M5 straps must end inside the 33.25 um data bank
+set sram_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0}
+# V6 cuts at the default pitch stand 34 nm apart, and the rules want 45
+set v6_cut_pitch {0.08 0.08}
+
+# placement
+set place_density 0.55
+set place_seed 1
+set min_routing_layer M2
+set max_routing_layer M7
+set port_buffer BUFx2_ASAP7_75t_R

@@ -1,0 +1,56 @@
+include tools/rxb_top.mk
+
+TOP_CONFIG := flow/rxb_top/config.tcl
+TOP_BUILD := $(BUILD)/rxb_top
+TOP_SYNTH := $(BUILD)/synth/rxb_top
+
+TOP_RTL ?= $(wildcard rtl/*.sv)
+TOP_SDC := constraints/rxb_top.func.sdc constraints/rxb_top.shift.sdc
+TOP_COMMON := $(wildcard flow/common/*.tcl) $(TOP_CONFIG) flow/rxb_top/plan.tcl flow/rxb_top/checks.tcl
+TOP_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_global_place 6_detail_place
+
+# the partition's abstract, and its timing view once it has one; a stand-in
+# abstract may be named on the command line
+TOP_PORT_LEF ?= $(BUILD)/rxb_port/rxb_port.lef
+TOP_PORT_LIB ?=
+TOP_ENV := NETLIST=$(TOP_SYNTH)/rxb_top.v PORT_LEF=$(TOP_PORT_LEF) PORT_LIB=$(TOP_PORT_LIB)
+
+SIGNOFF_EARLY ?= signoff run signoff/rxb_top.toml --early
+
+.PHONY: top-synth top-floorplan top-place top-early top-picture
+
+top-synth: $(TOP_SYNTH)/rxb_top.v
+$(TOP_SYNTH)/rxb_top.v: $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) tools/synth.tcl tools/rxb_top_hooks.tcl flow/common/platform.tcl
+	rm -rf $(TOP_SYNTH)
+	mkdir -p $(TOP_SYNTH)
+	$(call synthesize_top,$(TOP_CONFIG),$(TOP_SYNTH))
+
+top-floorplan: $(TOP_BUILD)/4_power.odb
+top-place: $(TOP_BUILD)/6_detail_place.odb top-picture
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_SYNTH)/rxb_top.v $(TOP_PORT_LEF)
+$(TOP_BUILD)/2_macros.odb: $(TOP_BUILD)/1_floorplan.odb
+$(TOP_BUILD)/3_pins.odb: $(TOP_BUILD)/2_macros.odb
+$(TOP_BUILD)/4_power.odb: $(TOP_BUILD)/3_pins.odb
+$(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/4_power.odb
+$(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/5_global_place.odb
+
+$(TOP_BUILD)/%.odb: flow/rxb_top/%.tcl $(TOP_COMMON) $(TOP_SDC)
+	mkdir -p $(TOP_BUILD)
+	$(TOP_ENV) $(call layout,$(TOP_CONFIG),$(TOP_BUILD),$<,$(TOP_BUILD)/$*.log)
+
+# pictures of the placed levels, for the documents
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TOP_PORT_LEF)
+top-picture: doc/images/rxb_top_placed.png $(if $(wildcard $(BUILD)/rxb_port/5_detail_place.def),doc/images/rxb_port_placed.png)
+doc/images/rxb_top_placed.png: $(TOP_BUILD)/6_detail_place.odb flow/rxb_top/picture.tcl
+	mkdir -p doc/images
+	LEVEL_LEFS="$(TOP_LEFS)" PLACED_DEF=$(TOP_BUILD)/rxb_top_placed.def PICTURE=$@ PICTURE_WIDTH=1600 \
+	    $(call picture,flow/rxb_top/picture.tcl,$(TOP_BUILD)/picture.log)
+doc/images/rxb_port_placed.png: $(BUILD)/rxb_port/5_detail_place.def flow/rxb_top/picture.tcl
+	mkdir -p doc/images
+	LEVEL_LEFS="" PLACED_DEF=$< PICTURE=$@ PICTURE_WIDTH=480 \
+	    $(call picture,flow/rxb_top/picture.tcl,$(TOP_BUILD)/picture_port.log)
+
+# constraints and taps of the placed top, without routing
+top-early: $(TOP_BUILD)/6_detail_place.odb
+	$(SIGNOFF_EARLY) $(TOP_BUILD)/rxb_top_placed.def
