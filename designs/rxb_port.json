@@ -62,7 +62,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/rxb_port/config.tcl",
-    "sdc": ["constraints/rxb_port.func.sdc", "constraints/rxb_port.shift.sdc"]
+    "sdc": ["constraints/rxb_port.func.sdc"]
   },
   "goal": null,
   "lineage": {"kind": "own", "documents": []}

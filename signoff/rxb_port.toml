@@ -78,3 +78,13 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# loads: the top's port buffer about 10 um below a south pin, and about
+# 100 um of wire from a north output to the bank wrapper
+[[timing.port]]
+name = ["hit_ready", "fill_credit", "scan_out*"]
+load_ff = 4
+
+[[timing.port]]
+name = ["wr_*", "rd_*"]
+load_ff = 20
