@@ -19,6 +19,10 @@ if {$port_lib ne ""} { lappend macro_libs $port_lib }
 # synthesis
 set synth_sdc $func_sdc
 set synth_blackboxes {rxb_port}
+set synth_macro_libs [lmap name $sram_masters { file join $lib_dir $name.lib }]
+# the always-open gates of the clock generator would otherwise become wires,
+# and every partition's gate set must stay matched
+set synth_dont_touch {*u_gate_top.u_icg *u_gate_x.u_icg}
 set synth_parameters {}
 set synth_effort medium
 set clock_gate_min_bits 4

@@ -20,10 +20,10 @@ SIGNOFF_EARLY ?= signoff run signoff/rxb_top.toml --early
 .PHONY: top-synth top-floorplan top-place top-early top-picture
 
 top-synth: $(TOP_SYNTH)/rxb_top.v
-$(TOP_SYNTH)/rxb_top.v: $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) tools/synth.tcl tools/rxb_top_hooks.tcl flow/common/platform.tcl
+$(TOP_SYNTH)/rxb_top.v: $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) tools/synth.tcl flow/common/platform.tcl
 	rm -rf $(TOP_SYNTH)
 	mkdir -p $(TOP_SYNTH)
-	$(call synthesize_top,$(TOP_CONFIG),$(TOP_SYNTH))
+	$(call synthesize,$(TOP_CONFIG),$(TOP_SYNTH))
 
 top-floorplan: $(TOP_BUILD)/4_power.odb
 top-place: $(TOP_BUILD)/6_detail_place.odb top-picture
