@@ -1,0 +1,1667 @@
+module rxb_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rxb_model_pkg::*;
+
+  localparam int ERROR_LIMIT = 25;
+  localparam int CLOSE_CYCLES = 8;
+  localparam int REOPEN_CYCLES = 24;
+  localparam int GRANT_CYCLES = 48;
+  localparam int HIT_LATENCY_LIMIT = 15;
+  localparam int CREDIT_LATENCY_LIMIT = 5;
+  localparam real THROUGHPUT_LIMIT = 108.5;
+  localparam int OVERTAKE_LIMIT = 3;
+  localparam int ALL_CLUSTERS = 8'hff;
+  localparam int BUT_CLUSTER_1 = 8'hfd;
+
+  // pins
+  logic clk_x = 1'b0;
+  logic div_sync = 1'b0;
+  logic rst_x_n = 1'b0;
+  logic rst_s_n = 1'b0;
+  logic rst_f_n = 1'b0;
+  logic [PORTS-1:0] hit_valid = '0;
+  wire [PORTS-1:0] hit_ready;
+  logic [PORTS*256-1:0] hit_data = '0;
+  logic [PORTS*32-1:0] hit_mask = '0;
+  logic [PORTS*16-1:0] hit_header = '0;
+  logic [PORTS-1:0] fill_valid = '0;
+  logic [PORTS*16-1:0] fill_header = '0;
+  logic [PORTS*512-1:0] fill_data = '0;
+  wire [PORTS-1:0] fill_credit;
+  wire [CLUSTERS*128-1:0] cl_data;
+  wire [CLUSTERS*20-1:0] cl_side;
+  logic [CLUSTERS-1:0] crd_valid = '0;
+  logic [CLUSTERS*3-1:0] crd_port = '0;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [2:0] scan_in = '0;
+  wire [2:0] scan_out;
+
+  rxb_top dut (
+    .clk_x(clk_x),
+    .div_sync(div_sync),
+    .rst_x_n(rst_x_n),
+    .rst_s_n(rst_s_n),
+    .rst_f_n(rst_f_n),
+    .hit_valid(hit_valid),
+    .hit_ready(hit_ready),
+    .hit_data(hit_data),
+    .hit_mask(hit_mask),
+    .hit_header(hit_header),
+    .fill_valid(fill_valid),
+    .fill_header(fill_header),
+    .fill_data(fill_data),
+    .fill_credit(fill_credit),
+    .cl_data(cl_data),
+    .cl_side(cl_side),
+    .crd_valid(crd_valid),
+    .crd_port(crd_port),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  real period_ns = 1.176;
+  int cycle = 0;
+  bit started = 1'b0;
+  bit judging = 1'b0;
+  bit concluded = 1'b0;
+  int errors = 0;
+  int watchdog_limit = 20000;
+  string test_name = "smoke";
+  int seed = 1;
+  rxb_random rnd;
+  rxb_scoreboard sb;
+  credit_model credits;
+  int next_serial = 1;
+  bit trace = 1'b0;
+  int take_edge[int];
+
+  // divider phase as the slices derive it
+  int div_edge = -1;
+  int div_pulses[$];
+
+  // resets
+  bit hold_x = 1'b1;
+  bit hold_s = 1'b1;
+  bit hold_f = 1'b1;
+  int x_assert = 0;
+  int x_release = -1;
+  int s_assert = 0;
+  int f_assert = 0;
+  int reopen_deadline = -1;
+  bit reopened[PORTS];
+  int grant_deadline = -1;
+
+  // slices
+  hit_packet_t hit_queue[PORTS][$];
+  hit_packet_t hit_current[PORTS];
+  bit hit_took[PORTS];
+  int hit_idle_percent[PORTS];
+  int hit_stride[PORTS];
+  int hit_stride_phase[PORTS];
+  int hits_taken[PORTS];
+  int last_hit_take[PORTS];
+  bit watch_ready = 1'b0;
+  int full_tag[PORTS];
+  int partial_tag[PORTS];
+  int cfg_open_timeout[PORTS];
+  int cfg_age_threshold[PORTS];
+  int pool_cluster[PORTS][$];
+  int pool_tag[PORTS][$];
+  int pool_uses[PORTS][$];
+
+  // memory controller
+  fill_packet_t fill_queue[PORTS][$];
+  fill_packet_t fill_current[PORTS];
+  bit fill_pause[PORTS];
+  int mc_credits[PORTS];
+  int fill_granted[PORTS];
+  int fills_sent[PORTS];
+  int fill_base[PORTS];
+  int fill_tag_next[PORTS];
+
+  // clusters
+  bit cl_second[CLUSTERS];
+  logic [19:0] cl_first_side[CLUSTERS];
+  logic [127:0] cl_first_data[CLUSTERS];
+  int cl_first_edge[CLUSTERS];
+  int crd_queue_port[CLUSTERS][$];
+  int crd_queue_due[CLUSTERS][$];
+  bit crd_hold[CLUSTERS];
+  int crd_delay[CLUSTERS];
+  int crd_jitter = 0;
+  int crd_force[CLUSTERS];
+  int crd_spurious[CLUSTERS];
+  int crd_spurious_port[CLUSTERS];
+  int arrivals[PORTS][CLUSTERS];
+  int port_last_launch[PORTS];
+  int port_last_kind[PORTS];
+  int slot_parity = -1;
+  int launches[$];
+
+  // clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever begin
+      #(period_ns / 2.0);
+      cycle = cycle + 1;
+      clk_x = 1'b1;
+      #(period_ns / 2.0);
+      clk_x = 1'b0;
+    end
+  end
+
+  function automatic void init_state();
+    for (int p = 0; p < PORTS; p++) begin
+      reopened[p] = 1'b0;
+      hit_took[p] = 1'b0;
+      hit_idle_percent[p] = 0;
+      hit_stride[p] = 1;
+      hit_stride_phase[p] = 0;
+      hits_taken[p] = 0;
+      last_hit_take[p] = 0;
+      full_tag[p] = 0;
+      partial_tag[p] = 0;
+      cfg_open_timeout[p] = OPEN_TIMEOUT_RESET;
+      cfg_age_threshold[p] = AGE_THRESHOLD_RESET;
+      fill_pause[p] = 1'b0;
+      mc_credits[p] = 0;
+      fill_granted[p] = 0;
+      fills_sent[p] = 0;
+      fill_base[p] = 0;
+      fill_tag_next[p] = 0;
+      port_last_launch[p] = -100;
+      port_last_kind[p] = KIND_READ;
+      for (int c = 0; c < CLUSTERS; c++)
+        arrivals[p][c] = 0;
+    end
+    for (int c = 0; c < CLUSTERS; c++) begin
+      cl_second[c] = 1'b0;
+      cl_first_side[c] = '0;
+      cl_first_data[c] = '0;
+      cl_first_edge[c] = 0;
+      crd_hold[c] = 1'b0;
+      crd_delay[c] = 6;
+      crd_force[c] = -1;
+      crd_spurious[c] = -1;
+      crd_spurious_port[c] = 0;
+    end
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("BENCH ERROR at edge %0d: %s", cycle, message);
+  endfunction
+
+  function automatic bit s_edge(int at);
+    return div_edge >= 0 && at >= div_edge + 2 && (at - div_edge) % 2 == 0;
+  endfunction
+
+  function automatic bit f_edge(int at);
+    return div_edge >= 0 && at >= div_edge + 4 && (at - div_edge) % 4 == 0;
+  endfunction
+
+  function automatic int launch(int serial);
+    if (sb.launch_of.exists(serial))
+      return sb.launch_of[serial];
+    return -1;
+  endfunction
+
+  function automatic bit returned_full(int serial);
+    if (sb.full_of.exists(serial))
+      return sb.full_of[serial];
+    return 1'b0;
+  endfunction
+
+  function automatic int taken_at(int serial);
+    if (take_edge.exists(serial))
+      return take_edge[serial];
+    return -1;
+  endfunction
+
+  // Everything the bench drives changes at the falling edge of clk_x, and
+  // every output is read there too, so the value read is the one the next
+  // rising edge sees. cycle counts rising edges; u is the coming one.
+  always @(negedge clk_x)
+    if (started && !concluded)
+      tick();
+
+  function automatic void tick();
+    int n;
+    int u;
+    n = cycle;
+    u = cycle + 1;
+    drive_resets(u);
+    watch_clusters(n, u);
+    watch_ports(u);
+    drive_credits(u);
+    drive_hits(n, u);
+    drive_fills(n, u);
+  endfunction
+
+  // resets and divider alignment
+
+  function automatic void drive_resets(int u);
+    if (hold_x && rst_x_n === 1'b1) begin
+      rst_x_n = 1'b0;
+      x_assert = u;
+      x_release = -1;
+      x_asserted();
+    end else if (!hold_x && rst_x_n === 1'b0) begin
+      rst_x_n = 1'b1;
+      x_release = u;
+      x_released(u);
+    end
+    if (hold_s && rst_s_n === 1'b1) begin
+      rst_s_n = 1'b0;
+      s_assert = u;
+    end else if (!hold_s && rst_s_n === 1'b0) begin
+      rst_s_n = 1'b1;
+      reopen_after(u);
+    end
+    if (hold_f && rst_f_n === 1'b1) begin
+      rst_f_n = 1'b0;
+      f_assert = u;
+      f_asserted();
+    end else if (!hold_f && rst_f_n === 1'b0) begin
+      rst_f_n = 1'b1;
+      f_released(u);
+    end
+    div_sync = 1'b0;
+    for (int i = 0; i < div_pulses.size(); i++)
+      if (div_pulses[i] == u)
+        div_sync = 1'b1;
+    if (div_sync && !rst_s_n && !rst_f_n && u >= s_assert + 3 && u >= f_assert + 3)
+      div_edge = u;
+  endfunction
+
+  function automatic void x_asserted();
+    sb.all_may_be_lost();
+    credits.clear();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      crd_queue_port[c].delete();
+      crd_queue_due[c].delete();
+      cl_second[c] = 1'b0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      port_last_launch[p] = -100;
+      pool_cluster[p].delete();
+      pool_tag[p].delete();
+      pool_uses[p].delete();
+    end
+    slot_parity = -1;
+  endfunction
+
+  function automatic void x_released(int u);
+    credits.clear();
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_open_timeout[p] = OPEN_TIMEOUT_RESET;
+      cfg_age_threshold[p] = AGE_THRESHOLD_RESET;
+    end
+    slot_parity = -1;
+    reopen_after(u);
+  endfunction
+
+  function automatic void reopen_after(int u);
+    reopen_deadline = u + REOPEN_CYCLES;
+    for (int p = 0; p < PORTS; p++)
+      reopened[p] = 1'b0;
+  endfunction
+
+  // the memory controller clears its count; fills that may sit in the buffer may be lost
+  function automatic void f_asserted();
+    int left;
+    for (int p = 0; p < PORTS; p++) begin
+      mc_credits[p] = 0;
+      fill_valid[p] = 1'b0;
+      left = fill_granted[p] - FILL_DEPTH;
+      if (left < 0)
+        left = 0;
+      sb.fills_may_be_lost(p, fill_base[p] + left);
+    end
+  endfunction
+
+  function automatic void f_released(int u);
+    for (int p = 0; p < PORTS; p++) begin
+      fill_base[p] = fills_sent[p];
+      fill_granted[p] = 0;
+    end
+    grant_deadline = u + GRANT_CYCLES;
+  endfunction
+
+  // clusters
+
+  function automatic void watch_clusters(int n, int u);
+    logic [19:0] side;
+    logic [127:0] data;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      side = cl_side[20*c +: 20];
+      data = cl_data[128*c +: 128];
+      if (!judging)
+        continue;
+      if (!rst_x_n) begin
+        cl_second[c] = 1'b0;
+        if (u >= x_assert + CLOSE_CYCLES && (side !== '0 || data !== '0))
+          fail($sformatf("cluster %0d: sideband %05h during a clk_x reset", c, side));
+      end else if (cl_second[c]) begin
+        cl_second[c] = 1'b0;
+        item_done(c, {side, data, cl_first_side[c], cl_first_data[c]}, cl_first_edge[c]);
+      end else if (side[0] === 1'b1) begin
+        cl_second[c] = 1'b1;
+        cl_first_side[c] = side;
+        cl_first_data[c] = data;
+        cl_first_edge[c] = n;
+      end else if (side !== '0 || data !== '0) begin
+        fail($sformatf("cluster %0d: idle beat with sideband %05h and data %032h", c, side, data));
+      end
+    end
+  endfunction
+
+  function automatic void item_done(int cluster, beats_t beats, int first_edge);
+    return_item_t item;
+    string message;
+    int kind;
+    int port;
+    item = decode(cluster, beats);
+    message = format_error(item, beats);
+    if (message != "") begin
+      fail($sformatf("cluster %0d, beat 0 at edge %0d: %s", cluster, first_edge, message));
+      return;
+    end
+    port = item.port;
+    kind = (item.full || item.mask != '0) ? KIND_READ : KIND_ACK;
+    if (port_last_launch[port] == first_edge - 2 && port_last_kind[port] != kind)
+      fail($sformatf("port %0d sends a read item and an acknowledgement in consecutive slots (edges %0d and %0d)",
+                     port, first_edge - 2, first_edge));
+    port_last_launch[port] = first_edge;
+    port_last_kind[port] = kind;
+    if (slot_parity < 0)
+      slot_parity = first_edge % 2;
+    else if (first_edge % 2 != slot_parity)
+      fail($sformatf("%s starts at edge %0d, off the slot phase of the other items", item_text(item), first_edge));
+    message = sb.check(item, first_edge);
+    if (message != "")
+      fail($sformatf("%s, beat 0 at edge %0d: %s", item_text(item), first_edge, message));
+    if (trace)
+      $display("  edge %0d: %s", first_edge, item_text(item));
+    message = credits.arrive(port, cluster, first_edge);
+    if (message != "")
+      fail($sformatf("beat 0 at edge %0d: %s", first_edge, message));
+    arrivals[port][cluster]++;
+    launches.push_back(first_edge);
+    crd_queue_port[cluster].push_back(port);
+    crd_queue_due[cluster].push_back(first_edge + 2 + crd_delay[cluster] + (crd_jitter > 0 ? rnd.below(crd_jitter + 1) : 0));
+  endfunction
+
+  function automatic void drive_credits(int u);
+    int port;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      crd_valid[c] = 1'b0;
+      crd_port[3*c +: 3] = 3'(rnd.next());
+      if (!rst_x_n)
+        continue;
+      if (crd_spurious[c] == u) begin
+        crd_valid[c] = 1'b1;
+        crd_port[3*c +: 3] = 3'(crd_spurious_port[c]);
+      end else if (crd_queue_port[c].size() > 0 &&
+                   ((!crd_hold[c] && crd_queue_due[c][0] <= u) || crd_force[c] == u)) begin
+        port = crd_queue_port[c].pop_front();
+        void'(crd_queue_due[c].pop_front());
+        crd_valid[c] = 1'b1;
+        crd_port[3*c +: 3] = 3'(port);
+        credits.give_back(port, c);
+        if (trace)
+          $display("  edge %0d: credit from cluster %0d to port %0d", u, c, port);
+      end
+    end
+  endfunction
+
+  // port outputs against the reset rules
+
+  function automatic void watch_ports(int u);
+    if (!judging)
+      return;
+    if ($isunknown(hit_ready))
+      fail($sformatf("hit_ready is unknown: %b", hit_ready));
+    if ($isunknown(fill_credit))
+      fail($sformatf("fill_credit is unknown: %b", fill_credit));
+    if (!rst_x_n && u >= x_assert + CLOSE_CYCLES) begin
+      if (hit_ready !== '0)
+        fail($sformatf("hit_ready %b during a clk_x reset", hit_ready));
+      if (fill_credit !== '0)
+        fail($sformatf("fill_credit %b during a clk_x reset", fill_credit));
+    end
+    if (!rst_s_n && u >= s_assert + CLOSE_CYCLES && hit_ready !== '0)
+      fail($sformatf("hit_ready %b during a clk_s reset", hit_ready));
+    if (!rst_f_n && u >= f_assert + CLOSE_CYCLES && fill_credit !== '0)
+      fail($sformatf("fill_credit %b during a clk_f reset", fill_credit));
+    if (reopen_deadline >= 0) begin
+      if (s_edge(u))
+        for (int p = 0; p < PORTS; p++)
+          if (hit_ready[p] === 1'b1)
+            reopened[p] = 1'b1;
+      if (u >= reopen_deadline) begin
+        if (rst_x_n && rst_s_n)
+          for (int p = 0; p < PORTS; p++)
+            if (!reopened[p])
+              fail($sformatf("port %0d: hit_ready still low %0d cycles after the release", p, REOPEN_CYCLES));
+        reopen_deadline = -1;
+      end
+    end
+    if (grant_deadline >= 0 && u >= grant_deadline) begin
+      if (rst_x_n && rst_f_n)
+        for (int p = 0; p < PORTS; p++)
+          if (fill_granted[p] < FILL_DEPTH)
+            fail($sformatf("port %0d: %0d initial fill credits %0d cycles after the release",
+                           p, fill_granted[p], GRANT_CYCLES));
+      grant_deadline = -1;
+    end
+    if (watch_ready && s_edge(u))
+      for (int p = 0; p < PORTS; p++)
+        if (hit_valid[p] && hit_ready[p] !== 1'b1)
+          fail($sformatf("port %0d: hit_ready low during interleaved partial replies", p));
+  endfunction
+
+  // slices
+
+  function automatic void drive_hits(int n, int u);
+    hit_packet_t packet;
+    if (s_edge(u)) begin
+      for (int p = 0; p < PORTS; p++)
+        if (hit_valid[p] && hit_ready[p] === 1'b1) begin
+          hit_took[p] = 1'b1;
+          hit_taken(p, hit_current[p], u);
+        end
+    end else if (s_edge(n)) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (hit_took[p]) begin
+          hit_took[p] = 1'b0;
+          hit_valid[p] = 1'b0;
+          hit_data[256*p +: 256] = rnd.wide();
+          hit_mask[32*p +: 32] = rnd.next();
+          hit_header[16*p +: 16] = 16'(rnd.next());
+        end
+        if (!hit_valid[p] && hit_queue[p].size() > 0 && ((n - div_edge) / 2) % hit_stride[p] == hit_stride_phase[p] &&
+            !(hit_idle_percent[p] > 0 && rnd.chance(hit_idle_percent[p]))) begin
+          packet = hit_queue[p].pop_front();
+          hit_current[p] = packet;
+          hit_valid[p] = 1'b1;
+          hit_header[16*p +: 16] = packet.header;
+          hit_data[256*p +: 256] = packet.data;
+          hit_mask[32*p +: 32] = packet.mask;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void hit_taken(int port, hit_packet_t packet, int at);
+    bit may_be_lost;
+    int cluster;
+    logic [10:0] tag;
+    partial_key entry;
+    may_be_lost = !rst_x_n || !rst_s_n;
+    cluster = header_cluster(packet.header);
+    tag = header_tag(packet.header);
+    take_edge[packet.serial] = at;
+    hits_taken[port]++;
+    last_hit_take[port] = at;
+    case (packet.action)
+      ACT_FULL: sb.expect_full(packet.serial, port, cluster, tag, packet.data, at, may_be_lost, 1'b0, -1);
+      ACT_ACK: sb.expect_ack(packet.serial, port, cluster, tag, at, may_be_lost);
+      ACT_PARTIAL: begin
+        entry = sb.key(port, cluster, tag);
+        entry.take(packet.reply, at, may_be_lost);
+      end
+      ACT_CONFIG: config_taken(port, packet, at);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void config_taken(int port, hit_packet_t packet, int at);
+    int address;
+    int value;
+    address = int'(packet.header[3:0]);
+    value = int'(packet.data[7:0]);
+    if (address < CLUSTERS)
+      credits.set_limit(port, address, value % 16, at);
+    else if (address == REG_AGE_THRESHOLD)
+      cfg_age_threshold[port] = value;
+    else if (address == REG_OPEN_TIMEOUT)
+      cfg_open_timeout[port] = value;
+  endfunction
+
+  // memory controller
+
+  function automatic void drive_fills(int n, int u);
+    fill_packet_t packet;
+    if (f_edge(u)) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (judging && rst_f_n && fill_credit[p] === 1'b1) begin
+          mc_credits[p]++;
+          fill_granted[p]++;
+          if (mc_credits[p] > FILL_DEPTH)
+            fail($sformatf("port %0d: the memory controller holds %0d fill credits for %0d places",
+                           p, mc_credits[p], FILL_DEPTH));
+        end
+        if (fill_valid[p])
+          fill_taken(p, fill_current[p], u);
+      end
+    end else if (f_edge(n)) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (fill_valid[p]) begin
+          fill_valid[p] = 1'b0;
+          fill_data[512*p +: 512] = {rnd.wide(), rnd.wide()};
+          fill_header[16*p +: 16] = 16'(rnd.next());
+        end
+        if (rst_f_n && !fill_pause[p] && mc_credits[p] > 0 && fill_queue[p].size() > 0) begin
+          packet = fill_queue[p].pop_front();
+          mc_credits[p]--;
+          fill_current[p] = packet;
+          fill_valid[p] = 1'b1;
+          fill_header[16*p +: 16] = packet.header;
+          fill_data[512*p +: 512] = packet.data;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void fill_taken(int port, fill_packet_t packet, int at);
+    bit may_be_lost;
+    int cluster;
+    logic [10:0] tag;
+    may_be_lost = !rst_f_n || (!rst_x_n && at < x_assert + 16);
+    cluster = header_cluster(packet.header);
+    tag = header_tag(packet.header);
+    sb.expect_full(packet.serial, port, cluster, fill_tag(tag, 0), packet.data[255:0], at,
+                   may_be_lost, 1'b1, fills_sent[port]);
+    sb.expect_full(packet.serial + 1, port, cluster, fill_tag(tag, 1), packet.data[511:256], at,
+                   may_be_lost, 1'b1, fills_sent[port]);
+    fills_sent[port]++;
+    take_edge[packet.serial] = at;
+    take_edge[packet.serial + 1] = at;
+  endfunction
+
+  // traffic
+
+  function automatic int take_serial(int count);
+    int serial;
+    serial = next_serial;
+    next_serial += count;
+    return serial;
+  endfunction
+
+  function automatic int random_cluster(int allowed);
+    int cluster;
+    cluster = rnd.below(CLUSTERS);
+    while (!allowed[cluster])
+      cluster = (cluster + 1) % CLUSTERS;
+    return cluster;
+  endfunction
+
+  function automatic int queue_full(int port, int cluster, int tag = -1);
+    hit_packet_t packet;
+    if (tag < 0) begin
+      tag = full_tag[port];
+      full_tag[port] = (full_tag[port] + 1) % 1024;
+    end
+    packet.header = make_header(KIND_READ, cluster, tag);
+    packet.data = rnd.wide();
+    packet.mask = '1;
+    packet.serial = take_serial(1);
+    packet.action = ACT_FULL;
+    packet.reply = -1;
+    hit_queue[port].push_back(packet);
+    return packet.serial;
+  endfunction
+
+  function automatic int queue_ack(int port, int cluster, int tag = -1);
+    hit_packet_t packet;
+    if (tag < 0) begin
+      tag = full_tag[port];
+      full_tag[port] = (full_tag[port] + 1) % 1024;
+    end
+    packet.header = make_header(KIND_ACK, cluster, tag);
+    packet.data = rnd.wide();
+    packet.mask = rnd.next();
+    packet.serial = take_serial(1);
+    packet.action = ACT_ACK;
+    packet.reply = -1;
+    hit_queue[port].push_back(packet);
+    return packet.serial;
+  endfunction
+
+  function automatic int next_partial_tag(int port);
+    int tag;
+    tag = 1024 + partial_tag[port];
+    partial_tag[port] = (partial_tag[port] + 1) % 1024;
+    return tag;
+  endfunction
+
+  function automatic int queue_partial(int port, int cluster, int tag, logic [31:0] mask);
+    hit_packet_t packet;
+    partial_key entry;
+    entry = sb.key(port, cluster, 11'(tag));
+    if (!entry.mask_safe(mask)) begin
+      fail($sformatf("bench: mask %08h would hide an earlier reply of port %0d tag %03h", mask, port, tag));
+      return -1;
+    end
+    packet.serial = take_serial(1);
+    packet.reply = entry.add(mask, packet.serial, rnd.wide());
+    packet.header = make_header(KIND_READ, cluster, tag);
+    packet.data = entry.datas[packet.reply];
+    packet.mask = mask;
+    packet.action = ACT_PARTIAL;
+    hit_queue[port].push_back(packet);
+    return packet.serial;
+  endfunction
+
+  function automatic logic [31:0] random_mask();
+    logic [31:0] mask;
+    int width;
+    int offset;
+    if (rnd.chance(50)) begin
+      width = rnd.range(1, 16);
+      offset = rnd.range(0, 32 - width);
+      mask = 32'(((64'd1 << width) - 64'd1) << offset);
+    end else begin
+      mask = rnd.next() & rnd.next();
+    end
+    if (mask == '0)
+      mask[rnd.below(32)] = 1'b1;
+    if (mask == '1)
+      mask[rnd.below(32)] = 1'b0;
+    return mask;
+  endfunction
+
+  function automatic void retire_key(int port, int index);
+    pool_cluster[port].delete(index);
+    pool_tag[port].delete(index);
+    pool_uses[port].delete(index);
+  endfunction
+
+  function automatic void open_key(int port, int allowed);
+    pool_cluster[port].push_back(random_cluster(allowed));
+    pool_tag[port].push_back(next_partial_tag(port));
+    pool_uses[port].push_back(0);
+  endfunction
+
+  // a partial reply to one of a few open keys of the port
+  function automatic int queue_random_partial(int port, int allowed);
+    int pick;
+    int serial;
+    logic [31:0] mask;
+    partial_key entry;
+    if (pool_tag[port].size() < 3 || rnd.chance(15))
+      open_key(port, allowed);
+    if (pool_tag[port].size() > 6)
+      retire_key(port, 0);
+    pick = rnd.below(pool_tag[port].size());
+    entry = sb.key(port, pool_cluster[port][pick], 11'(pool_tag[port][pick]));
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      mask = random_mask();
+      if (entry.mask_safe(mask)) begin
+        serial = queue_partial(port, pool_cluster[port][pick], pool_tag[port][pick], mask);
+        pool_uses[port][pick]++;
+        if (pool_uses[port][pick] >= 6)
+          retire_key(port, pick);
+        return serial;
+      end
+    end
+    retire_key(port, pick);
+    open_key(port, allowed);
+    pick = pool_tag[port].size() - 1;
+    pool_uses[port][pick]++;
+    return queue_partial(port, pool_cluster[port][pick], pool_tag[port][pick], random_mask());
+  endfunction
+
+  function automatic void queue_config(int port, int address, int value);
+    hit_packet_t packet;
+    packet.header = {2'(KIND_CONFIG), 3'(rnd.next()), 7'b0, 4'(address)};
+    packet.data = rnd.wide();
+    packet.data[7:0] = 8'(value);
+    packet.mask = rnd.next();
+    packet.serial = take_serial(1);
+    packet.action = ACT_CONFIG;
+    packet.reply = -1;
+    hit_queue[port].push_back(packet);
+  endfunction
+
+  // a reserved kind or a read reply without bytes: taken and discarded
+  function automatic void queue_dropped(int port, bit reserved);
+    hit_packet_t packet;
+    packet.header = make_header(reserved ? KIND_RESERVED : KIND_READ, rnd.below(CLUSTERS), rnd.below(2048));
+    packet.data = rnd.wide();
+    packet.mask = reserved ? rnd.next() : '0;
+    packet.serial = take_serial(1);
+    packet.action = ACT_DROP;
+    packet.reply = -1;
+    hit_queue[port].push_back(packet);
+  endfunction
+
+  // the header kind of a fill is ignored, so it is random
+  function automatic int queue_fill(int port, int cluster);
+    fill_packet_t packet;
+    packet.header = {2'(rnd.next()), 3'(cluster), 11'(fill_tag_next[port] + rnd.below(2))};
+    fill_tag_next[port] = (fill_tag_next[port] + 2) % 1024;
+    packet.data = {rnd.wide(), rnd.wide()};
+    packet.serial = take_serial(2);
+    fill_queue[port].push_back(packet);
+    return packet.serial;
+  endfunction
+
+  function automatic void queue_mixed(int port, int count, int allowed, int percent_ack, int percent_partial,
+                                      int percent_dropped, int percent_fill);
+    int roll;
+    for (int i = 0; i < count; i++) begin
+      roll = rnd.below(100);
+      if (roll < percent_ack)
+        void'(queue_ack(port, random_cluster(allowed)));
+      else if (roll < percent_ack + percent_partial)
+        void'(queue_random_partial(port, allowed));
+      else if (roll < percent_ack + percent_partial + percent_dropped)
+        queue_dropped(port, rnd.chance(50));
+      else
+        void'(queue_full(port, random_cluster(allowed)));
+      if (rnd.chance(percent_fill))
+        void'(queue_fill(port, random_cluster(allowed)));
+    end
+  endfunction
+
+  // waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_x);
+  endtask
+
+  task automatic wait_until_edge(int at);
+    while (cycle < at)
+      @(posedge clk_x);
+  endtask
+
+  function automatic bit port_idle(int port);
+    return hit_queue[port].size() == 0 && !hit_valid[port] && fill_queue[port].size() == 0 && !fill_valid[port];
+  endfunction
+
+  function automatic bit all_idle();
+    for (int p = 0; p < PORTS; p++)
+      if (!port_idle(p))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_port_sent(int port, int limit);
+    int start;
+    start = cycle;
+    while (!port_idle(port) && cycle - start < limit)
+      @(posedge clk_x);
+    if (!port_idle(port))
+      fail($sformatf("port %0d: packets still unsent after %0d cycles", port, limit));
+  endtask
+
+  task automatic wait_taken(int serial, int limit);
+    int start;
+    start = cycle;
+    while (!take_edge.exists(serial) && cycle - start < limit)
+      @(posedge clk_x);
+    if (!take_edge.exists(serial))
+      fail($sformatf("packet %0d not taken within %0d cycles", serial, limit));
+  endtask
+
+  task automatic wait_returned(int serial, int limit);
+    int start;
+    start = cycle;
+    while (!sb.launch_of.exists(serial) && cycle - start < limit)
+      @(posedge clk_x);
+    if (!sb.launch_of.exists(serial))
+      fail($sformatf("packet %0d (taken at edge %0d) not returned within %0d cycles",
+                     serial, taken_at(serial), limit));
+  endtask
+
+  task automatic wait_arrivals(int port, int cluster, int count, int limit);
+    int start;
+    start = cycle;
+    while (arrivals[port][cluster] < count && cycle - start < limit)
+      @(posedge clk_x);
+    if (arrivals[port][cluster] < count)
+      fail($sformatf("port %0d: %0d items reached cluster %0d, expected %0d", port, arrivals[port][cluster],
+                     cluster, count));
+  endtask
+
+  task automatic drain(int limit);
+    int start;
+    start = cycle;
+    while ((!all_idle() || sb.waiting(1'b0) > 0) && cycle - start < limit && errors < ERROR_LIMIT)
+      @(posedge clk_x);
+    if (!all_idle())
+      fail("packets still unsent at the end");
+    if (sb.waiting(1'b0) > 0) begin
+      fail($sformatf("%0d items taken but not returned %0d cycles later", sb.waiting(1'b0), cycle - start));
+      sb.list_missing(10);
+    end
+  endtask
+
+  // Hold the cluster's credits, offer more items than the limit and count
+  // how many get through.
+  task automatic count_case(int port, int cluster, int expected);
+    int already;
+    crd_hold[cluster] = 1'b1;
+    already = arrivals[port][cluster];
+    for (int i = 0; i < expected + 2; i++)
+      void'(queue_full(port, cluster));
+    wait_arrivals(port, cluster, already + expected, 200);
+    wait_cycles(40);
+    if (arrivals[port][cluster] - already != expected)
+      fail($sformatf("port %0d: %0d items reached cluster %0d against a limit of %0d", port,
+                     arrivals[port][cluster] - already, cluster, expected));
+    crd_hold[cluster] = 1'b0;
+  endtask
+
+  function automatic real rate(int first, int last);
+    int count;
+    count = 0;
+    foreach (launches[i])
+      if (launches[i] >= first && launches[i] < last)
+        count++;
+    return (count * real'(SECTOR_BYTES)) / ((last - first) * period_ns);
+  endfunction
+
+  // An item refused at the allocator can be passed only by the items of its
+  // port and cluster that were picked before the refusal was known.
+  function automatic void check_order(string what, int serials[$]);
+    int worst;
+    int count;
+    worst = 0;
+    for (int i = 0; i < serials.size(); i++) begin
+      count = 0;
+      for (int j = i + 1; j < serials.size(); j++)
+        if (launch(serials[j]) < launch(serials[i]))
+          count++;
+      if (count > worst)
+        worst = count;
+    end
+    if (worst > OVERTAKE_LIMIT) begin
+      fail($sformatf("%s: an item was passed by %0d younger items of its port and cluster", what, worst));
+      if (trace)
+        foreach (serials[i])
+          $display("    item %0d taken at edge %0d left at edge %0d", serials[i], taken_at(serials[i]),
+                   launch(serials[i]));
+    end
+  endfunction
+
+  function automatic void check_timeout(int serial, int timeout);
+    int cycles;
+    cycles = launch(serial) + 1 - taken_at(serial);
+    if (cycles < timeout + 6 || cycles > timeout + 18)
+      fail($sformatf("a lone partial reply came back %0d cycles after it was taken, open_timeout %0d",
+                     cycles, timeout));
+  endfunction
+
+  // run start and end
+
+  task automatic power_on();
+    div_pulses.push_back(8);
+    wait_until_edge(23);
+    judging = 1'b1;
+    wait_until_edge(39);
+    hold_x = 1'b0;
+    hold_s = 1'b0;
+    hold_f = 1'b0;
+    wait_until_edge(70);
+  endtask
+
+  function automatic bit settled();
+    for (int c = 0; c < CLUSTERS; c++)
+      if (crd_queue_port[c].size() > 0)
+        return 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      if (mc_credits[p] != FILL_DEPTH)
+        return 1'b0;
+    return credits.total() == 0;
+  endfunction
+
+  task automatic finish_run();
+    int start;
+    for (int c = 0; c < CLUSTERS; c++)
+      crd_hold[c] = 1'b0;
+    start = cycle;
+    while (!settled() && cycle - start < 300)
+      @(posedge clk_x);
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++)
+      if (mc_credits[p] != FILL_DEPTH)
+        fail($sformatf("port %0d: the memory controller ends with %0d fill credits, expected %0d", p,
+                       mc_credits[p], FILL_DEPTH));
+    if (credits.total() != 0)
+      fail($sformatf("%0d credits never returned", credits.total()));
+    conclude();
+  endtask
+
+  function automatic void conclude();
+    int total_hits;
+    int total_fills;
+    if (concluded)
+      return;
+    concluded = 1'b1;
+    total_hits = 0;
+    total_fills = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      total_hits += hits_taken[p];
+      total_fills += fills_sent[p];
+    end
+    $display("  %0d hits and %0d fills taken, %0d items returned", total_hits, total_fills, sb.returned_items);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $error("bench failed");
+    end
+    $finish;
+  endfunction
+
+  always @(posedge clk_x)
+    if (started && !concluded && (errors >= ERROR_LIMIT || cycle >= watchdog_limit)) begin
+      if (cycle >= watchdog_limit)
+        fail($sformatf("watchdog: test %s still running at edge %0d", test_name, cycle));
+      conclude();
+    end
+
+  // tests
+
+  task automatic test_smoke();
+    int first[PORTS];
+    int second[PORTS];
+    int tag;
+    for (int p = 0; p < PORTS; p++) begin
+      hit_idle_percent[p] = 20;
+      void'(queue_full(p, p));
+      void'(queue_full(p, (p + 1) % CLUSTERS));
+      void'(queue_ack(p, (p + 2) % CLUSTERS));
+      void'(queue_ack(p, (p + 3) % CLUSTERS));
+      tag = next_partial_tag(p);
+      first[p] = queue_partial(p, (p + 4) % CLUSTERS, tag, 32'h0000_00ff);
+      second[p] = queue_partial(p, (p + 4) % CLUSTERS, tag, 32'h00ff_0000);
+      queue_dropped(p, 1'b0);
+      queue_dropped(p, 1'b1);
+      queue_config(p, 12, 0);
+      queue_config(p, 15, 0);
+      queue_config(p, (p + 5) % CLUSTERS, CREDIT_LIMIT_RESET);
+      void'(queue_fill(p, (p + 6) % CLUSTERS));
+      void'(queue_full(p, (p + 7) % CLUSTERS));
+    end
+    drain(2000);
+    for (int p = 0; p < PORTS; p++)
+      if (launch(first[p]) != launch(second[p]))
+        fail($sformatf("port %0d: two partial replies to one open sector came back apart", p));
+  endtask
+
+  task automatic test_workload();
+    int first;
+    int last;
+    real gbps;
+    for (int c = 0; c < CLUSTERS; c++)
+      crd_delay[c] = 6;
+    for (int i = 0; i < 360; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(queue_full(p, (p + i) % CLUSTERS));
+    drain(3000);
+    first = launches[0] + 40;
+    last = launches[launches.size() - 1] - 40;
+    if ((last - first) % 2 != 0)
+      last--;
+    gbps = rate(first, last);
+    $display("FIGURE throughput_gbps %0.2f", gbps);
+    $display("  steady part from edge %0d to %0d", first, last);
+    if (gbps < THROUGHPUT_LIMIT)
+      fail($sformatf("sustained return %0.2f GB/s, below %0.1f", gbps, THROUGHPUT_LIMIT));
+  endtask
+
+  // A clk_x reset alone, released one cycle off the last release, moves the
+  // slot phase against clk_s.
+  task automatic shift_slot_phase();
+    int previous;
+    previous = x_release;
+    hold_x = 1'b1;
+    wait_cycles(24);
+    while ((cycle + 1 - previous) % 2 == 0)
+      @(posedge clk_x);
+    hold_x = 1'b0;
+    wait_cycles(40);
+  endtask
+
+  task automatic measure_credit(int port, int cluster, inout int worst);
+    int serials[10];
+    int already;
+    int at;
+    int cycles;
+    crd_hold[cluster] = 1'b1;
+    already = arrivals[port][cluster];
+    for (int i = 0; i < 10; i++)
+      serials[i] = queue_full(port, cluster);
+    wait_arrivals(port, cluster, already + CREDIT_LIMIT_RESET, 200);
+    wait_taken(serials[9], 100);
+    wait_cycles(20);
+    for (int phase = 0; phase < 2; phase++) begin
+      at = cycle + 4;
+      if (at % 2 != phase)
+        at++;
+      crd_force[cluster] = at;
+      wait_returned(serials[8 + phase], 60);
+      cycles = launch(serials[8 + phase]) - 4 - at;
+      $display("  credit to port %0d at edge %0d: latency %0d cycles", port, at, cycles);
+      if (cycles > worst)
+        worst = cycles;
+      wait_cycles(4);
+    end
+    crd_force[cluster] = -1;
+    crd_hold[cluster] = 1'b0;
+  endtask
+
+  task automatic test_latency();
+    int worst_hit;
+    int worst_credit;
+    int serial;
+    int cycles;
+    worst_hit = 0;
+    worst_credit = 0;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        shift_slot_phase();
+      for (int p = 0; p < PORTS; p++) begin
+        serial = queue_full(p, (p + 3 + round) % CLUSTERS);
+        wait_returned(serial, 100);
+        cycles = launch(serial) + 1 - taken_at(serial);
+        $display("  hit on port %0d taken at edge %0d: last beat %0d cycles later", p, taken_at(serial), cycles);
+        if (cycles > worst_hit)
+          worst_hit = cycles;
+        wait_cycles(4);
+      end
+      measure_credit(round == 0 ? 1 : 6, round == 0 ? 3 : 0, worst_credit);
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst_hit);
+    $display("FIGURE credit_latency_cycles %0d", worst_credit);
+    if (worst_hit > HIT_LATENCY_LIMIT)
+      fail($sformatf("hit latency %0d cycles, above %0d", worst_hit, HIT_LATENCY_LIMIT));
+    if (worst_credit > CREDIT_LATENCY_LIMIT)
+      fail($sformatf("credit latency %0d cycles, above %0d", worst_credit, CREDIT_LATENCY_LIMIT));
+    drain(500);
+  endtask
+
+  task automatic test_random();
+    int first;
+    int last;
+    int cluster;
+    real gbps;
+    int streams[PORTS*CLUSTERS][$];
+    for (int c = 0; c < CLUSTERS; c++)
+      crd_delay[c] = rnd.range(3, 12);
+    crd_jitter = 4;
+    for (int i = 0; i < 240; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        cluster = rnd.below(CLUSTERS);
+        streams[p*CLUSTERS + cluster].push_back(queue_full(p, cluster));
+      end
+    drain(6000);
+    for (int s = 0; s < PORTS*CLUSTERS; s++)
+      check_order($sformatf("port %0d to cluster %0d", s / CLUSTERS, s % CLUSTERS), streams[s]);
+    first = launches[0] + 40;
+    last = last_hit_take[0];
+    for (int p = 1; p < PORTS; p++)
+      if (last_hit_take[p] < last)
+        last = last_hit_take[p];
+    if (last - first < 100)
+      last = launches[launches.size() - 1];
+    if ((last - first) % 2 != 0)
+      last--;
+    gbps = rate(first, last);
+    $display("FIGURE random_throughput_gbps %0.2f", gbps);
+    $display("  steady part from edge %0d to %0d", first, last);
+  endtask
+
+  task automatic test_partial();
+    int tags[CLUSTERS];
+    int serial_a;
+    int serial_b;
+    int serial_c;
+    int serial_d;
+    int tag;
+    int lone[2];
+    int again[2];
+    // interleaved replies to eight sectors on every port at full rate
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 8; k++)
+        tags[k] = next_partial_tag(p);
+      for (int r = 0; r < 4; r++)
+        for (int k = 0; k < 8; k++)
+          void'(queue_partial(p, (p + k) % CLUSTERS, tags[k], 32'h0000_00ff << (8 * r)));
+    end
+    watch_ready = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      wait_port_sent(p, 400);
+    watch_ready = 1'b0;
+    drain(1000);
+
+    // overlapping bytes in one sector: the later reply wins
+    tag = next_partial_tag(3);
+    serial_a = queue_partial(3, 2, tag, 32'h0000_00ff);
+    serial_b = queue_partial(3, 2, tag, 32'h0000_0ff0);
+    serial_c = queue_partial(3, 2, tag, 32'h0000_ff00);
+    drain(200);
+    if (launch(serial_a) != launch(serial_b) || launch(serial_b) != launch(serial_c))
+      fail("three overlapping replies to one open sector came back apart");
+
+    // two halves complete a sector, which leaves as a full sector
+    tag = next_partial_tag(3);
+    serial_a = queue_partial(3, 4, tag, 32'h0000_ffff);
+    serial_b = queue_partial(3, 4, tag, 32'hffff_0000);
+    drain(200);
+    if (launch(serial_a) != launch(serial_b) || !returned_full(serial_b))
+      fail("two replies that fill a sector did not come back as one full sector");
+
+    // a full reply and an acknowledgement with the key of an open sector bypass it
+    tag = next_partial_tag(4);
+    serial_a = queue_partial(4, 1, tag, 32'h0000_000f);
+    serial_b = queue_full(4, 1, tag);
+    serial_c = queue_ack(4, 1, tag);
+    serial_d = queue_partial(4, 1, tag, 32'h0000_0f00);
+    drain(200);
+    if (launch(serial_a) != launch(serial_d))
+      fail("a full reply or an acknowledgement split an open sector");
+    if (launch(serial_b) == launch(serial_a) || launch(serial_c) == launch(serial_a))
+      fail("a full reply or an acknowledgement merged into an open sector");
+
+    // a lone reply closes on its timeout, and a later reply opens a new sector
+    for (int i = 0; i < 2; i++) begin
+      tag = next_partial_tag(5 + i);
+      lone[i] = queue_partial(5 + i, 6, tag, random_mask());
+      wait_returned(lone[i], 100);
+      check_timeout(lone[i], cfg_open_timeout[5 + i]);
+      again[i] = queue_partial(5 + i, 6, tag, random_mask());
+      wait_returned(again[i], 100);
+      if (launch(again[i]) == launch(lone[i]))
+        fail("a reply after its sector closed did not open a new one");
+    end
+
+    // random overlapping replies mixed with full sectors, fills and acknowledgements
+    for (int p = 0; p < PORTS; p++) begin
+      hit_idle_percent[p] = 25;
+      queue_mixed(p, 80, ALL_CLUSTERS, 5, 70, 3, 10);
+    end
+    drain(3000);
+  endtask
+
+  task automatic lower_limit_case(int port, int cluster);
+    int already;
+    crd_hold[cluster] = 1'b1;
+    already = arrivals[port][cluster];
+    for (int i = 0; i < CREDIT_LIMIT_RESET; i++)
+      void'(queue_full(port, cluster));
+    wait_arrivals(port, cluster, already + CREDIT_LIMIT_RESET, 200);
+    queue_config(port, cluster, 2);
+    for (int i = 0; i < 6; i++)
+      void'(queue_full(port, cluster));
+    wait_port_sent(port, 100);
+    wait_cycles(40);
+    if (arrivals[port][cluster] != already + CREDIT_LIMIT_RESET)
+      fail("an item left while its count was above the lowered limit");
+    // seven returns bring the count from 8 to 1, under the new limit of 2
+    for (int i = 0; i < 7; i++) begin
+      crd_force[cluster] = cycle + 2;
+      wait_cycles(16);
+    end
+    wait_cycles(30);
+    if (arrivals[port][cluster] != already + CREDIT_LIMIT_RESET + 1)
+      fail($sformatf("%0d items left once the count was under the lowered limit, expected 1",
+                     arrivals[port][cluster] - already - CREDIT_LIMIT_RESET));
+    queue_config(port, cluster, CREDIT_LIMIT_RESET);
+    crd_force[cluster] = -1;
+    crd_hold[cluster] = 1'b0;
+  endtask
+
+  task automatic spurious_case(int port, int cluster);
+    int start;
+    start = cycle;
+    while (crd_queue_port[cluster].size() > 0 && cycle - start < 200)
+      @(posedge clk_x);
+    wait_cycles(10);
+    crd_spurious_port[cluster] = port;
+    crd_spurious[cluster] = cycle + 2;
+    wait_cycles(3);
+    crd_spurious[cluster] = cycle + 2;
+    wait_cycles(3);
+    count_case(port, cluster, CREDIT_LIMIT_RESET);
+  endtask
+
+  task automatic timeout_case(int port);
+    int serial;
+    int lone;
+    queue_config(port, REG_OPEN_TIMEOUT, 8);
+    wait_port_sent(port, 50);
+    wait_cycles(10);
+    serial = queue_partial(port, 0, next_partial_tag(port), random_mask());
+    wait_returned(serial, 100);
+    check_timeout(serial, 8);
+    queue_config(port, REG_OPEN_TIMEOUT, 0);
+    wait_port_sent(port, 50);
+    wait_cycles(10);
+    lone = queue_partial(port, 0, next_partial_tag(port), random_mask());
+    wait_cycles(150);
+    if (launch(lone) >= 0)
+      fail("a partial sector closed although open_timeout is 0");
+    // seven more sectors displace it whatever OPEN_SECTORS is
+    for (int k = 0; k < 7; k++)
+      void'(queue_partial(port, 0, next_partial_tag(port), random_mask()));
+    wait_port_sent(port, 100);
+    wait_returned(lone, 60);
+    queue_config(port, REG_OPEN_TIMEOUT, OPEN_TIMEOUT_RESET);
+  endtask
+
+  // A backlog of reads from hits and fills, with one acknowledgement among
+  // them. Without aging the acknowledgement waits until no read is eligible.
+  task automatic age_case(int port, int threshold);
+    int targets[5];
+    int reads[$];
+    int ack;
+    int serial;
+    int later;
+    targets = '{1, 2, 3, 4, 7};
+    queue_config(port, REG_AGE_THRESHOLD, threshold);
+    wait_port_sent(port, 50);
+    wait_cycles(10);
+    for (int c = 0; c < CLUSTERS; c++)
+      crd_delay[c] = 4;
+    ack = -1;
+    for (int i = 0; i < 60; i++) begin
+      if (i == 10)
+        ack = queue_ack(port, 3);
+      serial = queue_full(port, targets[i % 5]);
+      reads.push_back(serial);
+    end
+    for (int i = 0; i < 30; i++)
+      void'(queue_fill(port, targets[i % 5]));
+    wait_port_sent(port, 600);
+    wait_returned(ack, 600);
+    foreach (reads[i])
+      wait_returned(reads[i], 300);
+    later = 0;
+    foreach (reads[i]) begin
+      if (launch(reads[i]) > launch(ack))
+        later++;
+      if (threshold == 0 && taken_at(reads[i]) <= launch(ack) - 40 && launch(reads[i]) > launch(ack))
+        fail($sformatf("with aging off an acknowledgement went ahead of an eligible read taken at edge %0d",
+                       taken_at(reads[i])));
+    end
+    $display("  age threshold %0d: acknowledgement taken at edge %0d left at edge %0d, %0d reads after it",
+             threshold, taken_at(ack), launch(ack), later);
+    if (threshold != 0 && later == 0)
+      fail("an aged acknowledgement waited until every read had gone");
+  endtask
+
+  task automatic test_config();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 10; i++)
+        void'(queue_fill(p, rnd.below(CLUSTERS)));
+      for (int i = 0; i < 20; i++)
+        void'(queue_full(p, rnd.below(CLUSTERS)));
+    end
+    drain(2000);
+    fork
+      lower_limit_case(2, 5);
+      spurious_case(3, 6);
+      timeout_case(4);
+      begin
+        age_case(6, 0);
+        age_case(6, 8);
+        queue_config(6, REG_AGE_THRESHOLD, AGE_THRESHOLD_RESET);
+      end
+    join
+    drain(2000);
+  endtask
+
+  // One bank filled with entries of a cluster at zero credits while hits
+  // stream through the other.
+  task automatic bank_full_case();
+    int targets[4];
+    int serials[$];
+    int already;
+    targets = '{0, 1, 2, 5};
+    already = arrivals[1][3];
+    queue_config(1, 3, 0);
+    for (int i = 0; i < ENTRIES - 1; i++)
+      void'(queue_full(1, 3));
+    wait_port_sent(1, 600);
+    wait_cycles(30);
+    for (int i = 0; i < 24; i++) begin
+      serials.push_back(queue_full(1, targets[i % 4]));
+      if (i % 8 == 3)
+        serials.push_back(queue_ack(1, targets[i % 4]));
+    end
+    wait_port_sent(1, 800);
+    foreach (serials[i])
+      wait_returned(serials[i], 400);
+    if (arrivals[1][3] != already)
+      fail("an item left for a cluster whose credit limit is 0");
+    crd_delay[3] = 2;
+    queue_config(1, 3, CREDIT_LIMIT_RESET);
+  endtask
+
+  task automatic aged_ack_case();
+    int targets[6];
+    int stream[$];
+    int already;
+    int ack;
+    int at;
+    int waiting_reads;
+    targets = '{0, 1, 2, 3, 5, 6};
+    crd_hold[7] = 1'b1;
+    already = arrivals[5][7];
+    for (int i = 0; i < CREDIT_LIMIT_RESET; i++)
+      void'(queue_full(5, 7));
+    wait_arrivals(5, 7, already + CREDIT_LIMIT_RESET, 300);
+    ack = queue_ack(5, 7);
+    wait_taken(ack, 100);
+    for (int i = 0; i < 150; i++)
+      stream.push_back(queue_full(5, targets[i % 6]));
+    for (int i = 0; i < 40; i++)
+      void'(queue_fill(5, targets[i % 6]));
+    wait_until_edge(taken_at(ack) + AGE_TICK_CYCLES * AGE_THRESHOLD_RESET + 34);
+    at = cycle + 2;
+    crd_force[7] = at;
+    wait_returned(ack, 60);
+    waiting_reads = 0;
+    foreach (stream[i])
+      if (launch(stream[i]) < 0 || launch(stream[i]) > launch(ack))
+        waiting_reads++;
+    $display("  aged acknowledgement left %0d cycles after its credit, %0d reads still waiting",
+             launch(ack) - at, waiting_reads);
+    if (launch(ack) - at > 12)
+      fail($sformatf("an aged acknowledgement left %0d cycles after its credit came back", launch(ack) - at));
+    if (waiting_reads == 0)
+      fail("bench: no read was waiting when the aged acknowledgement left");
+    crd_force[7] = -1;
+    crd_hold[7] = 1'b0;
+  endtask
+
+  task automatic aged_order_case();
+    int targets[6];
+    int already;
+    int older;
+    int younger;
+    targets = '{0, 1, 2, 3, 5, 6};
+    queue_config(6, REG_AGE_THRESHOLD, 8);
+    crd_hold[4] = 1'b1;
+    already = arrivals[6][4];
+    for (int i = 0; i < CREDIT_LIMIT_RESET; i++)
+      void'(queue_full(6, 4));
+    wait_arrivals(6, 4, already + CREDIT_LIMIT_RESET, 300);
+    older = queue_full(6, 4);
+    wait_taken(older, 100);
+    // 260 arrivals between the two, more than an 8-bit stamp can order
+    for (int i = 0; i < 150; i++)
+      void'(queue_full(6, targets[i % 6]));
+    for (int i = 0; i < 55; i++)
+      void'(queue_fill(6, targets[i % 6]));
+    wait_port_sent(6, 1200);
+    younger = queue_full(6, 4);
+    wait_taken(younger, 100);
+    wait_cycles(60);
+    crd_force[4] = cycle + 2;
+    wait_returned(older, 40);
+    if (launch(younger) >= 0 && launch(younger) <= launch(older))
+      fail("of two aged entries the younger one left first");
+    wait_cycles(10);
+    crd_force[4] = cycle + 2;
+    wait_returned(younger, 40);
+    $display("  entries %0d and %0d, taken at edges %0d and %0d, left at edges %0d and %0d",
+             older, younger, taken_at(older), taken_at(younger), launch(older), launch(younger));
+    crd_force[4] = -1;
+    crd_hold[4] = 1'b0;
+    queue_config(6, REG_AGE_THRESHOLD, AGE_THRESHOLD_RESET);
+  endtask
+
+  task automatic test_starve();
+    fork
+      bank_full_case();
+      aged_ack_case();
+      aged_order_case();
+    join
+    drain(2000);
+  endtask
+
+  task automatic test_contend();
+    int streams[PORTS][$];
+    int own[$];
+    int rival[$];
+    int winner;
+    int replayed;
+    int cycles;
+    // four ports on one cluster, the others on their own
+    for (int i = 0; i < 40; i++)
+      for (int p = 0; p < PORTS; p++)
+        streams[p].push_back(queue_full(p, p < 4 ? 0 : p));
+    drain(3000);
+    for (int p = 0; p < 4; p++)
+      check_order($sformatf("port %0d to cluster 0", p), streams[p]);
+
+    // The counterexample of the replay rule: port 0 streams to cluster 1
+    // while port 1 asks every other slot, at both alignments.
+    for (int phase = 0; phase < 2; phase++) begin
+      own.delete();
+      rival.delete();
+      hit_stride[1] = 2;
+      hit_stride_phase[1] = phase;
+      for (int i = 0; i < 40; i++)
+        own.push_back(queue_full(0, 1));
+      for (int i = 0; i < 20; i++)
+        rival.push_back(queue_full(1, 1));
+      drain(2000);
+      check_order("port 0 against a rival every other slot", own);
+      check_order("a rival every other slot", rival);
+      hit_stride[1] = 1;
+      hit_stride_phase[1] = 0;
+    end
+
+    // Port 0 is granted last, then each of seven rivals sends one item timed
+    // to meet a request of port 0's next item. A refused item is eligible
+    // again at P+5, so it asks again eight cycles after its last request.
+    winner = queue_full(0, 1);
+    wait_returned(winner, 100);
+    wait_cycles(10);
+    replayed = queue_full(0, 1);
+    void'(queue_full(1, 1));
+    wait_taken(replayed, 20);
+    for (int r = 2; r < PORTS; r++) begin
+      wait_until_edge(taken_at(replayed) + 8 * (r - 1) - 2);
+      void'(queue_full(r, 1));
+    end
+    wait_returned(replayed, 200);
+    cycles = launch(replayed) + 1 - taken_at(replayed);
+    $display("  item against seven rivals left %0d cycles after it was taken", cycles);
+    if (cycles > HIT_LATENCY_LIMIT + 7 * 8)
+      fail($sformatf("a refused item waited %0d cycles against seven rivals", cycles));
+    drain(2000);
+  endtask
+
+  task automatic wrong_div_pulse(int offset);
+    int at;
+    at = cycle + 3;
+    while ((at - div_edge) % 4 != offset)
+      at++;
+    div_pulses.push_back(at);
+    $display("  div_sync pulse at edge %0d, %0d edges off the clk_f phase", at, offset);
+  endtask
+
+  task automatic test_divsync();
+    for (int p = 0; p < PORTS; p++) begin
+      hit_idle_percent[p] = 10;
+      queue_mixed(p, 150, ALL_CLUSTERS, 10, 30, 5, 20);
+    end
+    wait_cycles(100);
+    wrong_div_pulse(1);
+    wait_cycles(120);
+    wrong_div_pulse(2);
+    wait_cycles(120);
+    wrong_div_pulse(3);
+    drain(3000);
+  endtask
+
+  task automatic test_reset_x();
+    // settings that the reset must return to their reset values
+    queue_config(0, REG_OPEN_TIMEOUT, 0);
+    queue_config(1, 2, 3);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_sent(p, 50);
+      queue_mixed(p, 120, ALL_CLUSTERS, 10, 20, 5, 15);
+    end
+    // two ports keep their fill credits to spend during the reset
+    fill_pause[3] = 1'b1;
+    fill_pause[6] = 1'b1;
+    crd_hold[4] = 1'b1;
+    crd_hold[5] = 1'b1;
+    wait_cycles(80 + rnd.below(20));
+    if (mc_credits[3] != FILL_DEPTH || mc_credits[6] != FILL_DEPTH)
+      fail("bench: ports 3 and 6 do not hold both fill credits already the reset");
+    hold_x = 1'b1;
+    wait_cycles(2);
+    void'(queue_fill(3, 2));
+    void'(queue_fill(3, 5));
+    void'(queue_fill(6, 1));
+    void'(queue_fill(6, 7));
+    wait_until_edge(x_assert + 12);
+    wrong_div_pulse(1);
+    wait_until_edge(x_assert + 16);
+    fill_pause[3] = 1'b0;
+    fill_pause[6] = 1'b0;
+    crd_hold[4] = 1'b0;
+    crd_hold[5] = 1'b0;
+    wait_until_edge(x_assert + 39);
+    // a credit in the first cycle after the release, at a count of zero, is ignored
+    crd_spurious_port[7] = 2;
+    crd_spurious[7] = cycle + 1;
+    hold_x = 1'b0;
+    drain(4000);
+    count_case(1, 2, CREDIT_LIMIT_RESET);
+    count_case(2, 7, CREDIT_LIMIT_RESET);
+    count_case(4, 4, CREDIT_LIMIT_RESET);
+    begin
+      int serial;
+      serial = queue_partial(0, 1, next_partial_tag(0), random_mask());
+      wait_returned(serial, 100);
+      check_timeout(serial, OPEN_TIMEOUT_RESET);
+    end
+  endtask
+
+  // Items from port 2 to cluster 1 wait on its credits while the reset runs.
+  // A credit returned in the first cycle after the release lets the next one go.
+  int first_serials[10];
+
+  task automatic first_credit_case();
+    crd_hold[1] = 1'b1;
+    for (int i = 0; i < 10; i++)
+      first_serials[i] = queue_full(2, 1);
+  endtask
+
+  task automatic check_first_credit(int at);
+    wait_returned(first_serials[8], 40);
+    if (launch(first_serials[8]) - 4 - at > CREDIT_LATENCY_LIMIT)
+      fail($sformatf("a credit returned in the first cycle after the release took %0d cycles",
+                     launch(first_serials[8]) - 4 - at));
+    crd_force[1] = -1;
+    crd_hold[1] = 1'b0;
+  endtask
+
+  task automatic test_reset_s();
+    int at;
+    queue_config(4, 6, 2);
+    wait_port_sent(4, 50);
+    first_credit_case();
+    for (int p = 0; p < PORTS; p++)
+      if (p != 2)
+        queue_mixed(p, 100, BUT_CLUSTER_1, 10, 20, 5, 15);
+    wait_cycles(60 + rnd.below(20));
+    hold_s = 1'b1;
+    wait_until_edge(s_assert + 29);
+    at = cycle + 1;
+    crd_force[1] = at;
+    hold_s = 1'b0;
+    check_first_credit(at);
+    drain(4000);
+    count_case(4, 6, 2);
+    queue_config(4, 6, CREDIT_LIMIT_RESET);
+  endtask
+
+  task automatic test_reset_f();
+    int at;
+    int hits_before;
+    int hits_during;
+    first_credit_case();
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 2)
+        queue_mixed(p, 100, BUT_CLUSTER_1, 10, 20, 5, 0);
+      for (int i = 0; i < 16; i++)
+        void'(queue_fill(p, p == 2 ? 0 : rnd.below(CLUSTERS)));
+    end
+    wait_cycles(60 + rnd.below(20));
+    hold_f = 1'b1;
+    wait_cycles(1);
+    hits_before = 0;
+    foreach (hits_taken[p])
+      hits_before += hits_taken[p];
+    wait_until_edge(f_assert + 29);
+    hits_during = -hits_before;
+    foreach (hits_taken[p])
+      hits_during += hits_taken[p];
+    if (hits_during == 0)
+      fail("no hit was taken during a clk_f reset");
+    at = cycle + 1;
+    crd_force[1] = at;
+    hold_f = 1'b0;
+    check_first_credit(at);
+    drain(4000);
+  endtask
+
+  // main
+
+  initial begin
+    int hash;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    hash = 0;
+    for (int i = 0; i < test_name.len(); i++)
+      hash = hash * 31 + int'(test_name[i]);
+    rnd = new(seed * 7919 + hash);
+    sb = new;
+    credits = new;
+    init_state();
+    started = 1'b1;
+    power_on();
+    case (test_name)
+      "smoke": test_smoke();
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "partial": test_partial();
+      "config": test_config();
+      "starve": test_starve();
+      "contend": test_contend();
+      "divsync": test_divsync();
+      "reset_x": test_reset_x();
+      "reset_s": test_reset_s();
+      "reset_f": test_reset_f();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
