@@ -47,7 +47,7 @@ set own_layers {M1 M2 M3 M4 M5 M6}
 # scan
 # one chain per clock domain, in the order of scan_in and scan_out
 set scan_clocks {clk_x clk_s clk_f}
-set async_inputs {rst_s_n rst_f_n}
+set raw_reset_ports {rst_s_n rst_f_n}
 set free_test_ports {test_mode scan_en}
 
 # placement
