@@ -1,0 +1,91 @@
+include = "signoff/rxb_top.limits.toml"
+design = "design.json"
+
+# the partition's views; -D port_views=FOLDER points at another set
+[vars]
+port_views = "build/rxb_port"
+
+# the divided clocks leave gates on clk_x, so every edge of theirs is a clk_x edge
+related_clocks = [["clk_x", "clk_s", "clk_f"]]
+
+[files]
+synth = "build/synth/rxb_top/rxb_top.v"
+def = "build/rxb_top/rxb_top_final.def"
+gds = "build/rxb_top/rxb_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxb_top.shift.sdc"]
+
+# macros
+[[macro]]
+name = "rxb_port"
+lef = "$port_views/rxb_port.lef"
+gds = "$port_views/rxb_port.gds"
+lib = { slow = "$port_views/rxb_port_slow.lib", typical = "$port_views/rxb_port_typical.lib", fast = "$port_views/rxb_port_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# port budgets that the specification leaves to the implementation
+[[timing.port]]
+name = ["fill_credit*"]
+modes = ["func"]
+output_ns = [0.0, 1.9]
+
+[[timing.port]]
+name = ["div_sync"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's registers become scan flops and are stitched onto the clk_x chain ahead of the partitions after placement, and the clock gates that synthesis infers get test_mode on their test enable then"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_x_n", "rst_s_n", "rst_f_n"]
+modes = ["func"]
+reason = "each raw reset pin enters two-register synchronizers of its own domain only: u_reset_sync for clk_x and u_sync_s and u_sync_f of the clock generator at the top, and the partitions' own"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_x_n", "rst_s_n", "rst_f_n"]
+modes = ["shift"]
+reason = "while the chains shift every synchronizer stage takes its scan input, so the raw resets reach no register's data"
+
+[[crossing]]
+scheme = "other"
+from = ["hit_*", "fill_*", "crd_*", "div_sync"]
+modes = ["shift"]
+reason = "while the chains shift nothing is captured from the functional inputs, which the shift constraints cut"
