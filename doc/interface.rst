@@ -411,8 +411,8 @@ at ``P+5``. A port keeps picking every slot whatever happened to earlier
 items.
 
 While a partition holds a refused item for cluster ``c``, it picks for ``c``
-only its oldest refused item, and only while none of its refused items for
-``c`` is in flight. Items for other clusters are picked as usual. Without this
+only refused items, in the pick's usual order, and only while none of its
+refused items for ``c`` is in flight. Items for other clusters are picked as usual. Without this
 rule the partition's own younger items for ``c`` can win at the allocator
 between two requests of the refused item, which then meets its rival first
 every time and may never leave. With it, the items picked before the refusal

@@ -25,6 +25,7 @@ module rxb_pick (
     logic [9:0] key;
     logic [2:0] index;
     logic       ack;
+    logic       refused;
     logic [2:0] cluster;
   } candidate_t;
 
@@ -87,6 +88,58 @@ module rxb_pick (
     assign cluster_room[c] = credit[c] ? room_with_return[c] : room[c];
   end
 
+  // replay rule
+  // while a cluster has a refused entry, only refused entries may be picked
+  // for it, one in flight at a time; otherwise the port's own younger items
+  // win at the allocator between two replays and the refused one can lose
+  // to the same rival for ever
+  logic [127:0] refused;
+  logic [7:0]   replay_pending;
+  logic [7:0]   replay_in_flight;
+  logic [7:0]   allow_any;
+  logic [7:0]   allow_refused;
+  logic [7:0]   refused_count [8];
+  logic         winner_refused;
+
+  always_ff @(posedge clk) begin
+    if (x_rst) begin
+      refused <= '0;
+    end else if (answer_valid) begin
+      refused[answer_entry] <= ~answer_grant;
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_replay
+    logic answered;
+    logic newly_refused;
+    logic replay_granted;
+    logic [7:0] next_count;
+
+    assign answered = answer_valid & (answer_cluster == 3'(c));
+    assign newly_refused = answered & ~answer_grant & ~refused[answer_entry];
+    assign replay_granted = answered & answer_grant & refused[answer_entry];
+    assign next_count = refused_count[c] + 8'(newly_refused) - 8'(replay_granted);
+
+    always_ff @(posedge clk) begin
+      if (x_rst) begin
+        refused_count[c] <= '0;
+        replay_pending[c] <= 1'b0;
+        replay_in_flight[c] <= 1'b0;
+      end else begin
+        refused_count[c] <= next_count;
+        replay_pending[c] <= next_count != 8'd0;
+        if (read_valid & winner_refused & (read_cluster == 3'(c))) begin
+          replay_in_flight[c] <= 1'b1;
+        end else if (answered & refused[answer_entry]) begin
+          replay_in_flight[c] <= 1'b0;
+        end
+      end
+    end
+
+    assign allow_any[c] = cluster_room[c] & ~replay_pending[c];
+    assign allow_refused[c] = cluster_room[c] & ~replay_in_flight[c];
+  end
+
   function automatic logic came_first(input int group, input int i, input int j);
     if (i < j) begin
       return entry_order[28*group + 7*i - i*(i-1)/2 + j - i - 1];
@@ -111,7 +164,7 @@ module rxb_pick (
     for (genvar i = 0; i < 8; i++) begin : g_member
       localparam int E = 8*g + i;
 
-      assign eligible[i] = entry_ready[E] & cluster_room[entry_cluster[3*E +: 3]];
+      assign eligible[i] = entry_ready[E] & (allow_any[entry_cluster[3*E +: 3]] | (refused[E] & allow_refused[entry_cluster[3*E +: 3]]));
       assign class_of[i] = entry_aged[E] ? 2'b00 : {1'b1, last_valid & (entry_ack[E] != last_ack)};
       assign aged_eligible[i] = eligible[i] & entry_aged[E];
       assign same_eligible[i] = eligible[i] & ~class_of[i][0];
@@ -143,6 +196,7 @@ module rxb_pick (
           group_best[g].key[8:0] = group_best[g].key[8:0] | {class_of[i], entry_rank[7*(8*g + i) +: 7]};
           group_best[g].index = group_best[g].index | 3'(i);
           group_best[g].ack = group_best[g].ack | entry_ack[8*g + i];
+          group_best[g].refused = group_best[g].refused | refused[8*g + i];
           group_best[g].cluster = group_best[g].cluster | entry_cluster[3*(8*g + i) +: 3];
         end
       end
@@ -160,6 +214,7 @@ module rxb_pick (
       if (~second) begin
         group_winner[g].index <= group_best[g].index;
         group_winner[g].ack <= group_best[g].ack;
+        group_winner[g].refused <= group_best[g].refused;
         group_winner[g].cluster <= group_best[g].cluster;
       end
     end
@@ -220,12 +275,14 @@ module rxb_pick (
     winner_group = '0;
     winner_index = '0;
     winner_ack = 1'b0;
+    winner_refused = 1'b0;
     winner_cluster = '0;
     winner_found = 1'b0;
     for (int g = 0; g < 16; g++) begin
       winner_group = winner_group | ({4{winner_onehot[g]}} & 4'(g));
       winner_index = winner_index | ({3{winner_onehot[g]}} & group_winner[g].index);
       winner_ack = winner_ack | (winner_onehot[g] & group_winner[g].ack);
+      winner_refused = winner_refused | (winner_onehot[g] & group_winner[g].refused);
       winner_cluster = winner_cluster | ({3{winner_onehot[g]}} & group_winner[g].cluster);
       winner_found = winner_found | (winner_onehot[g] & ~group_winner[g].key[9]);
     end
