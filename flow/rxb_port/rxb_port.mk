@@ -10,7 +10,7 @@ PORT_STAGES := 1_floorplan 2_grid 3_scan 4_global_place 5_detail_place
 # a scratch RTL list may stand in: make port-synth PORT_RTL="..."
 PORT_SYNTH_ENV := $(if $(filter command line,$(origin PORT_RTL)),RTL_FILES="$(PORT_RTL)")
 
-.PHONY: port-synth port-floorplan port-gpl port-place port-eqcheck port-early check-floorplan
+.PHONY: port-synth port-floorplan port-gpl port-place port-views port-eqcheck port-early check-floorplan
 
 port-synth: $(PORT_SYNTH)/rxb_port.v
 $(PORT_SYNTH)/rxb_port.v: $(PORT_RTL) $(PORT_SDC) $(PORT_CONFIG) tools/synth.tcl flow/common/platform.tcl
@@ -31,6 +31,12 @@ $(PORT_BUILD)/5_detail_place.odb: $(PORT_BUILD)/4_global_place.odb
 $(PORT_BUILD)/%.odb: flow/rxb_port/%.tcl $(PORT_COMMON) $(PORT_SDC)
 	mkdir -p $(PORT_BUILD)
 	NETLIST=$(PORT_SYNTH)/rxb_port.v $(call layout,$(PORT_CONFIG),$(PORT_BUILD),$<,$(PORT_BUILD)/$*.log)
+
+# timing views of the placed partition for the top, one session per corner
+PORT_VIEWS := $(foreach corner,slow typical fast,$(PORT_BUILD)/rxb_port_$(corner).lib)
+port-views: $(PORT_VIEWS)
+$(PORT_BUILD)/rxb_port_%.lib: $(PORT_BUILD)/5_detail_place.odb flow/rxb_port/views.tcl
+	CORNER=$* $(call layout,$(PORT_CONFIG),$(PORT_BUILD),flow/rxb_port/views.tcl,$(PORT_BUILD)/views_$*.log)
 
 # the last netlist of the flow against the RTL, in functional mode
 PORT_NETLIST = $(lastword $(wildcard $(PORT_BUILD)/4_global_place.v $(PORT_BUILD)/5_detail_place.v))
