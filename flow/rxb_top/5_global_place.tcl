@@ -36,7 +36,10 @@ puts "port buffers added under $added inputs"
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# slew and load first, then setup against ideal clocks; hold waits for the
+# clock tree
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 save_stage 5_global_place
