@@ -31,6 +31,13 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # scan_clk idles low while clk_x runs, since the mux never passes it then
 set_case_analysis 0 [get_ports scan_clk]
+# the interface holds wr_header[63:48] of every partition at 0, which the
+# partition's timing view, having no arc for a constant output, cannot say
+set unused_header {}
+for {set slice 0} {$slice < 8} {incr slice} {
+    for {set bit 48} {$bit < 64} {incr bit} { lappend unused_header "u_port$slice/wr_header\[$bit\]" }
+}
+set_case_analysis 0 [get_pins $unused_header]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -91,16 +98,20 @@ set_input_delay {*}[at_mean_arrival clk_x] -min 0 [get_ports div_sync]
 # chain 0 is clk_x, chain 1 clk_s and chain 2 clk_f
 set_input_delay {*}[at_mean_arrival clk_x] -max 350 [get_ports {scan_in[0]}]
 set_input_delay {*}[at_mean_arrival clk_x] -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}[at_mean_arrival clk_x] -max 350 [get_ports {scan_out[0]}]
-set_output_delay {*}[at_mean_arrival clk_x] -min 0 [get_ports {scan_out[0]}]
 set_input_delay {*}[slice_clock clk_s 0] -max 350 [get_ports {scan_in[1]}]
 set_input_delay {*}[slice_clock clk_s 0] -min 0 [get_ports {scan_in[1]}]
-set_output_delay {*}[slice_clock clk_s 7] -max 350 [get_ports {scan_out[1]}]
-set_output_delay {*}[slice_clock clk_s 7] -min 0 [get_ports {scan_out[1]}]
 set_input_delay {*}[slice_clock clk_f 0] -max 350 [get_ports {scan_in[2]}]
 set_input_delay {*}[slice_clock clk_f 0] -min 0 [get_ports {scan_in[2]}]
+set_output_delay {*}[at_mean_arrival clk_x] -max 350 [get_ports {scan_out[0]}]
+set_output_delay {*}[at_mean_arrival clk_x] -min 0 [get_ports {scan_out[0]}]
+set_output_delay {*}[slice_clock clk_s 7] -max 350 [get_ports {scan_out[1]}]
+set_output_delay {*}[slice_clock clk_s 7] -min 0 [get_ports {scan_out[1]}]
 set_output_delay {*}[slice_clock clk_f 7] -max 350 [get_ports {scan_out[2]}]
 set_output_delay {*}[slice_clock clk_f 7] -min 0 [get_ports {scan_out[2]}]
+# The chains end in port 7 at the east end and scan_out leaves at the west
+# edge, some 1,100 um away, which no clk_x cycle covers. Only the tester
+# reads scan_out, and only while the chains shift, so functional mode cuts it.
+set_false_path -to [get_ports {scan_out[*]}]
 
 # asynchronous resets
 # each reset pin enters two-register synchronizers of its own domain, in the

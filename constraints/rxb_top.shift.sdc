@@ -21,6 +21,13 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 # clk_x idles low while the chains shift, since the mux never passes it then
 set_case_analysis 0 [get_ports clk_x]
+# the interface holds wr_header[63:48] of every partition at 0, which the
+# partition's timing view, having no arc for a constant output, cannot say
+set unused_header {}
+for {set slice 0} {$slice < 8} {incr slice} {
+    for {set bit 48} {$bit < 64} {incr bit} { lappend unused_header "u_port$slice/wr_header\[$bit\]" }
+}
+set_case_analysis 0 [get_pins $unused_header]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -48,10 +48,9 @@ modes = ["func"]
 input_ns = [0.0, 0.47]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
