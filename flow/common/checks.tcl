@@ -68,3 +68,20 @@ proc check_supply_nets {args} {
     foreach net {VDD VSS} { check_power_grid -net $net {*}$args }
     check_supply_pins
 }
+
+# share of instances in each threshold flavour, by the suffix of the cell name;
+# fails if SLVT passes its limit
+proc check_flavours {slvt_limit} {
+    set counts [dict create R 0 L 0 SL 0]
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} continue
+        dict incr counts $flavour
+        incr total
+    }
+    set shares [lmap {flavour count} $counts { format "%s %.1f%%" $flavour [expr {100.0 * $count / $total}] }]
+    puts "flavours of $total instances: [join $shares {, }]"
+    if {[dict get $counts SL] > $slvt_limit * $total} {
+        error "SLVT holds more than [expr {100 * $slvt_limit}]% of the instances"
+    }
+}

@@ -7,6 +7,7 @@ optimize_mirroring
 check_placement -verbose
 check_macros
 check_supply_nets
+check_flavours $slvt_limit
 
 estimate_parasitics -placement
 report_to $build_dir/5_detail_place.timing.rpt {

@@ -56,6 +56,7 @@ set clock_layers M4-M6
 set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 0
+set slvt_limit 0.35
 
 # timing views
 set view_clock_latency 200

@@ -2,7 +2,7 @@ PORT_CONFIG := flow/rxb_port/config.tcl
 PORT_BUILD := $(BUILD)/rxb_port
 PORT_SYNTH := $(BUILD)/synth/rxb_port
 
-PORT_RTL ?= $(shell tclsh <<< 'source $(PORT_CONFIG); puts $$rtl_files')
+PORT_RTL ?= $(strip $(shell tclsh <<< 'source $(PORT_CONFIG); puts $$rtl_files'))
 PORT_SDC := constraints/rxb_port.func.sdc constraints/rxb_port.shift.sdc
 PORT_COMMON := $(wildcard flow/common/*.tcl) $(PORT_CONFIG)
 PORT_STAGES := 1_floorplan 2_grid 3_scan 4_global_place 5_detail_place
@@ -38,8 +38,9 @@ port-views: $(PORT_VIEWS)
 $(PORT_BUILD)/rxb_port_%.lib: $(PORT_BUILD)/5_detail_place.odb flow/rxb_port/views.tcl
 	CORNER=$* $(call layout,$(PORT_CONFIG),$(PORT_BUILD),flow/rxb_port/views.tcl,$(PORT_BUILD)/views_$*.log)
 
-# the last netlist of the flow against the RTL, in functional mode
-PORT_NETLIST = $(lastword $(wildcard $(PORT_BUILD)/4_global_place.v $(PORT_BUILD)/5_detail_place.v))
+# the newest netlist of the layout against the RTL, in functional mode
+PORT_NETLISTS = $(wildcard $(PORT_BUILD)/4_global_place.v $(PORT_BUILD)/5_detail_place.v)
+PORT_NETLIST = $(if $(PORT_NETLISTS),$(shell ls -t $(PORT_NETLISTS) | head -1))
 port-eqcheck:
 	test -n "$(PORT_NETLIST)" || { echo "no layout netlist: run make port-gpl first"; exit 1; }
 	TOP=rxb_port RTL="$(PORT_RTL)" NETLIST=$(PORT_NETLIST) HINTS=$(PORT_SYNTH)/hints \
