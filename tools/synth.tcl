@@ -13,8 +13,8 @@ set out [need SYNTH_DIR]
 file mkdir $out
 set_thread_count [need THREADS]
 
-# libraries, slow corner; macro views come after the kit's, whose first file
-# sets the time unit
+# libraries, slow corner
+# macro views come after the kit's, whose first file sets the time unit
 read_liberty {*}[corner_libs slow]
 if {[info exists synth_macro_libs] && [llength $synth_macro_libs]} { read_liberty {*}$synth_macro_libs }
 foreach pattern $dont_use { set_dont_use $pattern }
@@ -33,8 +33,8 @@ read_rtl -top $design {*}$words {*}$sources
 
 # design rules
 # registers keep their names and are neither joined nor dropped when constant
-# or equal from reset, so that the gate-level checks pair them with the RTL;
-# a register never holds its complement
+# or equal from reset, so that the gate-level checks pair them with the RTL.
+# A register never holds its complement.
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers

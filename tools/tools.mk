@@ -1,5 +1,5 @@
-# commands of the installed tools; the levels' make files use only these
-# variables and recipes
+# commands of the installed tools, which the levels' make files reach only
+# through these variables and recipes
 
 THREADS ?= 6
 
@@ -10,8 +10,8 @@ SIM := poppy
 
 TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
-# each of these is one shell command; a level's variables for the scripts
-# go in front of it as NAME=value words
+# each recipe is one shell command, and a level puts its variables for the
+# scripts in front of it as NAME=value words
 
 # synthesis of a level: $(call synthesize,CONFIG,OUT_DIR)
 synthesize = DESIGN_CONFIG=$(1) SYNTH_DIR=$(2) THREADS=$(THREADS) \
@@ -20,7 +20,7 @@ synthesize = DESIGN_CONFIG=$(1) SYNTH_DIR=$(2) THREADS=$(THREADS) \
 # a layout script with the level's settings: $(call layout,CONFIG,BUILD_DIR,SCRIPT,LOG)
 layout = DESIGN_CONFIG=$(1) BUILD_DIR=$(2) $(LAYOUT) $(3) 2>&1 | tee $(4)
 
-# equivalence of a layout netlist with the RTL, in a fresh WORK folder; the
-# level sets TOP, RTL, NETLIST, HINTS, CLOCKS, RESETS, CONSTANTS and REMOVED
-# in front: $(call equivalence,WORK)
+# equivalence of a layout netlist with the RTL, in a fresh WORK folder, with
+# TOP, RTL, NETLIST, HINTS, CLOCKS, RESETS, CONSTANTS and REMOVED set in front:
+# $(call equivalence,WORK)
 equivalence = WORK=$(1) THREADS=$(THREADS) $(TOOLS_DIR)eqcheck_job.sh
