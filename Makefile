@@ -1,5 +1,5 @@
-# Pintail-RXB build; the tools' commands are in tools/tools.mk and each
-# level's targets in flow/LEVEL/LEVEL.mk
+# the tools' commands are in tools/tools.mk and each level's targets in
+# flow/LEVEL/LEVEL.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c

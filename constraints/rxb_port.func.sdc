@@ -19,8 +19,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # mode
-# test_mode opens the inner clock gates and scan_en selects the chains; both
-# are held low in functional operation
+# test_mode opens the inner clock gates and scan_en selects the chains, so
+# both are held low in functional operation
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -43,8 +43,8 @@ set_load 4 $scan_outputs
 
 # port budgets
 # every budget counts from the mean clock arrival at the partition's
-# registers; the minimum delays take no credit for the top's buffers and
-# wires, which are much faster at the fast corner
+# registers. The minimum delays take no credit for the top's buffers and
+# wires, which are much faster at the fast corner.
 source /opt/signoff/sdc.tcl
 
 # hit ingress: the top's 850 ps at the slice pins, plus its port buffer and
@@ -55,8 +55,8 @@ set_input_delay {*}[at_mean_arrival clk_s] -min 0 $hit_inputs
 set_output_delay {*}[at_mean_arrival clk_s] -max 890 [get_ports hit_ready]
 set_output_delay {*}[at_mean_arrival clk_s] -min 0 [get_ports hit_ready]
 
-# fill ingress: the top's 1,900 ps plus the same 40 ps; fill_credit returns
-# to the memory controller on the same 1:4 data path and takes the same share
+# fill ingress: the top's 1,900 ps plus the same 40 ps. fill_credit returns
+# to the memory controller on the same 1:4 data path and takes the same share.
 set fill_inputs [get_ports {fill_valid fill_header[*] fill_data[*]}]
 set_input_delay {*}[at_mean_arrival clk_f] -max 1940 $fill_inputs
 set_input_delay {*}[at_mean_arrival clk_f] -min 0 $fill_inputs
@@ -96,8 +96,8 @@ set_output_delay {*}[at_mean_arrival clk_f] -min 0 [get_ports {scan_out[2]}]
 
 # asynchronous resets
 # rst_s_n and rst_f_n come straight from the top's reset pins and enter the
-# two-register synchronizers; the first stage may go metastable by design, so
-# the path is bounded in length only and has no hold check
+# two-register synchronizers. The first stage may go metastable by design, so
+# the path is bounded in length only and has no hold check.
 set_input_delay 0 -clock clk_s [get_ports rst_s_n]
 set_input_delay 0 -clock clk_f [get_ports rst_f_n]
 set_max_delay 600 -ignore_clock_latency -from $async_inputs

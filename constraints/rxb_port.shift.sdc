@@ -14,8 +14,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # mode
-# test_mode opens every clock gate and scan_en selects the chains; both are
-# held high while the chains shift
+# test_mode opens every clock gate and scan_en selects the chains, so both
+# are held high while the chains shift
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -38,8 +38,8 @@ set_load 4 $scan_outputs
 source /opt/signoff/sdc.tcl
 
 # chains: the top joins each partition's scan_out to the next partition's
-# scan_in, about 130 um away through its buffers; each side of that join gets
-# 40% of the shift period
+# scan_in, about 130 um away through its buffers, and each side of that join
+# gets 40% of the shift period
 set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 $scan_inputs
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max 4000 $scan_outputs
@@ -53,9 +53,9 @@ set_output_delay {*}[at_mean_arrival scan_clk] -max 4000 [concat $south_outputs 
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [concat $south_outputs $north_outputs]
 
 # asynchronous resets
-# rst_s_n and rst_f_n enter the two-register synchronizers; the first stage
+# rst_s_n and rst_f_n enter the two-register synchronizers. The first stage
 # may go metastable by design, so the path is bounded in length only and has
-# no hold check
+# no hold check.
 set_input_delay 0 -clock scan_clk $async_inputs
 set_max_delay 600 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

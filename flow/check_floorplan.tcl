@@ -1,5 +1,5 @@
 # holds the placed partition and the flow's settings to the floorplan and
-# scan targets of the specification; exits 1 on any miss
+# scan targets of the specification, and exits 1 on any miss
 
 source flow/common/platform.tcl
 source $env(DESIGN_CONFIG)

@@ -69,8 +69,8 @@ proc check_supply_nets {args} {
     check_supply_pins
 }
 
-# share of instances in each threshold flavour, by the suffix of the cell name;
-# fails if SLVT passes its limit
+# share of instances in each threshold flavour, by the suffix of the cell
+# name, which fails if SLVT passes its limit
 proc check_flavours {slvt_limit} {
     set counts [dict create R 0 L 0 SL 0]
     set total 0

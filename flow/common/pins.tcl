@@ -12,8 +12,8 @@ proc bits {bus} {
     lsort -command {apply {{a b} { expr {[bit_index $a] - [bit_index $b]} }}} $names
 }
 
-# the bits of byte lane n, bit by bit across the buses given; name@k starts
-# the lane k bits higher
+# the bits of byte lane n, bit by bit across the buses given, where name@k
+# starts the lane k bits higher
 proc lane_bits {lane buses} {
     set names {}
     for {set bit 0} {$bit < 8} {incr bit} {

@@ -16,8 +16,9 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 
-# threshold flavours: RVT first, so that flops, clock gates and clock buffers
-# come from it; LVT and SLVT serve the logic
+# threshold flavours
+# RVT comes first, so that flops, clock gates and clock buffers are taken from
+# it, and LVT and SLVT serve the logic
 set flavours {R L SL}
 array set flavour_tag {R RVT L LVT SL SLVT}
 
@@ -44,9 +45,9 @@ proc corner_libs {corner} {
 }
 
 # cells kept out of synthesis and repair
-# x1p and xp cells have pins that crowd M1 and M2; DFFHQx4 and the
-# falling-edge flops have no scan twin; the asynchronous flop has none either;
-# flops, latches and clock gates stay RVT
+# x1p and xp cells have pins that crowd M1 and M2. DFFHQx4, the falling-edge
+# flops and the asynchronous flop have no scan twin. Flops, latches and clock
+# gates stay RVT.
 set dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*

@@ -26,8 +26,8 @@ proc driver_of {net} {
     return NULL
 }
 
-# removes a cell that only ties its net low, with nothing else on the net;
-# true if it did
+# removes a cell that only ties its net low, with nothing else on the net,
+# and tells whether it did
 proc remove_dead_tie {net} {
     set driver [driver_of $net]
     if {$driver eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { return 0 }
@@ -38,9 +38,9 @@ proc remove_dead_tie {net} {
     return 1
 }
 
-# the swap keeps the name, the pins and the place; the scan enable goes to
-# scan_en, and the test enable of every clock gate that synthesis tied low goes
-# to test_mode so that shift reaches the flops behind it
+# the swap keeps the name, the pins and the place, and the scan enable goes
+# to scan_en. The test enable of every clock gate that synthesis tied low goes
+# to test_mode, so that shift reaches the flops behind it.
 proc swap_scan_flops {} {
     global scan_twin clock_gate_cell tie_low
     set block [ord::get_db_block]
@@ -128,8 +128,8 @@ proc synchronizer_first_stage {inst async_ports} {
 }
 
 # one chain per clock port, in the order of the ports given, each a snake
-# over horizontal bands from the south-west corner; the number of bands is
-# even, so the chain ends on the west edge beside its scan pins
+# over horizontal bands from the south-west corner. The number of bands is
+# even, so the chain ends on the west edge beside its scan pins.
 proc stitch_scan_chains {clocks async_ports} {
     set block [ord::get_db_block]
     set die [$block getDieArea]

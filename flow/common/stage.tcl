@@ -32,8 +32,8 @@ proc open_stage {name} {
 }
 
 # the layout reads the functional constraints with the test pins free, so
-# that the scan enable gets its buffer tree and shift paths get hold repair;
-# sign-off holds them in each mode
+# that the scan enable gets its buffer tree and shift paths get hold repair.
+# Sign-off holds them by case analysis in each mode.
 proc read_flow_constraints {} {
     global func_sdc free_test_ports
     read_constraints $func_sdc
@@ -55,7 +55,7 @@ proc report_to {file script} {
 }
 
 # an abstract that closes each of the level's own layers over the whole die,
-# whether or not it is routed yet; the obstructions are taken out again
+# whether or not it is routed yet, with obstructions that are taken out again
 proc write_abstract {file} {
     global own_layers
     set block [ord::get_db_block]

@@ -9,7 +9,7 @@ check_constraints
 
 # outline
 # the core is sized for the cell area after every flop has become its scan
-# twin, taps included; the die is twice as wide as tall
+# twin, taps included, and the die is twice as wide as tall
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]

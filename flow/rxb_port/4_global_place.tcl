@@ -4,8 +4,8 @@ open_stage 3_scan
 read_flow_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# a first placement gives the flops their places, by which the chains are
-# stitched; the second takes the chain wires into account
+# a first placement gives the flops the places by which the chains are
+# stitched, and the second takes the chain wires into account
 global_placement -timing_driven -routability_driven -density $place_density
 stitch_scan_chains $scan_clocks $raw_reset_ports
 global_placement -incremental -timing_driven -routability_driven -density $place_density

@@ -34,7 +34,7 @@ set clock_gap 1.5
 set west_layer M4
 
 # power grid
-# M1 and M2 follow the rows; M5 straps cross them and M6 straps carry the
+# M1 and M2 follow the rows, M5 straps cross them, and the M6 straps are the
 # supply pins for the top
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
