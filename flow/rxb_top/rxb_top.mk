@@ -9,10 +9,10 @@ TOP_SDC := constraints/rxb_top.func.sdc constraints/rxb_top.shift.sdc
 TOP_COMMON := $(wildcard flow/common/*.tcl) $(TOP_CONFIG) flow/rxb_top/plan.tcl flow/rxb_top/checks.tcl
 TOP_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_global_place 6_detail_place
 
-# the partition's abstract, and its timing view once it has one; a stand-in
-# abstract may be named on the command line
+# the partition's abstract, and its slow timing view once it has one; a
+# stand-in abstract may be named on the command line
 TOP_PORT_LEF ?= $(BUILD)/rxb_port/rxb_port.lef
-TOP_PORT_LIB ?=
+TOP_PORT_LIB ?= $(wildcard $(BUILD)/rxb_port/rxb_port_slow.lib)
 TOP_ENV := NETLIST=$(TOP_SYNTH)/rxb_top.v PORT_LEF=$(TOP_PORT_LEF) PORT_LIB=$(TOP_PORT_LIB)
 
 SIGNOFF_EARLY ?= signoff run signoff/rxb_top.toml --early
@@ -28,7 +28,7 @@ $(TOP_SYNTH)/rxb_top.v: $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) tools/synth.tcl flow
 top-floorplan: $(TOP_BUILD)/4_power.odb
 top-place: $(TOP_BUILD)/6_detail_place.odb top-picture
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_SYNTH)/rxb_top.v $(TOP_PORT_LEF)
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_SYNTH)/rxb_top.v $(TOP_PORT_LEF) $(TOP_PORT_LIB)
 $(TOP_BUILD)/2_macros.odb: $(TOP_BUILD)/1_floorplan.odb
 $(TOP_BUILD)/3_pins.odb: $(TOP_BUILD)/2_macros.odb
 $(TOP_BUILD)/4_power.odb: $(TOP_BUILD)/3_pins.odb
