@@ -11,7 +11,7 @@ THREADS ?= 6
 
 .PHONY: help
 help:
-	@echo "partition: port-synth port-floorplan port-gpl port-place port-eqcheck port-early check-floorplan"
+	@echo "partition: port-synth port-floorplan port-gpl port-place port-views port-eqcheck port-early check-floorplan"
 	@echo "top:       see flow/rxb_top/rxb_top.mk"
 
 include tools/tools.mk
