@@ -24,3 +24,10 @@ layout = DESIGN_CONFIG=$(1) BUILD_DIR=$(2) $(LAYOUT) $(3) 2>&1 | tee $(4)
 # TOP, RTL, NETLIST, HINTS, CLOCKS, RESETS, CONSTANTS and REMOVED set in front:
 # $(call equivalence,WORK)
 equivalence = WORK=$(1) THREADS=$(THREADS) $(TOOLS_DIR)eqcheck_job.sh
+
+# every program that the recipes above name must be on the path
+.PHONY: tools-present
+tools-present:
+	@for program in $(firstword $(SYNTH)) $(firstword $(LAYOUT)) $(EQCHECK) $(SIM) openroad; do \
+	    command -v $$program >/dev/null || { echo "missing program: $$program"; exit 1; }; \
+	done
