@@ -13,7 +13,7 @@ PORT_SYNTH_ENV := $(if $(filter command line,$(origin PORT_RTL)),RTL_FILES="$(PO
 .PHONY: port-synth port-floorplan port-gpl port-place port-views port-eqcheck port-early check-floorplan
 
 port-synth: $(PORT_SYNTH)/rxb_port.v
-$(PORT_SYNTH)/rxb_port.v: $(PORT_RTL) $(PORT_SDC) $(PORT_CONFIG) tools/synth.tcl flow/common/platform.tcl
+$(PORT_SYNTH)/rxb_port.v: $(call content,port_synth,$(PORT_RTL) $(PORT_SDC) $(PORT_CONFIG) tools/synth.tcl flow/common/platform.tcl)
 	rm -rf $(PORT_SYNTH)
 	mkdir -p $(PORT_SYNTH)
 	$(PORT_SYNTH_ENV) $(call synthesize,$(PORT_CONFIG),$(PORT_SYNTH))
@@ -28,14 +28,16 @@ $(PORT_BUILD)/3_scan.odb: $(PORT_BUILD)/2_grid.odb
 $(PORT_BUILD)/4_global_place.odb: $(PORT_BUILD)/3_scan.odb
 $(PORT_BUILD)/5_detail_place.odb: $(PORT_BUILD)/4_global_place.odb
 
-$(PORT_BUILD)/%.odb: flow/rxb_port/%.tcl $(PORT_COMMON) $(PORT_SDC)
+$(foreach stage,$(PORT_STAGES),$(eval $(PORT_BUILD)/$(stage).odb: $(call content,port_$(stage),flow/rxb_port/$(stage).tcl $(PORT_COMMON) $(PORT_SDC))))
+
+$(PORT_BUILD)/%.odb:
 	mkdir -p $(PORT_BUILD)
-	NETLIST=$(PORT_SYNTH)/rxb_port.v $(call layout,$(PORT_CONFIG),$(PORT_BUILD),$<,$(PORT_BUILD)/$*.log)
+	NETLIST=$(PORT_SYNTH)/rxb_port.v $(call layout,$(PORT_CONFIG),$(PORT_BUILD),flow/rxb_port/$*.tcl,$(PORT_BUILD)/$*.log)
 
 # timing views of the placed partition for the top, one session per corner
 PORT_VIEWS := $(foreach corner,slow typical fast,$(PORT_BUILD)/rxb_port_$(corner).lib)
 port-views: $(PORT_VIEWS)
-$(PORT_BUILD)/rxb_port_%.lib: $(PORT_BUILD)/5_detail_place.odb flow/rxb_port/views.tcl
+$(PORT_BUILD)/rxb_port_%.lib: $(PORT_BUILD)/5_detail_place.odb $(call content,port_views,flow/rxb_port/views.tcl $(PORT_COMMON))
 	CORNER=$* $(call layout,$(PORT_CONFIG),$(PORT_BUILD),flow/rxb_port/views.tcl,$(PORT_BUILD)/views_$*.log)
 
 # the newest netlist of the layout against the RTL, in functional mode
