@@ -33,26 +33,16 @@ set_case_analysis 0 [get_pins $unused_header]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# scan ports
-# the tester drives scan_in and strobes scan_out 3 ns from the edge each,
-# which leaves 4 ns of the 10 ns cycle for the chains' wires across the die
+# port budgets
+# every port is timed on scan_clk; the partitions take 4 ns at their pins,
+# and 100 ps of that goes to the top's port buffers and wires
 source /opt/signoff/sdc.tcl
-set_input_delay {*}[at_mean_arrival scan_clk] -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival scan_clk] -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_out[*]}]
-
-# functional ports
-# while the chains shift every register takes its scan input, so nothing is
-# captured from the functional inputs or launched to the functional outputs;
-# their delays only place them on scan_clk, and the false paths cut them
-set functional_inputs [get_ports {hit_valid[*] hit_data[*] hit_mask[*] hit_header[*] fill_valid[*]
-    fill_header[*] fill_data[*] crd_valid[*] crd_port[*] div_sync}]
-set functional_outputs [get_ports {hit_ready[*] fill_credit[*] cl_data[*] cl_side[*]}]
-set_input_delay 0 -clock scan_clk $functional_inputs
-set_output_delay 0 -clock scan_clk $functional_outputs
-set_false_path -from $functional_inputs
-set_false_path -to $functional_outputs
+set clocked_inputs [get_ports {hit_valid[*] hit_data[*] hit_mask[*] hit_header[*] fill_valid[*]
+    fill_header[*] fill_data[*] crd_valid[*] crd_port[*] div_sync scan_in[*]}]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 3900 $clocked_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $clocked_inputs
+set_output_delay {*}[at_mean_arrival scan_clk] -max 3900 [all_outputs]
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [all_outputs]
 
 # asynchronous resets
 # each reset pin enters two-register synchronizers of its own domain, in the

@@ -53,10 +53,10 @@ modes = ["func"]
 input_ns = [0.0, 0.35]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = ["*"]
@@ -82,9 +82,3 @@ scheme = "other"
 from = ["rst_x_n", "rst_s_n", "rst_f_n"]
 modes = ["shift"]
 reason = "while the chains shift every synchronizer stage takes its scan input, so the raw resets reach no register's data"
-
-[[crossing]]
-scheme = "other"
-from = ["hit_*", "fill_*", "crd_*", "div_sync"]
-modes = ["shift"]
-reason = "while the chains shift nothing is captured from the functional inputs, which the shift constraints cut"
