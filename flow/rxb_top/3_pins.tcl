@@ -82,7 +82,8 @@ for {set cluster 0} {$cluster < 8} {incr cluster} {
     set from [expr {$third + $cluster * $span}]
     set layer_count [llength $north_layers]
     for {set i 0} {$i < $layer_count} {incr i} {
-        set share [lmap {name} $names { expr {[lsearch -exact $names $name] % $layer_count == $i ? $name : [continue]} }]
+        set share {}
+        for {set k $i} {$k < [llength $names]} {incr k $layer_count} { lappend share [lindex $names $k] }
         place_edge north [lindex $north_layers $i] $from [expr {$from + $span}] $share
     }
 }

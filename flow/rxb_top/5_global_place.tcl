@@ -10,7 +10,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # partitions, the north ports' in the logic strip under the pins
 buffer_ports -buffer_cell $port_buffer
 
-# inputs that reach only partition pins are left out above, so each gets
+# buffer_ports passes over inputs whose only loads are pins without a timing
+# view, as the partitions' are until they write theirs; each of those gets
 # its buffer in the strip, straight under its pin
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

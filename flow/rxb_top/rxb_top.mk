@@ -20,7 +20,7 @@ SIGNOFF_EARLY ?= signoff run signoff/rxb_top.toml --early
 .PHONY: top-synth top-floorplan top-place top-early top-picture
 
 top-synth: $(TOP_SYNTH)/rxb_top.v
-$(TOP_SYNTH)/rxb_top.v: $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) tools/synth.tcl flow/common/platform.tcl
+$(TOP_SYNTH)/rxb_top.v: $(call content,top_synth,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) tools/synth.tcl flow/common/platform.tcl)
 	rm -rf $(TOP_SYNTH)
 	mkdir -p $(TOP_SYNTH)
 	$(call synthesize,$(TOP_CONFIG),$(TOP_SYNTH))
@@ -35,18 +35,20 @@ $(TOP_BUILD)/4_power.odb: $(TOP_BUILD)/3_pins.odb
 $(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/4_power.odb
 $(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/5_global_place.odb
 
-$(TOP_BUILD)/%.odb: flow/rxb_top/%.tcl $(TOP_COMMON) $(TOP_SDC)
+$(foreach stage,$(TOP_STAGES),$(eval $(TOP_BUILD)/$(stage).odb: $(call content,top_$(stage),flow/rxb_top/$(stage).tcl $(TOP_COMMON) $(TOP_SDC))))
+
+$(TOP_BUILD)/%.odb:
 	mkdir -p $(TOP_BUILD)
-	$(TOP_ENV) $(call layout,$(TOP_CONFIG),$(TOP_BUILD),$<,$(TOP_BUILD)/$*.log)
+	$(TOP_ENV) $(call layout,$(TOP_CONFIG),$(TOP_BUILD),flow/rxb_top/$*.tcl,$(TOP_BUILD)/$*.log)
 
 # pictures of the placed levels, for the documents
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TOP_PORT_LEF)
 top-picture: doc/images/rxb_top_placed.png $(if $(wildcard $(BUILD)/rxb_port/5_detail_place.def),doc/images/rxb_port_placed.png)
-doc/images/rxb_top_placed.png: $(TOP_BUILD)/6_detail_place.odb flow/rxb_top/picture.tcl
+doc/images/rxb_top_placed.png: $(TOP_BUILD)/6_detail_place.odb $(call content,top_picture,flow/rxb_top/picture.tcl)
 	mkdir -p doc/images
 	LEVEL_LEFS="$(TOP_LEFS)" PLACED_DEF=$(TOP_BUILD)/rxb_top_placed.def PICTURE=$@ PICTURE_WIDTH=1600 \
 	    $(call picture,flow/rxb_top/picture.tcl,$(TOP_BUILD)/picture.log)
-doc/images/rxb_port_placed.png: $(BUILD)/rxb_port/5_detail_place.def flow/rxb_top/picture.tcl
+doc/images/rxb_port_placed.png: $(BUILD)/rxb_port/5_detail_place.def $(call content,top_picture,flow/rxb_top/picture.tcl)
 	mkdir -p doc/images
 	LEVEL_LEFS="" PLACED_DEF=$< PICTURE=$@ PICTURE_WIDTH=480 \
 	    $(call picture,flow/rxb_top/picture.tcl,$(TOP_BUILD)/picture_port.log)
