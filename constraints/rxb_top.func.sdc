@@ -56,11 +56,17 @@ proc slice_bits {bus width slice} {
 
 # The top has no clk_s or clk_f register of its own. A slice's budgets
 # count from its partition's registers, which flat timing sees; at this
-# level the nearest point to them is the partition's clock pin.
+# level the nearest point to them is the partition's clock pin. That is
+# exact only where the partition's views count their clk_s and clk_f arcs
+# from its registers, not from the pin: a view that carries the partition's
+# own clock tree judges the slice's hold that much too early.
 proc slice_clock {clock slice} {
-    set words [at_mean_arrival $clock]
-    if {"-reference_pin" in $words} {
-        return $words
+    global mean_arrival
+    if {![info exists mean_arrival($clock)]} {
+        set mean_arrival($clock) [at_mean_arrival $clock]
+    }
+    if {"-reference_pin" in $mean_arrival($clock)} {
+        return $mean_arrival($clock)
     }
     return [list -clock $clock -reference_pin [get_pins u_port$slice/$clock]]
 }
