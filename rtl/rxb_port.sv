@@ -1,5 +1,5 @@
 module rxb_port #(
-  parameter int OPEN_SECTORS = 4
+  parameter int OPEN_SECTORS = 2
 ) (
   input  logic         clk_x,
   input  logic         clk_s,
