@@ -12,7 +12,8 @@ THREADS ?= 6
 .PHONY: help
 help:
 	@echo "partition: port-synth port-floorplan port-gpl port-place port-views port-eqcheck port-early check-floorplan"
-	@echo "top:       see flow/rxb_top/rxb_top.mk"
+	@echo "top:       top-synth top-floorplan top-place top-picture top-early"
+	@echo "checks:    ci (what CI runs), model (protocol models, outside CI)"
 
 # a stage is redone when the content of its sources changes, not their
 # dates: it depends on a signature file that is rewritten only when the
@@ -23,3 +24,48 @@ content = $(shell mkdir -p $(BUILD)/content && f=$(BUILD)/content/$(1).md5 && su
 include tools/tools.mk
 include flow/rxb_port/rxb_port.mk
 -include flow/rxb_top/rxb_top.mk
+
+# continuous integration: the testbench and mutants at both levels, the
+# partition placed, proved equal to its RTL and held to its floorplan and
+# scan targets, and the early sign-off of both levels
+CI_OUT := $(BUILD)/ci
+SIGNOFF_RUN = signoff run -j $(THREADS)
+
+.PHONY: ci ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	$(SIGNOFF_RUN) signoff/rxb_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/rxb_top
+	$(SIGNOFF_RUN) signoff/rxb_port.toml --only lock,design,bench,mutants --out $(CI_OUT)/rxb_port
+
+ci-layout:
+	$(MAKE) port-place port-views
+	$(MAKE) port-eqcheck check-floorplan
+
+ci-early: ci-layout
+	$(MAKE) top-synth
+	$(SIGNOFF_RUN) signoff/rxb_port.toml --early $(PORT_BUILD)/5_detail_place.def --out $(CI_OUT)/rxb_port_early
+	$(SIGNOFF_RUN) signoff/rxb_top.toml --early $(TOP_SYNTH)/rxb_top.v --out $(CI_OUT)/rxb_top_early
+
+# protocol models, outside CI
+MODEL_OUT := $(BUILD)/model
+MODELS := return_protocol return_pipeline return_pipeline_split
+.PHONY: model
+model: $(foreach m,$(MODELS),$(MODEL_OUT)/$(m).result)
+
+# the pipeline with the two ports on opposite slot phases
+$(MODEL_OUT)/return_pipeline_split.m: model/return_pipeline.m
+	mkdir -p $(MODEL_OUT)
+	sed 's/^  ALIGNED: true;/  ALIGNED: false;/' $< > $@
+	grep -q "ALIGNED: false" $@
+
+$(MODEL_OUT)/%.m: model/%.m
+	mkdir -p $(MODEL_OUT)
+	cp $< $@
+
+$(MODEL_OUT)/%.result: $(MODEL_OUT)/%.m $(call content,models,$(wildcard model/*.m))
+	rumur --threads $(THREADS) --output $(MODEL_OUT)/$*.c $<
+	cc -O2 -mcx16 -o $(MODEL_OUT)/$* $(MODEL_OUT)/$*.c -lpthread
+	timeout 300 $(MODEL_OUT)/$* > $(MODEL_OUT)/$*.log 2>&1 || { tail -30 $(MODEL_OUT)/$*.log; exit 1; }
+	grep -q "No error found" $(MODEL_OUT)/$*.log
+	grep -E "states, .* rules fired" $(MODEL_OUT)/$*.log | tee $@
