@@ -244,6 +244,105 @@ Every register that is scanned has a synchronous reset, because the kit's
 scan flip-flops have none. Registers without a reset hold data only, behind a
 valid bit that has one.
 
+Sizes and floorplan
+-------------------
+
+The figures below come from the trial netlist at ``OPEN_SECTORS = 2`` (run
+records in ``runs/``). Synthesis counts are at the slow corner, before scan
+replacement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - planned
+     - ``rxb_port``
+     - ``rxb_top``
+   * - cells after synthesis
+     - 22,000 / 18,000
+     - 27,433
+     - 17,635
+   * - registers
+     - 6,400
+     - 6,875
+     - 5,464
+   * - cell area after synthesis
+     - 3,600 um2
+     - 4,318 um2
+     - 29,615 um2 with macros
+   * - instances placed
+     -
+     - 31,589
+     - 73,491 (21,469 taps)
+   * - die
+     - 118 x 59 / 1,064 x 186 um
+     - 139.86 x 69.93 um
+     - 1,225.48 x 196.02 um
+
+``OPEN_SECTORS`` was set from the first synthesis, which gave 27,433 cells at
+2 open sectors, 29,812 at 4 and 31,485 at 6. Two comes nearest the planned
+22,000. The partition is still about a quarter above the plan, because the
+exact arrival ranks of the 128 entries cost about 4,100 cells and the age
+stamps about 2,600, and synthesis adds 1,100 clock gates. Only the packing
+rate of partial replies depends on the setting.
+
+Partition outline. Starting utilization is the standard-cell area after scan
+replacement, taps included, over the core area at the floorplan: 4,318 um2 of
+cells, 501 um2 more for the scan twins and 33 um2 of taps give 4,852 um2, so a
+52% start needs a core of 9,332 um2. Twice as wide as tall, on 0.27 um rows,
+that is a core of 137.70 x 67.77 um (251 rows) and, with a 1.08 um margin, a
+die of 139.86 x 69.93 um. The hit and fill pins (836) lie on M5 along the
+south edge in slice bit order, 0.16 um apart on average. The bank, crossbar
+and credit pins lie on M5 in the middle 60% of the north edge around the three
+clock pins, and the test and reset pins on M4 at the west edge. Routing uses
+M1 to M6, with the supply pins on the M6 straps.
+
+Top outline. The eight partitions stand in one row 11.77 um apart, with
+12.10 um at each end, so the die is 2 x 12.10 + 7 x 151.63 + 139.86 = 1,225.48
+um wide. Each port's column of SRAMs (two data banks of 33.25 um facing each
+other across a 20.16 um pin channel, then 5.40 um and the 8.36 um header bank)
+is 100.42 um wide and stands over its partition. The height is 8.10 um of
+port-buffer strip, 69.93 um of partition, a 12.15 um channel for the clock
+trunk and the credit return, the SRAM row of 46.80 um with its halos, and a
+54.13 um logic strip, sized for the 1,184 beat bits that run to the crossbar
+in the middle at 60% of the M4 and M6 tracks: 196.02 um in all. The die is
+about 15% wider than planned, because the partition is larger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - budget
+     - limit
+     - plan
+     - measured
+   * - insertion delay, clk_x
+     - 595 ps
+     - 370 ps top, 200 ps partition
+     - after the clock tree
+   * - hit reply to last beat
+     - 15 cycles
+     - 11 or 12
+     - 12 (``latency`` run)
+   * - credit to pick
+     - 5 cycles
+     - 3 or 4
+     - 4 (``latency`` run)
+   * - sustained return
+     - 108.5 GB/s
+     - 108.8 GB/s peak
+     - 108.84 GB/s (``workload`` run)
+   * - static IR drop
+     - 3%
+     - 1% partition, 2% top
+     - after routing
+
+The IR budget is split because the partition's drop adds to the top's at
+every cell. The top's analysis takes each partition's own power from its
+sign-off workload, and adds 5 mW to each data bank and 2 mW to each header
+bank on top of their Liberty power.
+
 Protocol models
 ---------------
 
