@@ -109,6 +109,7 @@ module rxb_tb;
   int hit_stride_phase[PORTS];
   int hits_taken[PORTS];
   int last_hit_take[PORTS];
+  int first_take[PORTS];
   bit watch_ready = 1'b0;
   int full_tag[PORTS];
   int partial_tag[PORTS];
@@ -169,6 +170,7 @@ module rxb_tb;
       hit_stride_phase[p] = 0;
       hits_taken[p] = 0;
       last_hit_take[p] = 0;
+      first_take[p] = -1;
       full_tag[p] = 0;
       partial_tag[p] = 0;
       cfg_open_timeout[p] = OPEN_TIMEOUT_RESET;
@@ -314,8 +316,10 @@ module rxb_tb;
 
   function automatic void reopen_after(int u);
     reopen_deadline = u + REOPEN_CYCLES;
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       reopened[p] = 1'b0;
+      first_take[p] = -1;
+    end
   endfunction
 
   // the memory controller clears its count; fills that may sit in the buffer may be lost
@@ -515,6 +519,8 @@ module rxb_tb;
     take_edge[packet.serial] = at;
     hits_taken[port]++;
     last_hit_take[port] = at;
+    if (first_take[port] < 0)
+      first_take[port] = at;
     case (packet.action)
       ACT_FULL: sb.expect_full(packet.serial, port, cluster, tag, packet.data, at, may_be_lost, 1'b0, -1);
       ACT_ACK: sb.expect_ack(packet.serial, port, cluster, tag, at, may_be_lost);
@@ -898,6 +904,17 @@ module rxb_tb;
     end
   endfunction
 
+  // The slices keep hit_valid high, so the first hit after a release is
+  // taken at the first clk_s edge with hit_ready high. It must come back
+  // like any other.
+  task automatic note_first_hits(int release_edge);
+    wait_until_edge(release_edge + 60);
+    for (int p = 0; p < PORTS; p++)
+      if (first_take[p] >= 0)
+        $display("  port %0d: first hit after the release at edge %0d taken at edge %0d", p, release_edge,
+                 first_take[p]);
+  endtask
+
   function automatic void check_timeout(int serial, int timeout);
     int cycles;
     cycles = launch(serial) + 1 - taken_at(serial);
@@ -1059,6 +1076,9 @@ module rxb_tb;
       wait_returned(serials[8 + phase], 60);
       cycles = launch(serials[8 + phase]) - 4 - at;
       $display("  credit to port %0d at edge %0d: latency %0d cycles", port, at, cycles);
+      if (cycles < 3 || cycles > 4)
+        fail($sformatf("a credit returned at edge %0d was used by the slot ending %0d cycles later, not 3 or 4",
+                       at, cycles));
       if (cycles > worst)
         worst = cycles;
       wait_cycles(4);
@@ -1180,6 +1200,26 @@ module rxb_tb;
     if (launch(serial_b) == launch(serial_a) || launch(serial_c) == launch(serial_a))
       fail("a full reply or an acknowledgement merged into an open sector");
 
+    // Replies to A, B, A again and five more keys: whatever OPEN_SECTORS is,
+    // B is then the least recently merged sector and is displaced first.
+    begin
+      int recent;
+      int displaced;
+      int others[5];
+      tag = next_partial_tag(2);
+      recent = queue_partial(2, 0, tag, 32'h0000_0003);
+      displaced = queue_partial(2, 1, next_partial_tag(2), 32'h0000_0003);
+      serial_a = queue_partial(2, 0, tag, 32'h0000_0030);
+      for (int k = 0; k < 5; k++)
+        others[k] = queue_partial(2, 2 + k, next_partial_tag(2), 32'h0000_0003);
+      drain(300);
+      if (launch(displaced) >= launch(recent) || launch(recent) != launch(serial_a))
+        fail("the sector displaced first was not the least recently merged one");
+      foreach (others[k])
+        if (launch(others[k]) <= launch(displaced))
+          fail("the sector displaced first was not the least recently merged one");
+    end
+
     // a lone reply closes on its timeout, and a later reply opens a new sector
     for (int i = 0; i < 2; i++) begin
       tag = next_partial_tag(5 + i);
@@ -1282,7 +1322,7 @@ module rxb_tb;
       crd_delay[c] = 4;
     ack = -1;
     for (int i = 0; i < 60; i++) begin
-      if (i == 10)
+      if (i == 1)
         ack = queue_ack(port, 3);
       serial = queue_full(port, targets[i % 5]);
       reads.push_back(serial);
@@ -1305,6 +1345,11 @@ module rxb_tb;
              threshold, taken_at(ack), launch(ack), later);
     if (threshold != 0 && later == 0)
       fail("an aged acknowledgement waited until every read had gone");
+    // aged 4*threshold to 4*threshold+4 cycles after its write, then a bubble slot and its own slot
+    if (threshold != 0 && (launch(ack) - taken_at(ack) < AGE_TICK_CYCLES * threshold + 8 ||
+                           launch(ack) - taken_at(ack) > AGE_TICK_CYCLES * threshold + 22))
+      fail($sformatf("an acknowledgement behind reads left %0d cycles after it was taken, age threshold %0d",
+                     launch(ack) - taken_at(ack), threshold));
   endtask
 
   task automatic test_config();
@@ -1374,7 +1419,7 @@ module rxb_tb;
       stream.push_back(queue_full(5, targets[i % 6]));
     for (int i = 0; i < 40; i++)
       void'(queue_fill(5, targets[i % 6]));
-    wait_until_edge(taken_at(ack) + AGE_TICK_CYCLES * AGE_THRESHOLD_RESET + 34);
+    wait_until_edge(taken_at(ack) + AGE_TICK_CYCLES * cfg_age_threshold[5] + 34);
     at = cycle + 2;
     crd_force[7] = at;
     wait_returned(ack, 60);
@@ -1419,9 +1464,10 @@ module rxb_tb;
     wait_returned(older, 40);
     if (launch(younger) >= 0 && launch(younger) <= launch(older))
       fail("of two aged entries the younger one left first");
+    // the younger one also waits behind the older aged entries of the stream
     wait_cycles(10);
     crd_force[4] = cycle + 2;
-    wait_returned(younger, 40);
+    wait_returned(younger, 600);
     $display("  entries %0d and %0d, taken at edges %0d and %0d, left at edges %0d and %0d",
              older, younger, taken_at(older), taken_at(younger), launch(older), launch(younger));
     crd_force[4] = -1;
@@ -1549,6 +1595,7 @@ module rxb_tb;
     crd_spurious_port[7] = 2;
     crd_spurious[7] = cycle + 1;
     hold_x = 1'b0;
+    note_first_hits(cycle + 1);
     drain(4000);
     count_case(1, 2, CREDIT_LIMIT_RESET);
     count_case(2, 7, CREDIT_LIMIT_RESET);
@@ -1594,6 +1641,7 @@ module rxb_tb;
     at = cycle + 1;
     crd_force[1] = at;
     hold_s = 1'b0;
+    note_first_hits(at);
     check_first_credit(at);
     drain(4000);
     count_case(4, 6, 2);
@@ -1609,7 +1657,7 @@ module rxb_tb;
       if (p != 2)
         queue_mixed(p, 100, BUT_CLUSTER_1, 10, 20, 5, 0);
       for (int i = 0; i < 16; i++)
-        void'(queue_fill(p, p == 2 ? 0 : rnd.below(CLUSTERS)));
+        void'(queue_fill(p, p == 2 ? 0 : random_cluster(BUT_CLUSTER_1)));
     end
     wait_cycles(60 + rnd.below(20));
     hold_f = 1'b1;
