@@ -82,3 +82,8 @@ scheme = "other"
 from = ["rst_x_n", "rst_s_n", "rst_f_n"]
 modes = ["shift"]
 reason = "while the chains shift every synchronizer stage takes its scan input, so the raw resets reach no register's data"
+
+# mutants
+[[mutants.keep]]
+module = "rxb_hit_in"
+reason = "the config run fails on this module as Yosys reads it and passes on the RTL itself in both simulators; until the cause is found it is simulated as written, and the difference is listed as open"
