@@ -31,12 +31,15 @@ include flow/rxb_port/rxb_port.mk
 CI_OUT := $(BUILD)/ci
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
-.PHONY: ci ci-function ci-layout ci-early
+.PHONY: ci ci-function ci-function-rxb_top ci-function-rxb_port ci-layout ci-early
 ci: ci-function ci-layout ci-early
 
+# the two levels' function runs go side by side, each on THREADS cores
 ci-function:
-	$(SIGNOFF_RUN) signoff/rxb_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/rxb_top
-	$(SIGNOFF_RUN) signoff/rxb_port.toml --only lock,design,bench,mutants --out $(CI_OUT)/rxb_port
+	$(MAKE) -j2 ci-function-rxb_top ci-function-rxb_port
+
+ci-function-rxb_top ci-function-rxb_port: ci-function-%:
+	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*
 
 ci-layout:
 	$(MAKE) port-place port-views
