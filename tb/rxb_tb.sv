@@ -614,12 +614,18 @@ module rxb_tb;
     return cluster;
   endfunction
 
+  // tags run through every bit pattern rather than counting up from zero
+  function automatic int next_full_tag(int port);
+    int tag;
+    tag = (full_tag[port] * 173 + 41 * port) % 1024;
+    full_tag[port] = (full_tag[port] + 1) % 1024;
+    return tag;
+  endfunction
+
   function automatic int queue_full(int port, int cluster, int tag = -1);
     hit_packet_t packet;
-    if (tag < 0) begin
-      tag = full_tag[port];
-      full_tag[port] = (full_tag[port] + 1) % 1024;
-    end
+    if (tag < 0)
+      tag = next_full_tag(port);
     packet.header = make_header(KIND_READ, cluster, tag);
     packet.data = rnd.wide();
     packet.mask = '1;
@@ -632,10 +638,8 @@ module rxb_tb;
 
   function automatic int queue_ack(int port, int cluster, int tag = -1);
     hit_packet_t packet;
-    if (tag < 0) begin
-      tag = full_tag[port];
-      full_tag[port] = (full_tag[port] + 1) % 1024;
-    end
+    if (tag < 0)
+      tag = next_full_tag(port);
     packet.header = make_header(KIND_ACK, cluster, tag);
     packet.data = rnd.wide();
     packet.mask = rnd.next();
@@ -648,7 +652,7 @@ module rxb_tb;
 
   function automatic int next_partial_tag(int port);
     int tag;
-    tag = 1024 + partial_tag[port];
+    tag = 1024 + (partial_tag[port] * 397 + 89 * port) % 1024;
     partial_tag[port] = (partial_tag[port] + 1) % 1024;
     return tag;
   endfunction
@@ -757,8 +761,8 @@ module rxb_tb;
   // the header kind of a fill is ignored, so it is random
   function automatic int queue_fill(int port, int cluster);
     fill_packet_t packet;
-    packet.header = {2'(rnd.next()), 3'(cluster), 11'(fill_tag_next[port] + rnd.below(2))};
-    fill_tag_next[port] = (fill_tag_next[port] + 2) % 1024;
+    packet.header = {2'(rnd.next()), 3'(cluster), 11'(2 * ((fill_tag_next[port] * 211 + 7 * port) % 512) + rnd.below(2))};
+    fill_tag_next[port] = (fill_tag_next[port] + 1) % 512;
     packet.data = {rnd.wide(), rnd.wide()};
     packet.serial = take_serial(2);
     fill_queue[port].push_back(packet);
@@ -856,19 +860,28 @@ module rxb_tb;
     end
   endtask
 
+  // credits still queued from earlier traffic are returned first
+  task automatic hold_credits(int cluster);
+    int start;
+    start = cycle;
+    while (crd_queue_port[cluster].size() > 0 && cycle - start < 200)
+      @(posedge clk_x);
+    crd_hold[cluster] = 1'b1;
+  endtask
+
   // Hold the cluster's credits, offer more items than the limit and count
   // how many get through.
   task automatic count_case(int port, int cluster, int expected);
-    int already;
-    crd_hold[cluster] = 1'b1;
-    already = arrivals[port][cluster];
+    int arrived;
+    hold_credits(cluster);
+    arrived = arrivals[port][cluster];
     for (int i = 0; i < expected + 2; i++)
       void'(queue_full(port, cluster));
-    wait_arrivals(port, cluster, already + expected, 200);
+    wait_arrivals(port, cluster, arrived + expected, 200);
     wait_cycles(40);
-    if (arrivals[port][cluster] - already != expected)
+    if (arrivals[port][cluster] - arrived != expected)
       fail($sformatf("port %0d: %0d items reached cluster %0d against a limit of %0d", port,
-                     arrivals[port][cluster] - already, cluster, expected));
+                     arrivals[port][cluster] - arrived, cluster, expected));
     crd_hold[cluster] = 1'b0;
   endtask
 
@@ -883,7 +896,7 @@ module rxb_tb;
 
   // An item refused at the allocator can be passed only by the items of its
   // port and cluster that were picked before the refusal was known.
-  function automatic void check_order(string what, int serials[$]);
+  function automatic void check_order(string what, int serials[$], int limit = OVERTAKE_LIMIT);
     int worst;
     int count;
     worst = 0;
@@ -895,7 +908,7 @@ module rxb_tb;
       if (count > worst)
         worst = count;
     end
-    if (worst > OVERTAKE_LIMIT) begin
+    if (worst > limit) begin
       fail($sformatf("%s: an item was passed by %0d younger items of its port and cluster", what, worst));
       if (trace)
         foreach (serials[i])
@@ -1058,14 +1071,14 @@ module rxb_tb;
 
   task automatic measure_credit(int port, int cluster, inout int worst);
     int serials[10];
-    int already;
+    int arrived;
     int at;
     int cycles;
-    crd_hold[cluster] = 1'b1;
-    already = arrivals[port][cluster];
+    hold_credits(cluster);
+    arrived = arrivals[port][cluster];
     for (int i = 0; i < 10; i++)
       serials[i] = queue_full(port, cluster);
-    wait_arrivals(port, cluster, already + CREDIT_LIMIT_RESET, 200);
+    wait_arrivals(port, cluster, arrived + CREDIT_LIMIT_RESET, 200);
     wait_taken(serials[9], 100);
     wait_cycles(20);
     for (int phase = 0; phase < 2; phase++) begin
@@ -1241,18 +1254,18 @@ module rxb_tb;
   endtask
 
   task automatic lower_limit_case(int port, int cluster);
-    int already;
-    crd_hold[cluster] = 1'b1;
-    already = arrivals[port][cluster];
+    int arrived;
+    hold_credits(cluster);
+    arrived = arrivals[port][cluster];
     for (int i = 0; i < CREDIT_LIMIT_RESET; i++)
       void'(queue_full(port, cluster));
-    wait_arrivals(port, cluster, already + CREDIT_LIMIT_RESET, 200);
+    wait_arrivals(port, cluster, arrived + CREDIT_LIMIT_RESET, 200);
     queue_config(port, cluster, 2);
     for (int i = 0; i < 6; i++)
       void'(queue_full(port, cluster));
     wait_port_sent(port, 100);
     wait_cycles(40);
-    if (arrivals[port][cluster] != already + CREDIT_LIMIT_RESET)
+    if (arrivals[port][cluster] != arrived + CREDIT_LIMIT_RESET)
       fail("an item left while its count was above the lowered limit");
     // seven returns bring the count from 8 to 1, under the new limit of 2
     for (int i = 0; i < 7; i++) begin
@@ -1260,9 +1273,9 @@ module rxb_tb;
       wait_cycles(16);
     end
     wait_cycles(30);
-    if (arrivals[port][cluster] != already + CREDIT_LIMIT_RESET + 1)
+    if (arrivals[port][cluster] != arrived + CREDIT_LIMIT_RESET + 1)
       fail($sformatf("%0d items left once the count was under the lowered limit, expected 1",
-                     arrivals[port][cluster] - already - CREDIT_LIMIT_RESET));
+                     arrivals[port][cluster] - arrived - CREDIT_LIMIT_RESET));
     queue_config(port, cluster, CREDIT_LIMIT_RESET);
     crd_force[cluster] = -1;
     crd_hold[cluster] = 1'b0;
@@ -1306,50 +1319,56 @@ module rxb_tb;
     queue_config(port, REG_OPEN_TIMEOUT, OPEN_TIMEOUT_RESET);
   endtask
 
-  // A backlog of reads from hits and fills, with one acknowledgement among
-  // them. Without aging the acknowledgement waits until no read is eligible.
-  task automatic age_case(int port, int threshold);
-    int targets[5];
-    int reads[$];
-    int ack;
-    int serial;
+  // Every port builds a backlog of reads to its own cluster from hits and
+  // fills, with an acknowledgement right behind the first read. Once aged it
+  // goes next, after one bubble slot. With aging off, acknowledgements at
+  // several depths wait until no read is eligible.
+  int age_plan[PORTS];
+
+  task automatic age_round();
+    int reads[PORTS][$];
+    int acks[PORTS][$];
     int later;
-    targets = '{1, 2, 3, 4, 7};
-    queue_config(port, REG_AGE_THRESHOLD, threshold);
-    wait_port_sent(port, 50);
+    int cycles;
+    for (int p = 0; p < PORTS; p++)
+      queue_config(p, REG_AGE_THRESHOLD, age_plan[p]);
+    for (int p = 0; p < PORTS; p++)
+      wait_port_sent(p, 50);
     wait_cycles(10);
     for (int c = 0; c < CLUSTERS; c++)
-      crd_delay[c] = 4;
-    ack = -1;
-    for (int i = 0; i < 60; i++) begin
-      if (i == 1)
-        ack = queue_ack(port, 3);
-      serial = queue_full(port, targets[i % 5]);
-      reads.push_back(serial);
+      crd_delay[c] = 2;
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 110; i++) begin
+        if (i == 1 || (age_plan[p] == 0 && i % 25 == 0 && i > 0))
+          acks[p].push_back(queue_ack(p, p));
+        reads[p].push_back(queue_full(p, p));
+      end
+    for (int i = 0; i < 55; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(queue_fill(p, p));
+    drain(2000);
+    for (int p = 0; p < PORTS; p++) begin
+      later = 0;
+      foreach (reads[p][i])
+        if (launch(reads[p][i]) > launch(acks[p][0]))
+          later++;
+      cycles = launch(acks[p][0]) - taken_at(acks[p][0]);
+      $display("  port %0d, age threshold %0d: acknowledgement left %0d cycles after it was taken, %0d reads after it",
+               p, age_plan[p], cycles, later);
+      if (age_plan[p] == 0) begin
+        foreach (acks[p][k])
+          foreach (reads[p][i])
+            if (taken_at(reads[p][i]) <= launch(acks[p][k]) - 40 && launch(reads[p][i]) > launch(acks[p][k]))
+              fail($sformatf("port %0d: with aging off an acknowledgement went ahead of a read taken at edge %0d",
+                             p, taken_at(reads[p][i])));
+      end else if (cycles < AGE_TICK_CYCLES * age_plan[p] + 8 || cycles > AGE_TICK_CYCLES * age_plan[p] + 22 ||
+                   later == 0) begin
+        fail($sformatf("port %0d: an acknowledgement behind reads left %0d cycles after it was taken, age threshold %0d",
+                       p, cycles, age_plan[p]));
+      end
     end
-    for (int i = 0; i < 30; i++)
-      void'(queue_fill(port, targets[i % 5]));
-    wait_port_sent(port, 600);
-    wait_returned(ack, 600);
-    foreach (reads[i])
-      wait_returned(reads[i], 300);
-    later = 0;
-    foreach (reads[i]) begin
-      if (launch(reads[i]) > launch(ack))
-        later++;
-      if (threshold == 0 && taken_at(reads[i]) <= launch(ack) - 40 && launch(reads[i]) > launch(ack))
-        fail($sformatf("with aging off an acknowledgement went ahead of an eligible read taken at edge %0d",
-                       taken_at(reads[i])));
-    end
-    $display("  age threshold %0d: acknowledgement taken at edge %0d left at edge %0d, %0d reads after it",
-             threshold, taken_at(ack), launch(ack), later);
-    if (threshold != 0 && later == 0)
-      fail("an aged acknowledgement waited until every read had gone");
-    // aged 4*threshold to 4*threshold+4 cycles after its write, then a bubble slot and its own slot
-    if (threshold != 0 && (launch(ack) - taken_at(ack) < AGE_TICK_CYCLES * threshold + 8 ||
-                           launch(ack) - taken_at(ack) > AGE_TICK_CYCLES * threshold + 22))
-      fail($sformatf("an acknowledgement behind reads left %0d cycles after it was taken, age threshold %0d",
-                     launch(ack) - taken_at(ack), threshold));
+    for (int p = 0; p < PORTS; p++)
+      queue_config(p, REG_AGE_THRESHOLD, AGE_THRESHOLD_RESET);
   endtask
 
   task automatic test_config();
@@ -1364,55 +1383,63 @@ module rxb_tb;
       lower_limit_case(2, 5);
       spurious_case(3, 6);
       timeout_case(4);
-      begin
-        age_case(6, 0);
-        age_case(6, 8);
-        queue_config(6, REG_AGE_THRESHOLD, AGE_THRESHOLD_RESET);
-      end
     join
+    drain(2000);
+    // thresholds of single bits on every port, and aging off on two
+    age_plan = '{1, 2, 4, 8, 16, 32, 0, 24};
+    age_round();
+    age_plan = '{8, 16, 32, 1, 2, 4, 6, 0};
+    age_round();
     drain(2000);
   endtask
 
-  // One bank filled with entries of a cluster at zero credits while hits
-  // stream through the other.
+  // Every port fills 127 entries for its own cluster at a credit limit of
+  // 0, so one bank is full of them, then streams items through the last
+  // entry, whose bank is read in every slot that sends.
   task automatic bank_full_case();
-    int targets[4];
-    int serials[$];
-    int already;
-    targets = '{0, 1, 2, 5};
-    already = arrivals[1][3];
-    queue_config(1, 3, 0);
-    for (int i = 0; i < ENTRIES - 1; i++)
-      void'(queue_full(1, 3));
-    wait_port_sent(1, 600);
-    wait_cycles(30);
-    for (int i = 0; i < 24; i++) begin
-      serials.push_back(queue_full(1, targets[i % 4]));
-      if (i % 8 == 3)
-        serials.push_back(queue_ack(1, targets[i % 4]));
+    int streams[PORTS][$];
+    int arrived[PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      arrived[p] = arrivals[p][p];
+      queue_config(p, p, 0);
+      for (int i = 0; i < ENTRIES - 1; i++)
+        void'(queue_full(p, p));
     end
-    wait_port_sent(1, 800);
-    foreach (serials[i])
-      wait_returned(serials[i], 400);
-    if (arrivals[1][3] != already)
-      fail("an item left for a cluster whose credit limit is 0");
-    crd_delay[3] = 2;
-    queue_config(1, 3, CREDIT_LIMIT_RESET);
+    for (int p = 0; p < PORTS; p++)
+      wait_port_sent(p, 600);
+    wait_cycles(30);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 16; i++) begin
+        streams[p].push_back(queue_full(p, (p + 1 + i % 7) % CLUSTERS));
+        if (i % 8 == 3)
+          streams[p].push_back(queue_ack(p, (p + 2) % CLUSTERS));
+      end
+    for (int p = 0; p < PORTS; p++)
+      foreach (streams[p][i])
+        wait_returned(streams[p][i], 800);
+    for (int p = 0; p < PORTS; p++) begin
+      if (arrivals[p][p] != arrived[p])
+        fail($sformatf("port %0d: an item left for a cluster whose credit limit is 0", p));
+      queue_config(p, p, CREDIT_LIMIT_RESET);
+    end
+    for (int c = 0; c < CLUSTERS; c++)
+      crd_delay[c] = 2;
+    drain(2000);
   endtask
 
   task automatic aged_ack_case();
     int targets[6];
     int stream[$];
-    int already;
+    int arrived;
     int ack;
     int at;
     int waiting_reads;
     targets = '{0, 1, 2, 3, 5, 6};
-    crd_hold[7] = 1'b1;
-    already = arrivals[5][7];
+    hold_credits(7);
+    arrived = arrivals[5][7];
     for (int i = 0; i < CREDIT_LIMIT_RESET; i++)
       void'(queue_full(5, 7));
-    wait_arrivals(5, 7, already + CREDIT_LIMIT_RESET, 300);
+    wait_arrivals(5, 7, arrived + CREDIT_LIMIT_RESET, 300);
     ack = queue_ack(5, 7);
     wait_taken(ack, 100);
     for (int i = 0; i < 150; i++)
@@ -1439,16 +1466,16 @@ module rxb_tb;
 
   task automatic aged_order_case();
     int targets[6];
-    int already;
+    int arrived;
     int older;
     int younger;
     targets = '{0, 1, 2, 3, 5, 6};
     queue_config(6, REG_AGE_THRESHOLD, 8);
-    crd_hold[4] = 1'b1;
-    already = arrivals[6][4];
+    hold_credits(4);
+    arrived = arrivals[6][4];
     for (int i = 0; i < CREDIT_LIMIT_RESET; i++)
       void'(queue_full(6, 4));
-    wait_arrivals(6, 4, already + CREDIT_LIMIT_RESET, 300);
+    wait_arrivals(6, 4, arrived + CREDIT_LIMIT_RESET, 300);
     older = queue_full(6, 4);
     wait_taken(older, 100);
     // 260 arrivals between the two, more than an 8-bit stamp can order
@@ -1476,66 +1503,107 @@ module rxb_tb;
   endtask
 
   task automatic test_starve();
+    bank_full_case();
     fork
-      bank_full_case();
       aged_ack_case();
       aged_order_case();
     join
     drain(2000);
   endtask
 
-  task automatic test_contend();
-    int streams[PORTS][$];
-    int own[$];
-    int rival[$];
+  // Each of seven rivals sends one item timed to meet a request of the
+  // victim's item, after the victim was granted last. A refused item is
+  // eligible again at P+5, so it asks again eight cycles after its last request.
+  task automatic seven_rivals(int victim, int cluster);
     int winner;
     int replayed;
+    int rivals[$];
     int cycles;
-    // four ports on one cluster, the others on their own
-    for (int i = 0; i < 40; i++)
-      for (int p = 0; p < PORTS; p++)
-        streams[p].push_back(queue_full(p, p < 4 ? 0 : p));
-    drain(3000);
-    for (int p = 0; p < 4; p++)
-      check_order($sformatf("port %0d to cluster 0", p), streams[p]);
-
-    // The counterexample of the replay rule: port 0 streams to cluster 1
-    // while port 1 asks every other slot, at both alignments.
-    for (int phase = 0; phase < 2; phase++) begin
-      own.delete();
-      rival.delete();
-      hit_stride[1] = 2;
-      hit_stride_phase[1] = phase;
-      for (int i = 0; i < 40; i++)
-        own.push_back(queue_full(0, 1));
-      for (int i = 0; i < 20; i++)
-        rival.push_back(queue_full(1, 1));
-      drain(2000);
-      check_order("port 0 against a rival every other slot", own);
-      check_order("a rival every other slot", rival);
-      hit_stride[1] = 1;
-      hit_stride_phase[1] = 0;
-    end
-
-    // Port 0 is granted last, then each of seven rivals sends one item timed
-    // to meet a request of port 0's next item. A refused item is eligible
-    // again at P+5, so it asks again eight cycles after its last request.
-    winner = queue_full(0, 1);
+    for (int p = 0; p < PORTS; p++)
+      if (p != victim)
+        rivals.push_back(p);
+    winner = queue_full(victim, cluster);
     wait_returned(winner, 100);
     wait_cycles(10);
-    replayed = queue_full(0, 1);
-    void'(queue_full(1, 1));
+    replayed = queue_full(victim, cluster);
+    void'(queue_full(rivals[0], cluster));
     wait_taken(replayed, 20);
-    for (int r = 2; r < PORTS; r++) begin
-      wait_until_edge(taken_at(replayed) + 8 * (r - 1) - 2);
-      void'(queue_full(r, 1));
+    for (int r = 1; r < rivals.size(); r++) begin
+      wait_until_edge(taken_at(replayed) + 8 * r - 2);
+      void'(queue_full(rivals[r], cluster));
     end
     wait_returned(replayed, 200);
     cycles = launch(replayed) + 1 - taken_at(replayed);
-    $display("  item against seven rivals left %0d cycles after it was taken", cycles);
+    $display("  item of port %0d against seven rivals left %0d cycles after it was taken", victim, cycles);
     if (cycles > HIT_LATENCY_LIMIT + 7 * 8)
-      fail($sformatf("a refused item waited %0d cycles against seven rivals", cycles));
-    drain(2000);
+      fail($sformatf("a refused item of port %0d waited %0d cycles against seven rivals", victim, cycles));
+    drain(500);
+  endtask
+
+  task automatic test_contend();
+    int streams[PORTS][$];
+    int victim;
+    int rival;
+    int cluster;
+    // two groups of four ports, each on one cluster
+    for (int i = 0; i < 40; i++)
+      for (int p = 0; p < PORTS; p++)
+        streams[p].push_back(queue_full(p, p < 4 ? 0 : 4));
+    drain(3000);
+    for (int p = 0; p < PORTS; p++) begin
+      check_order($sformatf("port %0d in a group of four", p), streams[p]);
+      streams[p].delete();
+    end
+
+    // The counterexample of the replay rule: in each pair one port streams
+    // while the other asks every other slot, in both roles and alignments.
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        victim = 2 * k + round % 2;
+        rival = 2 * k + 1 - round % 2;
+        cluster = 2 * k + 1;
+        hit_stride[rival] = 2;
+        hit_stride_phase[rival] = round / 2;
+        for (int i = 0; i < 40; i++)
+          streams[victim].push_back(queue_full(victim, cluster));
+        for (int i = 0; i < 20; i++)
+          streams[rival].push_back(queue_full(rival, cluster));
+      end
+      drain(2000);
+      for (int p = 0; p < PORTS; p++) begin
+        check_order($sformatf("port %0d against a rival every other slot", p), streams[p]);
+        streams[p].delete();
+        hit_stride[p] = 1;
+        hit_stride_phase[p] = 0;
+      end
+    end
+
+    seven_rivals(0, 1);
+    seven_rivals(7, 6);
+
+    // With a limit of one, items to one cluster leave in arrival order
+    // while the items around them are freed out of order.
+    for (int c = 0; c < CLUSTERS; c++)
+      crd_delay[c] = 2;
+    for (int p = 0; p < PORTS; p++)
+      queue_config(p, p, 1);
+    for (int p = 0; p < PORTS; p++)
+      wait_port_sent(p, 50);
+    wait_cycles(10);
+    for (int i = 0; i < 30; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        streams[p].push_back(queue_full(p, p));
+        void'(queue_full(p, (p + 1 + rnd.below(CLUSTERS - 1)) % CLUSTERS));
+        void'(queue_full(p, (p + 1 + rnd.below(CLUSTERS - 1)) % CLUSTERS));
+        if (i % 3 == 0)
+          void'(queue_fill(p, (p + 1 + rnd.below(CLUSTERS - 1)) % CLUSTERS));
+      end
+    drain(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      check_order($sformatf("port %0d to its own cluster at a limit of one", p), streams[p], 0);
+      queue_config(p, p, CREDIT_LIMIT_RESET);
+    end
+    drain(200);
   endtask
 
   task automatic wrong_div_pulse(int offset);
@@ -1548,10 +1616,8 @@ module rxb_tb;
   endtask
 
   task automatic test_divsync();
-    for (int p = 0; p < PORTS; p++) begin
-      hit_idle_percent[p] = 10;
-      queue_mixed(p, 150, ALL_CLUSTERS, 10, 30, 5, 20);
-    end
+    for (int p = 0; p < PORTS; p++)
+      queue_mixed(p, 150, ALL_CLUSTERS, 15, 25, 5, 45);
     wait_cycles(100);
     wrong_div_pulse(1);
     wait_cycles(120);
@@ -1576,7 +1642,7 @@ module rxb_tb;
     crd_hold[5] = 1'b1;
     wait_cycles(80 + rnd.below(20));
     if (mc_credits[3] != FILL_DEPTH || mc_credits[6] != FILL_DEPTH)
-      fail("bench: ports 3 and 6 do not hold both fill credits already the reset");
+      fail("bench: ports 3 and 6 do not hold both fill credits before the reset");
     hold_x = 1'b1;
     wait_cycles(2);
     void'(queue_fill(3, 2));
@@ -1613,7 +1679,7 @@ module rxb_tb;
   int first_serials[10];
 
   task automatic first_credit_case();
-    crd_hold[1] = 1'b1;
+    hold_credits(1);
     for (int i = 0; i < 10; i++)
       first_serials[i] = queue_full(2, 1);
   endtask
