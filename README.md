@@ -42,6 +42,23 @@ so the design is **not signed off**. Open items are listed in
 
 Placed timing is with ideal clocks, 5% derates and 3% setup uncertainty.
 
+Known weaknesses, besides the open rows of `signoff/pending`:
+
+- The partition is about a quarter larger than the 22,000 instances
+  estimated even at two open sectors (see `runs/trial-netlist.rst`). The
+  locked planned size of the partition, 44,000 cells, is twice the
+  requirements' estimate.
+- The hit ingress (`rxb_hit_in`) fails the `config` run when it is simulated
+  as Yosys reads it, and passes as written. Its mutants are therefore not
+  drawn, and the cause is not found.
+- The partition's timing views assume 200 ps of clock insertion inside it,
+  since it has no clock tree yet, so the top's placed timing against them is
+  an estimate. At the top, `crd_port` enters its register without an input
+  buffer, which shows as a 16 ps hold miss with ideal clocks.
+- The top's own registers are not on a scan chain yet.
+- The SRAM views are typical-only, so every figure that involves an SRAM is
+  an estimate.
+
 ## Building
 
 The project needs the installed sign-off command `signoff`, which is the
@@ -56,7 +73,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the testbench and the mutants at both levels, places the partition,
 proves the placed netlist equal to the RTL, holds the placed partition to its
-floorplan and scan targets, and runs the early sign-off of both levels.
+floorplan and scan targets, and runs the early sign-off of both levels. It
+takes about 45 minutes on 12 cores, most of it in the mutant runs.
 
 Other targets: `make port-place` and `make top-place` place each level,
 `make port-views` writes the partition's timing views, `make model` runs the
