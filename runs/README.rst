@@ -67,5 +67,7 @@ Records
 
 - ``trial-netlist.rst``: first synthesis, the choice of ``OPEN_SECTORS``, and
   both levels placed (``port-place-1`` to ``port-place-3``, ``top-place-1``).
-- ``protocol-models.rst``: the protocol models and the replay rule they
-  called for.
+- ``function-checks.rst``: the testbench and mutant runs, and the hit
+  ingress that Yosys reads differently.
+- The protocol models and the replay rule that they called for are recorded
+  in the specification, section Protocol models.

@@ -1,0 +1,57 @@
+Function checks
+===============
+
+The testbench and the mutant runs of sign-off, at both levels, on the RTL of
+20a00b4 (``signoff run ... --only lock,design,bench,mutants``).
+
+Testbench
+---------
+
+All twelve runs pass at both levels, in Verilator as sign-off builds it::
+
+    PASS  bench        17 of 17 items passed, 134 s
+    figures: bench_throughput_gbps=108.84 bench_hit_latency_cycles=12
+             bench_credit_latency_cycles=4 bench_random_throughput_gbps=58.57
+
+Mutants
+-------
+
+The first mutant run stopped before drawing anything, because the ``config``
+run failed on the RTL as Yosys reads it although it passes on the RTL as
+written::
+
+    error run: with no mutant on, run test=config of rxb_tb does not pass on
+    the RTL as Yosys reads it: BENCH ERROR at edge 489: 0 items left once the
+    count was under the lowered limit, expected 1
+
+Each unit was then read by Yosys on its own and simulated in place of its
+RTL: the pick, the entry table, the bank interface, the packer, the fill
+ingress, the crossbar and the credit return passed the ``config`` run that
+way, and so did the hit ingress on its own. A scratch mutant run named the
+hit ingress as the module whose reading differs. It is now simulated as
+written in the mutant runs (``[[mutants.keep]]``), and the difference stays
+open in ``signoff/pending`` until its cause is found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - time
+   * - ``rxb_top``
+     - 21 of 30 (70%, at least 85%)
+     - 17 of 20 (85%, at least 70%)
+     - 1,515 s
+   * - ``rxb_port``
+     - 25 of 30 (83.3%, at least 85%)
+     - passed
+     - 171 s
+
+Survivors at the top include the tag byte and the zeroed bytes of partial
+sectors (``rxb_packer``), the replay rule's winner flag (``rxb_pick``), the
+clk_x synchronizer that closes the fill credits (``rxb_fill_in``), and rank
+updates on a free (``rxb_entry_table``). At the partition they include one
+group's stored key and kind preference, the refused flag of one entry, one
+rank read and one aging phase. Each wants a sharper test; none has been
+answered yet.
