@@ -617,8 +617,8 @@ module rxb_tb;
   // tags run through every bit pattern rather than counting up from zero
   function automatic int next_full_tag(int port);
     int tag;
-    tag = (full_tag[port] * 173 + 41 * port) % 1024;
-    full_tag[port] = (full_tag[port] + 1) % 1024;
+    tag = (full_tag[port] * 173 + 41 * port) % 2048;
+    full_tag[port] = (full_tag[port] + 1) % 2048;
     return tag;
   endfunction
 
@@ -1184,6 +1184,23 @@ module rxb_tb;
     watch_ready = 1'b0;
     drain(1000);
 
+    // the tag byte at every byte position, with each tag bit both ways
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int b = 0; b < SECTOR_BYTES; b++)
+        for (int p = 0; p < PORTS; p++) begin
+          logic [7:0] tag_byte;
+          logic [31:0] mask;
+          tag_byte = 8'h5a ^ 8'(29 * b) ^ 8'(7 * p);
+          if (pass == 1)
+            tag_byte = ~tag_byte;
+          mask = 32'((64'd1 << b) - 64'd1) | (rnd.next() & ~32'((64'd2 << b) - 64'd1));
+          if (mask == '0)
+            mask = 32'h8000_0000;
+          void'(queue_partial(p, (b + pass) % CLUSTERS, {tag_byte, 3'(rnd.next())}, mask));
+        end
+      drain(1000);
+    end
+
     // overlapping bytes in one sector: the later reply wins
     tag = next_partial_tag(3);
     serial_a = queue_partial(3, 2, tag, 32'h0000_00ff);
@@ -1341,6 +1358,8 @@ module rxb_tb;
       for (int i = 0; i < 110; i++) begin
         if (i == 1 || (age_plan[p] == 0 && i % 25 == 0 && i > 0))
           acks[p].push_back(queue_ack(p, p));
+        else if (i % 25 == 0 && i > 0)
+          void'(queue_ack(p, p));
         reads[p].push_back(queue_full(p, p));
       end
     for (int i = 0; i < 55; i++)
