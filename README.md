@@ -74,7 +74,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the testbench and the mutants at both levels, places the partition,
 proves the placed netlist equal to the RTL, holds the placed partition to its
 floorplan and scan targets, and runs the early sign-off of both levels. It
-takes about 45 minutes on 12 cores, most of it in the mutant runs.
+takes about 35 minutes on 12 cores, most of it in the mutant run of the top.
 
 Other targets: `make port-place` and `make top-place` place each level,
 `make port-views` writes the partition's timing views, `make model` runs the
