@@ -111,6 +111,7 @@ module rxb_tb;
   int last_hit_take[PORTS];
   int first_take[PORTS];
   bit watch_ready = 1'b0;
+  int taken_order[PORTS*CLUSTERS*2][$];
   int full_tag[PORTS];
   int partial_tag[PORTS];
   int cfg_open_timeout[PORTS];
@@ -522,8 +523,14 @@ module rxb_tb;
     if (first_take[port] < 0)
       first_take[port] = at;
     case (packet.action)
-      ACT_FULL: sb.expect_full(packet.serial, port, cluster, tag, packet.data, at, may_be_lost, 1'b0, -1);
-      ACT_ACK: sb.expect_ack(packet.serial, port, cluster, tag, at, may_be_lost);
+      ACT_FULL: begin
+        sb.expect_full(packet.serial, port, cluster, tag, packet.data, at, may_be_lost, 1'b0, -1);
+        taken_order[2 * (port * CLUSTERS + cluster)].push_back(packet.serial);
+      end
+      ACT_ACK: begin
+        sb.expect_ack(packet.serial, port, cluster, tag, at, may_be_lost);
+        taken_order[2 * (port * CLUSTERS + cluster) + 1].push_back(packet.serial);
+      end
       ACT_PARTIAL: begin
         entry = sb.key(port, cluster, tag);
         entry.take(packet.reply, at, may_be_lost);
@@ -903,7 +910,7 @@ module rxb_tb;
     for (int i = 0; i < serials.size(); i++) begin
       count = 0;
       for (int j = i + 1; j < serials.size(); j++)
-        if (launch(serials[j]) < launch(serials[i]))
+        if (launch(serials[j]) >= 0 && launch(serials[j]) < launch(serials[i]))
           count++;
       if (count > worst)
         worst = count;
@@ -973,6 +980,10 @@ module rxb_tb;
                        mc_credits[p], FILL_DEPTH));
     if (credits.total() != 0)
       fail($sformatf("%0d credits never returned", credits.total()));
+    // full hits and acknowledgements reach the entries in the order they are taken
+    for (int i = 0; i < PORTS*CLUSTERS*2; i++)
+      check_order($sformatf("%s from port %0d to cluster %0d", i % 2 ? "acknowledgements" : "full sectors",
+                            i / 2 / CLUSTERS, i / 2 % CLUSTERS), taken_order[i]);
     conclude();
   endtask
 
@@ -1355,14 +1366,14 @@ module rxb_tb;
     for (int c = 0; c < CLUSTERS; c++)
       crd_delay[c] = 2;
     for (int p = 0; p < PORTS; p++)
-      for (int i = 0; i < 110; i++) begin
+      for (int i = 0; i < 150; i++) begin
         if (i == 1 || (age_plan[p] == 0 && i % 25 == 0 && i > 0))
           acks[p].push_back(queue_ack(p, p));
         else if (i % 25 == 0 && i > 0)
           void'(queue_ack(p, p));
         reads[p].push_back(queue_full(p, p));
       end
-    for (int i = 0; i < 55; i++)
+    for (int i = 0; i < 75; i++)
       for (int p = 0; p < PORTS; p++)
         void'(queue_fill(p, p));
     drain(2000);
@@ -1390,6 +1401,47 @@ module rxb_tb;
       queue_config(p, REG_AGE_THRESHOLD, AGE_THRESHOLD_RESET);
   endtask
 
+  // Each port holds reads for one cluster and acknowledgements for another
+  // at limits of 0, with aging off, then opens the acknowledgements' cluster
+  // first. The first slot takes the oldest eligible item, an acknowledgement,
+  // and the rest follow as the same kind before any read may go.
+  task automatic ack_run_case(int first_port);
+    int reads[PORTS][$];
+    int acks[PORTS][$];
+    int last_ack;
+    for (int p = first_port; p < first_port + 4; p++) begin
+      queue_config(p, REG_AGE_THRESHOLD, 0);
+      queue_config(p, 2 * (p - first_port), 0);
+      queue_config(p, 2 * (p - first_port) + 1, 0);
+      for (int i = 0; i < 115; i++) begin
+        reads[p].push_back(queue_full(p, 2 * (p - first_port) + 1));
+        if (i % 30 == 29)
+          acks[p].push_back(queue_ack(p, 2 * (p - first_port)));
+      end
+      while (acks[p].size() < CREDIT_LIMIT_RESET)
+        acks[p].push_back(queue_ack(p, 2 * (p - first_port)));
+    end
+    for (int p = first_port; p < first_port + 4; p++)
+      wait_port_sent(p, 400);
+    wait_cycles(20);
+    for (int p = first_port; p < first_port + 4; p++) begin
+      queue_config(p, 2 * (p - first_port), CREDIT_LIMIT_RESET);
+      queue_config(p, 2 * (p - first_port) + 1, CREDIT_LIMIT_RESET);
+    end
+    drain(1500);
+    for (int p = first_port; p < first_port + 4; p++) begin
+      last_ack = -1;
+      foreach (acks[p][k])
+        if (launch(acks[p][k]) > last_ack)
+          last_ack = launch(acks[p][k]);
+      foreach (reads[p][i])
+        if (launch(reads[p][i]) >= 0 && launch(reads[p][i]) < last_ack)
+          fail($sformatf("port %0d: a read left at edge %0d among acknowledgements that were eligible first",
+                         p, launch(reads[p][i])));
+      queue_config(p, REG_AGE_THRESHOLD, AGE_THRESHOLD_RESET);
+    end
+  endtask
+
   task automatic test_config();
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 10; i++)
@@ -1409,21 +1461,43 @@ module rxb_tb;
     age_round();
     age_plan = '{8, 16, 32, 1, 2, 4, 6, 0};
     age_round();
+    ack_run_case(0);
+    ack_run_case(4);
     drain(2000);
   endtask
 
-  // Every port fills 127 entries for its own cluster at a credit limit of
-  // 0, so one bank is full of them, then streams items through the last
-  // entry, whose bank is read in every slot that sends.
+  // One more starved entry, then a lone probe that is written, sent and
+  // freed with no other write between, so that over the sweep the probe
+  // passes through every entry.
+  task automatic sweep_port(int port);
+    int probe;
+    for (int i = 0; i < ENTRIES - 1; i++) begin
+      void'(queue_full(port, port));
+      probe = queue_full(port, (port + 1 + i % 7) % CLUSTERS);
+      wait_returned(probe, 200);
+    end
+  endtask
+
+  // Every port ends the sweep with 127 entries for its own cluster at a
+  // credit limit of 0, so one bank is full of them, then streams items
+  // through the last entry, whose bank is read in every slot that sends.
   task automatic bank_full_case();
     int streams[PORTS][$];
     int arrived[PORTS];
     for (int p = 0; p < PORTS; p++) begin
       arrived[p] = arrivals[p][p];
       queue_config(p, p, 0);
-      for (int i = 0; i < ENTRIES - 1; i++)
-        void'(queue_full(p, p));
     end
+    fork
+      sweep_port(0);
+      sweep_port(1);
+      sweep_port(2);
+      sweep_port(3);
+      sweep_port(4);
+      sweep_port(5);
+      sweep_port(6);
+      sweep_port(7);
+    join
     for (int p = 0; p < PORTS; p++)
       wait_port_sent(p, 600);
     wait_cycles(30);
