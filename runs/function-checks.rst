@@ -55,3 +55,23 @@ updates on a free (``rxb_entry_table``). At the partition they include one
 group's stored key and kind preference, the refused flag of one entry, one
 rank read and one aging phase. Each wants a sharper test; none has been
 answered yet.
+
+After the testbench was sharpened (b34f1de: take order and kind order at the
+end of every run, every entry of every port in the starve run), both levels
+pass their mutant bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - ``rxb_top``
+     - 86.7% (at least 85%)
+     - 95% (at least 70%)
+   * - ``rxb_port``
+     - 86.7% (at least 85%)
+     - 95% (at least 70%)
+
+The figures above the table are from 20a00b4 and are kept as the record of
+that run.

@@ -50,7 +50,8 @@ Known weaknesses, besides the open rows of `signoff/pending`:
   requirements' estimate.
 - The hit ingress (`rxb_hit_in`) fails the `config` run when it is simulated
   as Yosys reads it, and passes as written. Its mutants are therefore not
-  drawn, and the cause is not found.
+  drawn, and the cause is not found. The other modules' mutants pass the
+  bars at both levels (`runs/function-checks.rst`).
 - The partition's timing views assume 200 ps of clock insertion inside it,
   since it has no clock tree yet, so the top's placed timing against them is
   an estimate. At the top, `crd_port` enters its register without an input
