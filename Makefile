@@ -24,6 +24,7 @@ content = $(shell mkdir -p $(BUILD)/content && f=$(BUILD)/content/$(1).md5 && su
 include tools/tools.mk
 include flow/rxb_port/rxb_port.mk
 -include flow/rxb_top/rxb_top.mk
+-include checks/*.mk
 
 # continuous integration: the testbench and mutants at both levels, the
 # partition placed, proved equal to its RTL and held to its floorplan and
