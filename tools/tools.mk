@@ -25,6 +25,13 @@ layout = DESIGN_CONFIG=$(1) BUILD_DIR=$(2) $(LAYOUT) $(3) 2>&1 | tee $(4)
 # $(call equivalence,WORK)
 equivalence = WORK=$(1) THREADS=$(THREADS) $(TOOLS_DIR)eqcheck_job.sh
 
+# a simulation in four states, every register starting unknown, with the
+# cells' specify blocks off; PARAMETERS are NAME=VALUE words for the top
+# module, and plusargs are lines of the file list:
+# $(call simulate,FILE_LIST,TOP,PARAMETERS,LOG)
+simulate = $(SIM) sim --threads $(THREADS) --seed 1 -nospecify \
+    $(addprefix -G ,$(3)) -f $(1) --top $(2) 2>&1 | tee $(4)
+
 # every program that the recipes above name must be on the path
 .PHONY: tools-present
 tools-present:
