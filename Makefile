@@ -21,6 +21,14 @@ help:
 # $(call content,NAME,FILES)
 content = $(shell mkdir -p $(BUILD)/content && f=$(BUILD)/content/$(1).md5 && sum=$$(md5sum $(sort $(2)) | md5sum) && { [ -f $$f ] && [ "$$(cat $$f)" = "$$sum" ] || echo "$$sum" > $$f; } && echo $$f)
 
+# GDS from a routed DEF, with the cells' drawn layouts:
+# $(call stream,OUT,TOP,DEF,MACRO_LEFS,MACRO_GDS)
+PYTHON ?= python3
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach f,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
+CELL_GDS = $(foreach f,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
+stream = $(PYTHON) flow/common/gds.py $(1) $(2) $(3) $(ASAP7)/KLayout/asap7.lyt $(CELL_LEFS) $(4) -- $(CELL_GDS) $(5)
+
 include tools/tools.mk
 include flow/rxb_port/rxb_port.mk
 -include flow/rxb_top/rxb_top.mk
@@ -43,7 +51,7 @@ ci-function-rxb_top ci-function-rxb_port: ci-function-%:
 	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*
 
 ci-layout:
-	$(MAKE) port-place port-views
+	$(MAKE) port-place
 	$(MAKE) port-eqcheck check-floorplan
 
 ci-early: ci-layout

@@ -3,7 +3,8 @@ design = "designs/rxb_port.json"
 
 [files]
 synth = "build/synth/rxb_port/rxb_port.v"
-def = "build/rxb_port/5_detail_place.def"
+def = "build/rxb_port/9_finish.def"
+gds = "build/rxb_port/rxb_port.gds"
 
 [[mode]]
 name = "func"

@@ -6,6 +6,10 @@ proc read_constraints {sdc} {
     with_output_to_variable text { read_sdc $sdc }
     puts -nonewline $text
     set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} $text]
+    # with both corners loaded, the fast libraries lack a few XOR and XNOR
+    # arcs of the slow ones (STA-1122); that is a library note, not a fault
+    # of the constraints
+    set faults [lsearch -all -inline -not $faults {*STA-1122*}]
     if {[llength $faults]} {
         error "[llength $faults] faults while reading $sdc:\n[join $faults \n]"
     }

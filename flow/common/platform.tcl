@@ -70,10 +70,13 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
-set fill_cells {
-    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-    DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# the gaps beside a cell are filled in its own flavour, so fillers and
+# decaps come in all three
+set fill_cells {}
+foreach flavour $flavours {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${name}_ASAP7_75t_$flavour
+    }
 }
 set hold_buffer BUFx2_ASAP7_75t_R
 

@@ -127,63 +127,94 @@ proc synchronizer_first_stage {inst async_ports} {
     return 0
 }
 
-# one chain per clock port, in the order of the ports given, each a snake
-# over horizontal bands from the south-west corner. The number of bands is
-# even, so the chain ends on the west edge beside its scan pins.
-proc stitch_scan_chains {clocks async_ports} {
-    set block [ord::get_db_block]
-    set die [$block getDieArea]
+# flops in a snake over horizontal bands from the south-west corner. The
+# number of bands is even, so the chain ends on the west edge. A
+# synchronizer's first stage never drives the chain's end.
+proc snake_order {flops async_ports} {
+    set die [[ord::get_db_block] getDieArea]
     set width [expr {[$die dx]}]
     set height [expr {[$die dy]}]
+    set count [llength $flops]
+    set bands [expr {max(2, 2 * round(sqrt($count * $height / (3.0 * $width)) / 2))}]
+    set band_height [expr {$height / double($bands)}]
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set band [expr {min($bands - 1, int(($y - [$die yMin]) / $band_height))}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $along $inst]
+    }
+    set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+
+    set last [expr {$count - 1}]
+    while {$last > 0 && [synchronizer_first_stage [lindex $order $last] $async_ports]} { incr last -1 }
+    if {$last < $count - 1} {
+        set moved [lindex $order $last]
+        set order [lreplace $order $last $last]
+        lappend order $moved
+    }
+    return $order
+}
+
+# threads the flops in order from a net and returns the net of the last
+# flop's output
+proc thread_chain {start order} {
+    set block [ord::get_db_block]
+    set previous $start
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [pin_net $inst QN]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    return $previous
+}
+
+# one chain per clock port, in the order of the ports given
+proc stitch_scan_chains {clocks async_ports} {
+    set block [ord::get_db_block]
     foreach clock $clocks { set members($clock) {} }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
         set clock [clock_root [$inst findITerm CLK]]
         if {![info exists members($clock)]} { error "scan flop [$inst getName] is clocked from '$clock'" }
-        lassign [$inst getLocation] x y
-        lappend members($clock) [list $inst $x $y]
+        lappend members($clock) $inst
     }
 
     set chain 0
     foreach clock $clocks {
-        set flops $members($clock)
-        set count [llength $flops]
+        set count [llength $members($clock)]
         if {!$count} { error "no scan flop on $clock" }
-        set bands [expr {max(2, 2 * round(sqrt($count * $height / (3.0 * $width)) / 2))}]
-        set band_height [expr {$height / double($bands)}]
-        set keyed {}
-        foreach flop $flops {
-            lassign $flop inst x y
-            set band [expr {min($bands - 1, int(($y - [$die yMin]) / $band_height))}]
-            set along [expr {$band % 2 ? -$x : $x}]
-            lappend keyed [list $band $along $inst]
-        }
-        set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
-
-        # a synchronizer's first stage never drives the scan output
-        set last [expr {$count - 1}]
-        while {$last > 0 && [synchronizer_first_stage [lindex $order $last] $async_ports]} { incr last -1 }
-        if {$last < $count - 1} {
-            set moved [lindex $order $last]
-            set order [lreplace $order $last $last]
-            lappend order $moved
-        }
-
-        set previous [port_net scan_in\[$chain\]]
-        foreach inst $order {
-            [$inst findITerm SI] connect $previous
-            set previous [pin_net $inst QN]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-                [$inst findITerm QN] connect $previous
-            }
-        }
+        set order [snake_order $members($clock) $async_ports]
+        set previous [thread_chain [port_net scan_in\[$chain\]] $order]
         set output [$block findBTerm scan_out\[$chain\]]
         set old [$output getNet]
         $output disconnect
         if {$old ne "NULL" && ![remove_dead_tie $old] && ![llength [$old getITerms]]} { odb::dbNet_destroy $old }
         $output connect $previous
-        puts "scan: chain $chain on $clock, $count flops, $bands bands"
+        puts "scan: chain $chain on $clock, $count flops"
         incr chain
     }
+}
+
+# every scan flop of the level goes into one chain that is put in front of
+# a macro's scan input: the net that fed that input now feeds the first flop
+proc stitch_chain_before {inst_name pin async_ports} {
+    set block [ord::get_db_block]
+    set target [[$block findInst $inst_name] findITerm $pin]
+    if {$target eq "NULL"} { error "no pin $inst_name/$pin" }
+    set start [$target getNet]
+    if {$start eq "NULL"} { error "$inst_name/$pin is not connected" }
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SI] ne "NULL"} { lappend flops $inst }
+    }
+    if {![llength $flops]} { error "no scan flop to stitch" }
+    set order [snake_order $flops $async_ports]
+    $target disconnect
+    set last [thread_chain $start $order]
+    $target connect $last
+    puts "scan: [llength $flops] flops stitched in front of $inst_name/$pin"
 }

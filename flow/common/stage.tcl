@@ -68,3 +68,44 @@ proc write_abstract {file} {
     write_abstract_lef -bloat_occupied_layers $file
     foreach obstruction $made { odb::dbObstruction_destroy $obstruction }
 }
+
+# both corners in one session, for hold repair at the fast corner beside
+# setup at the slow one; the partition has no divider of its own, so no
+# generated clock takes the slow latency into the fast corner
+proc read_corner_libraries {extra_libs} {
+    global dont_use
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach file [concat [corner_libs $corner] $extra_libs] { read_liberty -corner $corner $file }
+    }
+    set_dont_use $dont_use
+}
+
+proc open_stage_corners {name {extra_libs {}}} {
+    global build_dir rc_script
+    read_corner_libraries $extra_libs
+    read_db $build_dir/$name.odb
+    source $rc_script
+}
+
+# timing of a stage at both corners, with the clock tree's latency and skew
+proc report_stage_timing {file} {
+    report_to $file {
+        report_tns
+        report_wns
+        report_worst_slack -max
+        report_worst_slack -min
+        report_clock_skew
+        report_clock_latency
+        report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+        report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+    }
+}
+
+# the timer takes extracted wires only through a parasitics file
+proc read_extracted {name} {
+    global build_dir rcx_rules
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build_dir/$name.spef
+    read_spef $build_dir/$name.spef
+}

@@ -58,5 +58,24 @@ set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 0
 set slvt_limit 0.35
 
-# timing views
-set view_clock_latency 200
+# clock tree
+# RVT buffers only, as for the flops; the partition's share of the skew in
+# each domain is a quarter of the 100 ps, and the clock-pin slew stays under
+# the 60 ps that sign-off allows at the typical corner
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 25
+set clock_max_slew 45
+# hold at the fast corner is read alone at sign-off, a few ps worse than here
+set hold_margin 10
+
+# routing
+# M2 and M3 carry the pins' access and most of the local wiring, so their
+# capacity is cut more than the upper layers'
+set route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
+set route_iterations 100
+set route_bottom M2
+set route_top M6
+
+# finishing
+set gds_unit 0.001

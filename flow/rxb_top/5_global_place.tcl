@@ -1,9 +1,14 @@
 source flow/common/stage.tcl
+source flow/common/scan.tcl
 open_stage 4_power
 foreach file $macro_libs { read_liberty $file }
 read_constraints $func_sdc
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# scan twins for the top's own flops, whose chain is stitched by place once
+# they have one
+swap_scan_flops
 
 # port buffers
 # the south ports' buffers land in the strip between the die edge and the
@@ -36,6 +41,8 @@ foreach bterm [$block getBTerms] {
 puts "port buffers added under $added inputs"
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+stitch_chain_before $scan_chain_target $scan_chain_target_pin $raw_reset_ports
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # slew and load first, then setup against ideal clocks; hold waits for the
 # clock tree

@@ -76,6 +76,13 @@ set sram_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0}
 # V6 cuts at the default pitch stand 34 nm apart, and the rules want 45
 set v6_cut_pitch {0.08 0.08}
 
+# scan
+# the top's flops are all on clk_x, and their chain runs in front of the
+# first partition's clk_x chain
+set scan_chain_target u_port0
+set scan_chain_target_pin {scan_in[0]}
+set raw_reset_ports {rst_x_n rst_s_n rst_f_n}
+
 # placement
 set place_density 0.55
 set place_seed 1
