@@ -1,0 +1,24 @@
+# targets of the specification that sign-off does not measure, held on the
+# final layouts and on both levels' sign-off reports
+
+CHECKS_BUILD := $(BUILD)/layout_checks
+
+# the layouts and reports to judge, the top placed until it is routed
+PORT_DEF ?= $(PORT_BUILD)/9_finish.def
+TOP_DEF ?= $(TOP_BUILD)/rxb_top_placed.def
+
+# targets
+SLVT_LIMIT_PCT := 35
+
+.PHONY: check-layout check-slvt check-slvt-port check-slvt-top
+check-layout: check-slvt
+check-slvt: check-slvt-port check-slvt-top
+
+# $(call layout_check,CONFIG,SCRIPT,LOG,VARIABLES)
+layout_check = mkdir -p $(CHECKS_BUILD) && $(4) $(call layout,$(1),$(CHECKS_BUILD),checks/$(2).tcl,$(CHECKS_BUILD)/$(3).log)
+
+check-slvt-port:
+	$(call layout_check,$(PORT_CONFIG),slvt,slvt_port,SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) LEVEL_DEF=$(PORT_DEF))
+
+check-slvt-top:
+	$(call layout_check,$(TOP_CONFIG),slvt,slvt_top,SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) LEVEL_DEF=$(TOP_DEF) PORT_DEF=$(PORT_DEF) PORT_LEF=$(TOP_PORT_LEF))
