@@ -5,13 +5,18 @@ CHECKS_BUILD := $(BUILD)/layout_checks
 
 # the layouts and reports to judge, the top placed until it is routed
 PORT_DEF ?= $(PORT_BUILD)/9_finish.def
+PORT_START_DEF ?= $(PORT_BUILD)/3_scan.def
 TOP_DEF ?= $(TOP_BUILD)/rxb_top_placed.def
 
 # targets
 SLVT_LIMIT_PCT := 35
+ASPECT_TARGET := 2.0
+ASPECT_TOLERANCE_PCT := 0.5
+START_UTILIZATION_PCT := 52
+START_UTILIZATION_TOLERANCE_PCT := 1
 
-.PHONY: check-layout check-slvt check-slvt-port check-slvt-top
-check-layout: check-slvt
+.PHONY: check-layout check-slvt check-slvt-port check-slvt-top check-outline
+check-layout: check-slvt check-outline
 check-slvt: check-slvt-port check-slvt-top
 
 # $(call layout_check,CONFIG,SCRIPT,LOG,VARIABLES)
@@ -22,3 +27,8 @@ check-slvt-port:
 
 check-slvt-top:
 	$(call layout_check,$(TOP_CONFIG),slvt,slvt_top,SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) LEVEL_DEF=$(TOP_DEF) PORT_DEF=$(PORT_DEF) PORT_LEF=$(TOP_PORT_LEF))
+
+check-outline:
+	$(call layout_check,$(PORT_CONFIG),outline,outline,LEVEL_DEF=$(PORT_DEF) START_DEF=$(PORT_START_DEF) \
+	    ASPECT_TARGET=$(ASPECT_TARGET) ASPECT_TOLERANCE_PCT=$(ASPECT_TOLERANCE_PCT) \
+	    START_UTILIZATION_PCT=$(START_UTILIZATION_PCT) START_UTILIZATION_TOLERANCE_PCT=$(START_UTILIZATION_TOLERANCE_PCT))
