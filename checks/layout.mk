@@ -14,9 +14,12 @@ ASPECT_TARGET := 2.0
 ASPECT_TOLERANCE_PCT := 0.5
 START_UTILIZATION_PCT := 52
 START_UTILIZATION_TOLERANCE_PCT := 1
+PARTITION := rxb_port
+PARTITION_COUNT := 8
+CHANNEL_MAX_UM := 12
 
-.PHONY: check-layout check-slvt check-slvt-port check-slvt-top check-outline
-check-layout: check-slvt check-outline
+.PHONY: check-layout check-slvt check-slvt-port check-slvt-top check-outline check-channels
+check-layout: check-slvt check-outline check-channels
 check-slvt: check-slvt-port check-slvt-top
 
 # $(call layout_check,CONFIG,SCRIPT,LOG,VARIABLES)
@@ -32,3 +35,7 @@ check-outline:
 	$(call layout_check,$(PORT_CONFIG),outline,outline,LEVEL_DEF=$(PORT_DEF) START_DEF=$(PORT_START_DEF) \
 	    ASPECT_TARGET=$(ASPECT_TARGET) ASPECT_TOLERANCE_PCT=$(ASPECT_TOLERANCE_PCT) \
 	    START_UTILIZATION_PCT=$(START_UTILIZATION_PCT) START_UTILIZATION_TOLERANCE_PCT=$(START_UTILIZATION_TOLERANCE_PCT))
+
+check-channels:
+	$(call layout_check,$(TOP_CONFIG),channels,channels,LEVEL_DEF=$(TOP_DEF) PORT_LEF=$(TOP_PORT_LEF) \
+	    PARTITION=$(PARTITION) PARTITION_COUNT=$(PARTITION_COUNT) CHANNEL_MAX_UM=$(CHANNEL_MAX_UM))
