@@ -7,6 +7,8 @@ CHECKS_BUILD := $(BUILD)/layout_checks
 PORT_DEF ?= $(PORT_BUILD)/9_finish.def
 PORT_START_DEF ?= $(PORT_BUILD)/3_scan.def
 TOP_DEF ?= $(TOP_BUILD)/rxb_top_placed.def
+PORT_REPORT ?= $(BUILD)/signoff/rxb_port/report.json
+TOP_REPORT ?= $(BUILD)/signoff/rxb_top/report.json
 
 # targets
 SLVT_LIMIT_PCT := 35
@@ -17,9 +19,10 @@ START_UTILIZATION_TOLERANCE_PCT := 1
 PARTITION := rxb_port
 PARTITION_COUNT := 8
 CHANNEL_MAX_UM := 12
+IR_TOTAL_PCT := 3
 
-.PHONY: check-layout check-slvt check-slvt-port check-slvt-top check-outline check-channels
-check-layout: check-slvt check-outline check-channels
+.PHONY: check-layout check-slvt check-slvt-port check-slvt-top check-outline check-channels check-ir
+check-layout: check-slvt check-outline check-channels check-ir
 check-slvt: check-slvt-port check-slvt-top
 
 # $(call layout_check,CONFIG,SCRIPT,LOG,VARIABLES)
@@ -39,3 +42,10 @@ check-outline:
 check-channels:
 	$(call layout_check,$(TOP_CONFIG),channels,channels,LEVEL_DEF=$(TOP_DEF) PORT_LEF=$(TOP_PORT_LEF) \
 	    PARTITION=$(PARTITION) PARTITION_COUNT=$(PARTITION_COUNT) CHANNEL_MAX_UM=$(CHANNEL_MAX_UM))
+
+# each level's own share is the ir_drop_pct of its sign-off limits
+check-ir:
+	mkdir -p $(CHECKS_BUILD)
+	PORT_REPORT=$(PORT_REPORT) TOP_REPORT=$(TOP_REPORT) IR_TOTAL_PCT=$(IR_TOTAL_PCT) \
+	PORT_LIMITS=signoff/rxb_port.limits.toml TOP_LIMITS=signoff/rxb_top.limits.toml \
+	    tclsh checks/ir_share.tcl 2>&1 | tee $(CHECKS_BUILD)/ir_share.log
