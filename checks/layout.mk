@@ -21,7 +21,7 @@ CHECK_PARTITION_COUNT := 8
 CHANNEL_MAX_UM := 12
 IR_TOTAL_PCT := 3
 
-.PHONY: check-layout check-slvt check-slvt-port check-slvt-top check-outline check-channels check-ir
+.PHONY: check-layout check-slvt check-slvt-port check-slvt-top check-outline check-channels check-ir check-layout-cases
 check-layout: check-slvt check-outline check-channels check-ir
 check-slvt: check-slvt-port check-slvt-top
 
@@ -50,3 +50,25 @@ check-ir:
 	PORT_LIMITS=signoff/rxb_port.limits.toml TOP_LIMITS=signoff/rxb_top.limits.toml \
 	    tclsh checks/ir_share.tcl 2>&1 | tee $(LAYOUT_CHECKS_OUT)/ir_share.log
 
+# hand-written bad inputs, each of which must fail on the named item
+LAYOUT_CASES := tests/cases
+LAYOUT_CASES_BUILD := $(LAYOUT_CHECKS_OUT)/cases
+LAYOUT_CASE_MAKE = $(MAKE) --no-print-directory -s LAYOUT_CHECKS_OUT=$(LAYOUT_CASES_BUILD)
+
+# $(call expect_layout_failure,CASE,ITEM,TARGET AND VARIABLES)
+expect_layout_failure = mkdir -p $(LAYOUT_CASES_BUILD) && \
+    if $(LAYOUT_CASE_MAKE) $(3) > $(LAYOUT_CASES_BUILD)/$(1).out 2>&1; then echo "case $(1) passed"; exit 1; fi && \
+    { grep -E "^FAIL +$(2) " $(LAYOUT_CASES_BUILD)/$(1).out || { cat $(LAYOUT_CASES_BUILD)/$(1).out; echo "case $(1) did not fail on $(2)"; exit 1; }; }
+
+check-layout-cases:
+	$(call expect_layout_failure,slvt_heavy,slvt rxb_port,check-slvt-port CHECK_PORT_DEF=$(LAYOUT_CASES)/slvt_heavy.def)
+	$(call expect_layout_failure,slvt_top,slvt rxb_top flat,check-slvt-top CHECK_TOP_DEF=$(LAYOUT_CASES)/slvt_top.def \
+	    CHECK_PORT_DEF=$(LAYOUT_CASES)/slvt_heavy.def TOP_PORT_LEF=$(LAYOUT_CASES)/rxb_port_block.lef)
+	$(call expect_layout_failure,outline,outline rxb_port,check-outline CHECK_PORT_DEF=$(LAYOUT_CASES)/outline_final.def \
+	    CHECK_PORT_START_DEF=$(LAYOUT_CASES)/outline_start.def)
+	grep -E "^FAIL +(outline kept|starting utilization) " $(LAYOUT_CASES_BUILD)/outline.out
+	$(call expect_layout_failure,channel_wide,channel u_port2-u_port3,check-channels CHECK_TOP_DEF=$(LAYOUT_CASES)/channel_wide.def \
+	    TOP_PORT_LEF=$(LAYOUT_CASES)/rxb_port_block.lef)
+	$(call expect_layout_failure,ir_port_over,ir rxb_port,check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port_over.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top.json)
+	$(call expect_layout_failure,ir_top_not_run,ir rxb_top,check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top_not_run.json)
+	$(LAYOUT_CASE_MAKE) check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top.json
