@@ -36,9 +36,9 @@ if {[llength $partitions]} {
     set strips "no strips"
 }
 verdict "partition row" [expr {[llength $partitions] == $partition_count && $one_row && ![llength $unplaced]}] \
-    [format "%d of %d %s placed west to east: %s; %s; %s" [llength $partitions] $partition_count \
+    [format "%d of %d %s placed west to east: %s; %s; %s; %s" [llength $partitions] $partition_count \
         $partition_master [join $names { }] \
-        [expr {$one_row ? "one row" : "[llength $bottoms] rows"}] $strips]
+        [expr {$one_row ? "one row" : "[llength $bottoms] rows"}] $strips [file tail $env(LEVEL_DEF)]]
 
 foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
     set gap [expr {([lindex $right 1] - [lindex $left 3]) / $dbu}]

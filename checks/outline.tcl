@@ -37,8 +37,9 @@ proc cell_area {name master_name} {
 set aspect [expr {$die_width / $die_height}]
 set aspect_error_pct [expr {100.0 * abs($aspect / $aspect_target - 1.0)}]
 verdict "outline [$block getName]" [expr {$aspect_error_pct <= $aspect_tolerance_pct}] \
-    [format "die %.3f x %.3f um, %.1f um2, %.4f to 1 (target %s to 1 within %s%%)" \
-        $die_width $die_height [expr {$die_width * $die_height}] $aspect $aspect_target $aspect_tolerance_pct]
+    [format "die %.3f x %.3f um, %.1f um2, %.4f to 1 (target %s to 1 within %s%%) in %s" \
+        $die_width $die_height [expr {$die_width * $die_height}] $aspect $aspect_target $aspect_tolerance_pct \
+        [file tail $env(LEVEL_DEF)]]
 
 # starting utilization, on the floorplan after scan replacement
 lassign [def_components $env(START_DEF)] design text pairs

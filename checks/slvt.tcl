@@ -59,8 +59,8 @@ set slvt [dict get $own SL]
 set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
 set unknown [lsort -unique [dict get $own unknown]]
 verdict "slvt $level" [expr {$cells > 0 && $share <= $limit_pct && ![llength $unknown]}] \
-    [format "%.2f%% SLVT (limit %s%%): %s; %d taps, fill and decap left out%s" \
-        $share $limit_pct [share_text $own] [dict get $own physical] \
+    [format "%.2f%% SLVT (limit %s%%): %s; %d taps, fill and decap left out; %s%s" \
+        $share $limit_pct [share_text $own] [dict get $own physical] [file tail $env(LEVEL_DEF)] \
         [expr {[llength $unknown] ? "; no flavour for [join [lrange $unknown 0 4] {, }]" : ""}]]
 
 # whole design, with every copy of each hardened partition counted in full
@@ -85,6 +85,11 @@ foreach partition $partitions {
         lappend missing "$count copies of $partition, but $env(PORT_DEF) holds $design"
         continue
     }
+    set master [[ord::get_db] findMaster $partition]
+    regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1
+    if {$x1 - $x0 != [$master getWidth] || $y1 - $y0 != [$master getHeight]} {
+        lappend missing "the die of $env(PORT_DEF) differs from the abstract of $partition"
+    }
     set inner [empty_counts]
     foreach {line name master} $pairs { tally inner $master }
     if {[llength [dict get $inner unknown]]} {
@@ -93,7 +98,7 @@ foreach partition $partitions {
     foreach key {cells R L SL physical} {
         dict set flat $key [expr {[dict get $flat $key] + $count * [dict get $inner $key]}]
     }
-    lappend copies "$count x $partition ([share_text $inner])"
+    lappend copies "$count x $partition ([share_text $inner] in [file tail $env(PORT_DEF)])"
 }
 set cells [dict get $flat cells]
 set share [expr {$cells ? 100.0 * [dict get $flat SL] / $cells : 100.0}]

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN rxb_port ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 4320 2160 ) ;
+DIEAREA ( 0 0 ) ( 139860 69930 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 40 BY 1 STEP 54 0 ;
 COMPONENTS 9 ;
     - tap_0 TAPCELL_ASAP7_75t_R + PLACED ( 1080 1080 ) N ;
