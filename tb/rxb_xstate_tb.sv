@@ -37,6 +37,8 @@ module rxb_xstate_tb #(
     end
   endfunction
 
+  // payload inputs stay unknown behind their low valid bits, so that no
+  // control output may depend on them
   if (TOP_LEVEL) begin : g_top
     logic [7:0] hit_ready;
     logic [7:0] fill_credit;
@@ -53,17 +55,17 @@ module rxb_xstate_tb #(
       .rst_f_n     (rst_f_n),
       .hit_valid   ('0),
       .hit_ready   (hit_ready),
-      .hit_data    ('0),
-      .hit_mask    ('0),
-      .hit_header  ('0),
+      .hit_data    ('x),
+      .hit_mask    ('x),
+      .hit_header  ('x),
       .fill_valid  ('0),
-      .fill_header ('0),
-      .fill_data   ('0),
+      .fill_header ('x),
+      .fill_data   ('x),
       .fill_credit (fill_credit),
       .cl_data     (cl_data),
       .cl_side     (cl_side),
       .crd_valid   ('0),
-      .crd_port    ('0),
+      .crd_port    ('x),
       .scan_clk    (1'b0),
       .test_mode   (1'b0),
       .scan_en     (1'b0),
@@ -133,12 +135,12 @@ module rxb_xstate_tb #(
       .rst_f_n     (rst_f_n),
       .hit_valid   (1'b0),
       .hit_ready   (hit_ready),
-      .hit_data    ('0),
-      .hit_mask    ('0),
-      .hit_header  ('0),
+      .hit_data    ('x),
+      .hit_mask    ('x),
+      .hit_header  ('x),
       .fill_valid  (1'b0),
-      .fill_header ('0),
-      .fill_data   ('0),
+      .fill_header ('x),
+      .fill_data   ('x),
       .fill_credit (fill_credit),
       .wr_valid    (wr_valid),
       .wr_entry    (wr_entry),
@@ -149,8 +151,8 @@ module rxb_xstate_tb #(
       .rd_entry    (rd_entry),
       .rd_data_en  (rd_data_en),
       .xb_valid    (1'b0),
-      .xb_grant    (1'b0),
-      .xb_entry    ('0),
+      .xb_grant    (1'bx),
+      .xb_entry    ('x),
       .crd_in      ('0),
       .test_mode   (1'b0),
       .scan_en     (1'b0),
