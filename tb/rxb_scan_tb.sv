@@ -101,7 +101,7 @@ module rxb_scan_tb #(
     end
   end
 
-  // inputs change at the falling edge and outputs are read just before it
+  // inputs change and outputs are read at the falling edge
   task automatic shift(input logic [2:0] bits);
     scan_in = bits;
     @(posedge scan_clk);
@@ -123,7 +123,6 @@ module rxb_scan_tb #(
     scan_en = 1'b1;
     scan_in = 3'b000;
     @(negedge scan_clk);
-    #0;
 
     // flush zeros until every chain holds a known value
     for (int edge_count = 0; edge_count < longest + MARGIN; edge_count++)
@@ -134,9 +133,8 @@ module rxb_scan_tb #(
         $error("chain %0d: scan_out is %b after %0d shifts of 0", chain, settled[chain], longest + MARGIN);
         errors++;
       end else if (settled[chain] != invert[chain]) begin
-        $error("chain %0d: scan_out settles at %b, the netlist's %0s stages give %b",
-               chain, settled[chain], invert[chain] ? "odd count of inverting" : "even count of inverting",
-               invert[chain]);
+        $error("chain %0d: scan_out settles at %b after zeros, but the netlist's inverting stages give %b",
+               chain, settled[chain], invert[chain]);
         errors++;
       end
     end
