@@ -22,7 +22,7 @@ timing_runs = failed=""; for run in $(1); do \
     echo "== $$run"; $(MAKE) --no-print-directory $$run || failed="$$failed $$run"; done; \
     if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: flat-timing flat-timing-estimate
+.PHONY: flat-timing flat-timing-estimate timing-cases
 
 # sign-off data
 TIMING_SIGNOFF_RUNS := $(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),timing-$(level)-$(mode)-$(corner)))) \
@@ -89,3 +89,50 @@ estimate-clocks-$(1)-$(2):
 endef
 $(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call estimate_rules,$(level),$(mode),$(corner))))))
 $(foreach level,rxb_top rxb_port,$(foreach corner,$(TIMING_CORNERS),$(eval $(call estimate_clock_rules,$(level),$(corner)))))
+
+# failing inputs
+# Each check is run on an input that it must refuse, and the target fails if
+# the input gets through or is refused on another item.
+CASES_OUT := $(TIMING_OUT)/cases
+CASE_DELAY_CELL ?= HB4xp67_ASAP7_75t_R
+CASE_DELAY_COUNT ?= 4
+# the late clock case may be run on a routed partition instead
+CASE_PORT_NETLIST ?= $(ESTIMATE_INPUTS)/rxb_port.v
+CASE_PORT_SETTINGS ?= $(ESTIMATE_SETTINGS_rxb_port)
+
+# $(call expect_miss,SESSION,SUMMARY,ITEM)
+expect_miss = if ( $(1) ); then echo "the check passed a bad input: $(2)"; exit 1; fi; \
+    grep -E '^$(3) .*FAIL' $(2) || { echo "the check failed, but not on $(3): $(2)"; exit 1; }
+
+CASES := crossing-false-path late-clk-s wrong-spef missing-netlist tight-setup
+timing-cases: estimate-inputs
+	$(call timing_runs,$(foreach case,$(CASES),timing-case-$(case)))
+
+.PHONY: $(foreach case,$(CASES),timing-case-$(case))
+timing-case-crossing-false-path:
+	$(call expect_miss,$(call timing_session,clock_report,rxb_top,func,SS,$(CASES_OUT)/crossing_false_path,$(ESTIMATE_SETTINGS_rxb_top) SDC_EXTRA=tests/cases/crossing_false_path.sdc), \
+	    $(CASES_OUT)/crossing_false_path/clock_report.txt,untimed_crossing_pairs)
+
+timing-case-late-clk-s:
+	mkdir -p $(CASES_OUT)/late_clk_s
+	tclsh tests/cases/delay_clock.tcl $(CASE_PORT_NETLIST) $(CASES_OUT)/late_clk_s/rxb_port.v rxb_port clk_s $(CASE_DELAY_COUNT) $(CASE_DELAY_CELL)
+	$(call expect_miss,$(call timing_session,clock_report,rxb_port,func,SS,$(CASES_OUT)/late_clk_s,$(CASE_PORT_SETTINGS) PORT_NETLIST=$(CASES_OUT)/late_clk_s/rxb_port.v), \
+	    $(CASES_OUT)/late_clk_s/clock_report.txt,crossing_registers_over_100ps)
+
+# parasitics of the level's other copy, and an extraction cut short after
+# its first thousand nets
+timing-case-wrong-spef:
+	$(call expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(CASES_OUT)/wrong_spef,$(ESTIMATE_SETTINGS_rxb_top) PORT_SPEF=$(ESTIMATE_INPUTS)/rxb_top.spef), \
+	    $(CASES_OUT)/wrong_spef/flat_timing.txt,run_completed)
+	mkdir -p $(CASES_OUT)/cut_spef
+	tclsh tests/cases/cut_spef.tcl $(ESTIMATE_INPUTS)/rxb_port.spef $(CASES_OUT)/cut_spef/rxb_port.spef 1000
+	$(call expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(CASES_OUT)/cut_spef,$(ESTIMATE_SETTINGS_rxb_top) PORT_SPEF=$(CASES_OUT)/cut_spef/rxb_port.spef), \
+	    $(CASES_OUT)/cut_spef/flat_timing.txt,unannotated_drivers)
+
+timing-case-missing-netlist:
+	$(call expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(CASES_OUT)/missing_netlist,$(ESTIMATE_SETTINGS_rxb_top) TOP_NETLIST=$(CASES_OUT)/missing_netlist/rxb_top.v), \
+	    $(CASES_OUT)/missing_netlist/flat_timing.txt,run_completed)
+
+timing-case-tight-setup:
+	$(call expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(CASES_OUT)/tight_setup,$(ESTIMATE_SETTINGS_rxb_top) SDC_EXTRA=tests/cases/tight_clk_x.sdc), \
+	    $(CASES_OUT)/tight_setup/flat_timing.txt,setup_wns_ps)
