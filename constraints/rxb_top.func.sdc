@@ -54,40 +54,59 @@ proc slice_bits {bus width slice} {
     return $names
 }
 
-# The top has no clk_s or clk_f register of its own. A slice's budgets
-# count from its partition's registers, which flat timing sees; at this
-# level the nearest point to them is the partition's clock pin. That is
-# exact only where the partition's views count their clk_s and clk_f arcs
-# from its registers, not from the pin: a view that carries the partition's
-# own clock tree judges the slice's hold that much too early.
+# The top has no clk_s or clk_f register of its own. A slice's budgets count
+# from its partition's registers, which lie behind the partition's own clock
+# tree, and the partition's views count that tree into every arc. The
+# budgets are therefore set at the partition's clock pin and moved by the
+# tree's mean latency at the corner in hand, which the partition writes
+# beside its views. Synthesis sees the partitions as black boxes and reads
+# no views, so there the move is nil.
+set inner_corner ""
+if {[info exists ::timing_corner]} {
+    set inner_corner $::timing_corner
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+    set inner_corner $::env(SIGNOFF_ROLE)
+}
+if {[info exists ::env(PORT_VIEWS)]} {
+    source [file join $::env(PORT_VIEWS) rxb_port_latency_$inner_corner.tcl]
+}
+
+proc inner_latency {clock} {
+    global inner_latency inner_corner
+    if {![info exists ::env(PORT_VIEWS)]} { return 0 }
+    return $inner_latency($inner_corner,$clock)
+}
+
 proc slice_clock {clock slice} {
-    global mean_arrival
-    if {![info exists mean_arrival($clock)]} {
-        set mean_arrival($clock) [at_mean_arrival $clock]
-    }
-    if {"-reference_pin" in $mean_arrival($clock)} {
-        return $mean_arrival($clock)
-    }
-    return [list -clock $clock -reference_pin [get_pins u_port$slice/$clock]]
+    list -clock $clock -reference_pin [get_pins u_port$slice/$clock]
+}
+
+# input budgets move later by the latency, output budgets earlier
+proc slice_input {clock slice budget ports} {
+    set latency [inner_latency $clock]
+    set_input_delay {*}[slice_clock $clock $slice] -max [expr {$budget + $latency}] $ports
+    set_input_delay {*}[slice_clock $clock $slice] -min $latency $ports
+}
+
+proc slice_output {clock slice budget ports} {
+    set latency [inner_latency $clock]
+    set_output_delay {*}[slice_clock $clock $slice] -max [expr {$budget - $latency}] $ports
+    set_output_delay {*}[slice_clock $clock $slice] -min [expr {-$latency}] $ports
 }
 
 # hit and fill ingress, one partition per slice
 for {set slice 0} {$slice < 8} {incr slice} {
     set hit_inputs [get_ports [concat hit_valid\[$slice\] [slice_bits hit_data 256 $slice] \
         [slice_bits hit_mask 32 $slice] [slice_bits hit_header 16 $slice]]]
-    set_input_delay {*}[slice_clock clk_s $slice] -max 850 $hit_inputs
-    set_input_delay {*}[slice_clock clk_s $slice] -min 0 $hit_inputs
-    set_output_delay {*}[slice_clock clk_s $slice] -max 850 [get_ports hit_ready\[$slice\]]
-    set_output_delay {*}[slice_clock clk_s $slice] -min 0 [get_ports hit_ready\[$slice\]]
+    slice_input clk_s $slice 850 $hit_inputs
+    slice_output clk_s $slice 850 [get_ports hit_ready\[$slice\]]
 
     # fill_credit goes back to the memory controller's 1:4 data path, so it
     # takes the fill channel's 1,900 ps
     set fill_inputs [get_ports [concat fill_valid\[$slice\] [slice_bits fill_header 16 $slice] \
         [slice_bits fill_data 512 $slice]]]
-    set_input_delay {*}[slice_clock clk_f $slice] -max 1900 $fill_inputs
-    set_input_delay {*}[slice_clock clk_f $slice] -min 0 $fill_inputs
-    set_output_delay {*}[slice_clock clk_f $slice] -max 1900 [get_ports fill_credit\[$slice\]]
-    set_output_delay {*}[slice_clock clk_f $slice] -min 0 [get_ports fill_credit\[$slice\]]
+    slice_input clk_f $slice 1900 $fill_inputs
+    slice_output clk_f $slice 1900 [get_ports fill_credit\[$slice\]]
 }
 
 # cluster egress and credit return
@@ -104,16 +123,12 @@ set_input_delay {*}[at_mean_arrival clk_x] -min 0 [get_ports div_sync]
 # chain 0 is clk_x, chain 1 clk_s and chain 2 clk_f
 set_input_delay {*}[at_mean_arrival clk_x] -max 350 [get_ports {scan_in[0]}]
 set_input_delay {*}[at_mean_arrival clk_x] -min 0 [get_ports {scan_in[0]}]
-set_input_delay {*}[slice_clock clk_s 0] -max 350 [get_ports {scan_in[1]}]
-set_input_delay {*}[slice_clock clk_s 0] -min 0 [get_ports {scan_in[1]}]
-set_input_delay {*}[slice_clock clk_f 0] -max 350 [get_ports {scan_in[2]}]
-set_input_delay {*}[slice_clock clk_f 0] -min 0 [get_ports {scan_in[2]}]
+slice_input clk_s 0 350 [get_ports {scan_in[1]}]
+slice_input clk_f 0 350 [get_ports {scan_in[2]}]
 set_output_delay {*}[at_mean_arrival clk_x] -max 350 [get_ports {scan_out[0]}]
 set_output_delay {*}[at_mean_arrival clk_x] -min 0 [get_ports {scan_out[0]}]
-set_output_delay {*}[slice_clock clk_s 7] -max 350 [get_ports {scan_out[1]}]
-set_output_delay {*}[slice_clock clk_s 7] -min 0 [get_ports {scan_out[1]}]
-set_output_delay {*}[slice_clock clk_f 7] -max 350 [get_ports {scan_out[2]}]
-set_output_delay {*}[slice_clock clk_f 7] -min 0 [get_ports {scan_out[2]}]
+slice_output clk_s 7 350 [get_ports {scan_out[1]}]
+slice_output clk_f 7 350 [get_ports {scan_out[2]}]
 # The chains end in port 7 at the east end and scan_out leaves at the west
 # edge, some 1,100 um away, which no clk_x cycle covers. Only the tester
 # reads scan_out, and only while the chains shift, so functional mode cuts it.

@@ -21,18 +21,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become their scan twins after the floorplan and are stitched into one chain per clock after placement; the clock gates that synthesis infers get test_mode on their test enable then"
 
+# interface fields that the specification leaves unused
+[[allow]]
+what = "constant_output"
+names = ["wr_header[48]", "wr_header[49]", "wr_header[50]", "wr_header[51]", "wr_header[52]", "wr_header[53]", "wr_header[54]", "wr_header[55]", "wr_header[56]", "wr_header[57]", "wr_header[58]", "wr_header[59]", "wr_header[60]", "wr_header[61]", "wr_header[62]", "wr_header[63]"]
+reason = "the header bank's word is 64 bits wide and the stored header fills bits 47 to 0; the interface holds the rest at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_header[0]", "fill_header[14]", "fill_header[15]"]
+reason = "a fill's kind is ignored and the last tag bit of its two sectors is the sector number, as the interface states"
+
 # reset synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["rst_s_n", "rst_f_n"]
 modes = ["func"]
 reason = "the top's raw reset pins of clk_s and clk_f, taken into two-register synchronizers of rxb_reset_sync in each domain that they reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_s_n", "rst_f_n"]
-modes = ["shift"]
-reason = "in shift every synchronizer stage is an ordinary cell of its chain on scan_clk, and the reset pins stay released"
 
 # port budgets, derived in the constraints from the top's budgets and wires
 [[timing.port]]

@@ -10,12 +10,13 @@ related_clocks = [["clk_x", "clk_s", "clk_f"]]
 
 [files]
 synth = "build/synth/rxb_top/rxb_top.v"
-def = "build/rxb_top/rxb_top_final.def"
+def = "build/rxb_top/11_finish.def"
 gds = "build/rxb_top/rxb_top.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/rxb_top.func.sdc"]
+vars = { PORT_VIEWS = "$port_views" }
 
 [[mode]]
 name = "shift"
@@ -76,12 +77,6 @@ scheme = "reset"
 from = ["rst_x_n", "rst_s_n", "rst_f_n"]
 modes = ["func"]
 reason = "each raw reset pin enters two-register synchronizers of its own domain only: u_reset_sync for clk_x and u_sync_s and u_sync_f of the clock generator at the top, and the partitions' own"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_x_n", "rst_s_n", "rst_f_n"]
-modes = ["shift"]
-reason = "while the chains shift every synchronizer stage takes its scan input, so the raw resets reach no register's data"
 
 # mutants
 [[mutants.keep]]

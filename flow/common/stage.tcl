@@ -12,8 +12,10 @@ source [setting DESIGN_CONFIG]
 set build_dir [setting BUILD_DIR]
 file mkdir $build_dir
 
+# the corner of a one-corner session, which the top's constraints read
 proc read_libraries {corner} {
     global dont_use
+    set ::timing_corner $corner
     foreach file [corner_libs $corner] { read_liberty $file }
     set_dont_use $dont_use
 }

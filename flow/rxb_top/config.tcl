@@ -16,6 +16,14 @@ set macro_lefs [concat [lmap name $sram_masters { file join $lef_dir $name.lef }
 set macro_libs [lmap name $sram_masters { file join $lib_dir $name.lib }]
 if {$port_lib ne ""} { lappend macro_libs $port_lib }
 
+# macro views by corner, once the partition has its views; the SRAMs have a
+# typical view only
+proc top_macro_libs {corner} {
+    global sram_masters lib_dir port_lef
+    set files [lmap name $sram_masters { file join $lib_dir $name.lib }]
+    lappend files [file join [file dirname $port_lef] rxb_port_$corner.lib]
+}
+
 # synthesis
 set synth_sdc $func_sdc
 set synth_blackboxes {rxb_port}
@@ -29,11 +37,13 @@ set clock_gate_min_bits 4
 
 # floorplan
 # partition origins stay on a common multiple of the site width and the M3
-# and M5 pitches, so that the partitions' pins land on the top's tracks
+# and M5 pitches, so that the partitions' pins land on the top's tracks; the
+# south strip is a multiple of the row height and the M4 pitch (2.16 um) for
+# the same reason on the west edge
 set port_count 8
 set port_grid 0.432
 set channel_max 12.0
-set south_strip 8.1
+set south_strip 8.64
 set clock_channel 12.15
 # the crossbar's source buses (8 beats of 148 bits) run along the middle of
 # the logic strip on M4 and M6, of whose tracks 60% are counted as usable
@@ -89,3 +99,22 @@ set place_seed 1
 set min_routing_layer M2
 set max_routing_layer M7
 set port_buffer BUFx2_ASAP7_75t_R
+set slvt_limit 0.35
+# the flow times shift paths in functional mode too, so that the chain gets
+# hold repair; test_mode stays held, since it selects the clock
+set free_test_ports {scan_en}
+
+# clock tree
+# the trunk runs some 600 um from the clk_x pin to the end partitions, so it
+# takes the strongest RVT buffers
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 40
+set clock_max_slew 45
+set clock_layers M4-M7
+set setup_margin 0
+set hold_margin 10
+
+# routing
+set route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set route_iterations 100

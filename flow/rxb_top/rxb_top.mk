@@ -7,17 +7,16 @@ TOP_SYNTH := $(BUILD)/synth/rxb_top
 TOP_RTL ?= $(wildcard rtl/*.sv)
 TOP_SDC := constraints/rxb_top.func.sdc constraints/rxb_top.shift.sdc
 TOP_COMMON := $(wildcard flow/common/*.tcl) $(TOP_CONFIG) flow/rxb_top/plan.tcl flow/rxb_top/checks.tcl
-TOP_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_global_place 6_detail_place
+TOP_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_global_place 6_detail_place 7_cts 8_setup 9_hold 10_route 11_finish
 
-# the partition's abstract, and its slow timing view once it has one; a
-# stand-in abstract may be named on the command line
+# the routed partition's abstract and timing views
 TOP_PORT_LEF ?= $(BUILD)/rxb_port/rxb_port.lef
-TOP_PORT_LIB ?= $(wildcard $(BUILD)/rxb_port/rxb_port_slow.lib)
-TOP_ENV := NETLIST=$(TOP_SYNTH)/rxb_top.v PORT_LEF=$(TOP_PORT_LEF) PORT_LIB=$(TOP_PORT_LIB)
+TOP_PORT_LIB ?= $(BUILD)/rxb_port/rxb_port_slow.lib
+TOP_ENV := NETLIST=$(TOP_SYNTH)/rxb_top.v PORT_LEF=$(TOP_PORT_LEF) PORT_LIB=$(TOP_PORT_LIB) PORT_VIEWS=$(PORT_BUILD)
 
 SIGNOFF_EARLY ?= signoff run signoff/rxb_top.toml --early
 
-.PHONY: top-synth top-floorplan top-place top-early top-picture
+.PHONY: top-synth top-floorplan top-place top-early top-picture top-cts top-route top-finish top-gds
 
 top-synth: $(TOP_SYNTH)/rxb_top.v
 $(TOP_SYNTH)/rxb_top.v: $(call content,top_synth,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) tools/synth.tcl flow/common/platform.tcl)
@@ -27,13 +26,27 @@ $(TOP_SYNTH)/rxb_top.v: $(call content,top_synth,$(TOP_RTL) $(TOP_SDC) $(TOP_CON
 
 top-floorplan: $(TOP_BUILD)/4_power.odb
 top-place: $(TOP_BUILD)/6_detail_place.odb top-picture
+top-cts: $(TOP_BUILD)/7_cts.odb
+top-route: $(TOP_BUILD)/10_route.odb
+top-finish: $(TOP_BUILD)/11_finish.odb
+top-gds: $(TOP_BUILD)/rxb_top.gds
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_SYNTH)/rxb_top.v $(TOP_PORT_LEF) $(TOP_PORT_LIB)
+# the top's GDS holds the partitions' drawn layouts; the fakeram views have
+# no drawn layout, so their cells stay empty
+$(TOP_BUILD)/rxb_top.gds: $(TOP_BUILD)/11_finish.odb $(PORT_BUILD)/rxb_port.gds flow/common/gds.py
+	$(call stream,$@,rxb_top,$(TOP_BUILD)/11_finish.def,$(TOP_LEFS),$(PORT_BUILD)/rxb_port.gds) | tee $(TOP_BUILD)/gds.log
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_SYNTH)/rxb_top.v $(PORT_VIEWS)
 $(TOP_BUILD)/2_macros.odb: $(TOP_BUILD)/1_floorplan.odb
 $(TOP_BUILD)/3_pins.odb: $(TOP_BUILD)/2_macros.odb
 $(TOP_BUILD)/4_power.odb: $(TOP_BUILD)/3_pins.odb
 $(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/4_power.odb
 $(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/5_global_place.odb
+$(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_detail_place.odb
+$(TOP_BUILD)/8_setup.odb: $(TOP_BUILD)/7_cts.odb
+$(TOP_BUILD)/9_hold.odb: $(TOP_BUILD)/8_setup.odb
+$(TOP_BUILD)/10_route.odb: $(TOP_BUILD)/9_hold.odb
+$(TOP_BUILD)/11_finish.odb: $(TOP_BUILD)/10_route.odb
 
 $(foreach stage,$(TOP_STAGES),$(eval $(TOP_BUILD)/$(stage).odb: $(call content,top_$(stage),flow/rxb_top/$(stage).tcl $(TOP_COMMON) $(TOP_SDC))))
 
