@@ -70,5 +70,6 @@ check-layout-cases:
 	$(call expect_layout_failure,channel_wide,channel u_port2-u_port3,check-channels CHECK_TOP_DEF=$(LAYOUT_CASES)/channel_wide.def \
 	    TOP_PORT_LEF=$(LAYOUT_CASES)/rxb_port_block.lef)
 	$(call expect_layout_failure,ir_port_over,ir rxb_port,check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port_over.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top.json)
+	$(call expect_layout_failure,ir_port_no_rails,ir rxb_port,check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port_no_rails.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top.json)
 	$(call expect_layout_failure,ir_top_not_run,ir rxb_top,check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top_not_run.json)
 	$(LAYOUT_CASE_MAKE) check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top.json
