@@ -60,7 +60,9 @@ set sram_halo 2.16
 # the pin channel takes the 256-bit write bus up to both data banks on M3
 # and M5 at half use (about 11 um) and the read register beside it
 set pin_channel 20.16
-set header_gap 5.4
+# the header bank's pins sit on every M4 track of its west edge and need
+# room to turn up to M5; a 5.4 um gap left 2,200 router violations there
+set header_gap 16.2
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 set bank_pattern {u_bank(\d+)}
@@ -106,12 +108,13 @@ set free_test_ports {scan_en}
 
 # clock tree
 # the trunk runs some 600 um from the clk_x pin to the end partitions, so it
-# takes the strongest RVT buffers
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
+# takes the strongest RVT buffers and the two upper layers, whose wires are
+# the fastest (45 ps less latency than M4 to M7 in a trial at placement)
+set clock_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_max_skew 40
 set clock_max_slew 45
-set clock_layers M4-M7
+set clock_layers M6-M7
 set setup_margin 0
 set hold_margin 10
 
