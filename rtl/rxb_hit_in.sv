@@ -194,16 +194,16 @@ module rxb_hit_in (
       cfg_open_timeout <= 8'd32;
     end
     else if (config_valid[1]) begin
-      case (config_address[1])
-        4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7:
-          cfg_credit_limit[4*config_address[1][2:0] +: 4] <= config_value[1][3:0];
-        4'd8:
-          cfg_age_threshold <= config_value[1];
-        4'd9:
-          cfg_open_timeout <= config_value[1];
-        default:
-          ;
-      endcase
+      // each limit is written through a constant part-select, because Yosys
+      // reads a variable one into a select that Verilator evaluates wrongly
+      for (int cluster = 0; cluster < 8; cluster++) begin
+        if (config_address[1] == 4'(cluster))
+          cfg_credit_limit[4*cluster +: 4] <= config_value[1][3:0];
+      end
+      if (config_address[1] == 4'd8)
+        cfg_age_threshold <= config_value[1];
+      if (config_address[1] == 4'd9)
+        cfg_open_timeout <= config_value[1];
     end
   end
 

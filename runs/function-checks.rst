@@ -75,3 +75,55 @@ pass their mutant bars:
 
 The figures above the table are from 20a00b4 and are kept as the record of
 that run.
+
+Hit ingress as Yosys reads it
+-----------------------------
+
+The difference lay in the configuration write of the hit ingress, where one
+credit limit was written through a variable part-select
+(``cfg_credit_limit[4*config_address[1][2:0] +: 4]``). Yosys reads that
+write as a shifted bit mask and a select of the 4-bit value whose base is the
+negative offset of the field, written out as
+``value[$signed(offset) +: 32]``. Verilator evaluates that select as if its
+base were 0, so the value lands in bits 3 to 0 while the mask enables the
+addressed field. Every limit except cluster 0's was therefore written as 0,
+which stops the cluster. The ``config`` run lowers the limit of cluster 5 at
+port 2 to 2 and found no item leaving at edge 489. Icarus simulates the same
+Yosys output correctly.
+
+The two readings of the unit were run side by side in Verilator for 4,000
+random cycles with configuration packets. The limits differed from the first
+write to a cluster other than 0 on (``88886888`` as written, ``88880888`` as
+read, for a limit of 6 to cluster 3). Age threshold, open timeout,
+``hit_ready`` and ``reply_valid`` agreed throughout.
+
+Each limit is now written through a constant part-select in a loop over the
+eight clusters, and addresses 8 and 9 are compared directly. Yosys proves the
+new unit equal to the old one (``equiv_induct``, 713 of 713 points). The
+``[[mutants.keep]]`` blocks for the hit ingress and its ``signoff/pending``
+row were removed with the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hit ingress
+     - ``config`` run
+     - all twelve runs
+   * - as written, before
+     - passed
+     - not repeated
+   * - Yosys reading, before
+     - ``BENCH FAIL: 7 errors in test config``
+     - not run
+   * - as written, after
+     - passed
+     - 12 of 12 passed
+   * - Yosys reading, after
+     - passed
+     - 12 of 12 passed
+
+These runs used the testbench in Verilator, built outside sign-off with C++
+optimization off. The mutant runs have not been repeated, so the figures in
+the tables above still leave out the hit ingress. Synthesis, the equivalence
+check of its netlist and the simulator's runs were not repeated on the new
+unit.

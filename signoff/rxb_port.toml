@@ -94,8 +94,3 @@ load_ff = 4
 [[timing.port]]
 name = ["wr_*", "rd_*"]
 load_ff = 20
-
-# mutants
-[[mutants.keep]]
-module = "rxb_hit_in"
-reason = "the config run fails on this module as Yosys reads it and passes on the RTL itself in both simulators; until the cause is found it is simulated as written, and the difference is listed as open"

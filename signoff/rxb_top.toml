@@ -77,8 +77,3 @@ scheme = "reset"
 from = ["rst_x_n", "rst_s_n", "rst_f_n"]
 modes = ["func"]
 reason = "each raw reset pin enters two-register synchronizers of its own domain only: u_reset_sync for clk_x and u_sync_s and u_sync_f of the clock generator at the top, and the partitions' own"
-
-# mutants
-[[mutants.keep]]
-module = "rxb_hit_in"
-reason = "the config run fails on this module as Yosys reads it and passes on the RTL itself in both simulators; until the cause is found it is simulated as written, and the difference is listed as open"
