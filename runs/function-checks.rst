@@ -123,7 +123,12 @@ row were removed with the fix.
      - 12 of 12 passed
 
 These runs used the testbench in Verilator, built outside sign-off with C++
-optimization off. The mutant runs have not been repeated, so the figures in
+optimization off. The partition's bench check of sign-off then passed on the
+tree of 65540df (``--only bench``)::
+
+    PASS  bench        17 of 17 items passed, 309 s
+
+The mutant runs have not been repeated, so the figures in
 the tables above still leave out the hit ingress. Synthesis, the equivalence
 check of its netlist and the simulator's runs were not repeated on the new
 unit.
