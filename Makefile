@@ -13,7 +13,7 @@ THREADS ?= 6
 help:
 	@echo "partition: port-synth port-floorplan port-gpl port-place port-views port-eqcheck port-early check-floorplan"
 	@echo "top:       top-synth top-floorplan top-place top-picture top-early"
-	@echo "checks:    ci (what CI runs), model (protocol models, outside CI)"
+	@echo "checks:    ci (what CI runs), signoff (every level to GDS, sign-off and own checks), model (protocol models, outside CI)"
 
 # a stage is redone when the content of its sources changes, not their
 # dates: it depends on a signature file that is rewritten only when the
@@ -48,7 +48,7 @@ ci-function:
 	$(MAKE) -j2 ci-function-rxb_top ci-function-rxb_port
 
 ci-function-rxb_top ci-function-rxb_port: ci-function-%:
-	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*
+	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*
 
 ci-layout:
 	$(MAKE) port-place
@@ -58,6 +58,19 @@ ci-early: ci-layout
 	$(MAKE) top-synth
 	$(SIGNOFF_RUN) signoff/rxb_port.toml --early $(PORT_BUILD)/5_detail_place.def --out $(CI_OUT)/rxb_port_early
 	$(SIGNOFF_RUN) signoff/rxb_top.toml --early $(TOP_SYNTH)/rxb_top.v --out $(CI_OUT)/rxb_top_early
+
+# the whole sign-off, outside CI: both levels to GDS, the sign-off of the
+# partition and then of the top, and the project's own checks on what they
+# leave. Every step runs, and the target fails at the end if any failed.
+PROJECT_CHECKS := flat-timing check-layout sim-checks
+.PHONY: signoff
+signoff:
+	$(MAKE) port-views top-gds
+	failed=""; \
+	$(SIGNOFF_RUN) signoff/rxb_port.toml || failed="$$failed rxb_port"; \
+	$(SIGNOFF_RUN) signoff/rxb_top.toml || failed="$$failed rxb_top"; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) -k $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # protocol models, outside CI
 MODEL_OUT := $(BUILD)/model

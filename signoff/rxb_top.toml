@@ -33,8 +33,11 @@ lib = { slow = "$port_views/rxb_port_slow.lib", typical = "$port_views/rxb_port_
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
 
+# the layout's copy of the header bank's abstract, whose rails start 0.24 um
+# from the pin edge; pins, size and function are the kit's
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/rxb_top/macros/fakeregfile_128x64.lef"
 model = ["macros/fakeregfile_128x64.v"]
 
 # port budgets that the specification leaves to the implementation

@@ -12,6 +12,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# hold at the slow corner too, where the derates on the long tree cost the
+# most; the fast corner has a session of its own
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -12,7 +12,11 @@ if {[info exists ::env(PORT_LEF)] && $::env(PORT_LEF) ne ""} { set port_lef $::e
 set port_lib ""
 if {[info exists ::env(PORT_LIB)]} { set port_lib $::env(PORT_LIB) }
 set sram_masters {fakeram7_64x256 fakeregfile_128x64}
-set macro_lefs [concat [lmap name $sram_masters { file join $lef_dir $name.lef }] [list $port_lef]]
+# the header bank's abstract is a copy with its rails pulled back from the
+# pins, written by header_view.py into the build folder
+set header_lef build/rxb_top/macros/fakeregfile_128x64.lef
+if {[info exists ::env(HEADER_LEF)] && $::env(HEADER_LEF) ne ""} { set header_lef $::env(HEADER_LEF) }
+set macro_lefs [list [file join $lef_dir fakeram7_64x256.lef] $header_lef $port_lef]
 set macro_libs [lmap name $sram_masters { file join $lib_dir $name.lib }]
 if {$port_lib ne ""} { lappend macro_libs $port_lib }
 

@@ -12,7 +12,8 @@ TOP_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_global_place 6_detail_place 
 # the routed partition's abstract and timing views
 TOP_PORT_LEF ?= $(BUILD)/rxb_port/rxb_port.lef
 TOP_PORT_LIB ?= $(BUILD)/rxb_port/rxb_port_slow.lib
-TOP_ENV := NETLIST=$(TOP_SYNTH)/rxb_top.v PORT_LEF=$(TOP_PORT_LEF) PORT_LIB=$(TOP_PORT_LIB) PORT_VIEWS=$(PORT_BUILD)
+TOP_HEADER_LEF := $(TOP_BUILD)/macros/fakeregfile_128x64.lef
+TOP_ENV := NETLIST=$(TOP_SYNTH)/rxb_top.v PORT_LEF=$(TOP_PORT_LEF) PORT_LIB=$(TOP_PORT_LIB) PORT_VIEWS=$(PORT_BUILD) HEADER_LEF=$(TOP_HEADER_LEF)
 
 SIGNOFF_EARLY ?= signoff run signoff/rxb_top.toml --early
 
@@ -36,7 +37,12 @@ top-gds: $(TOP_BUILD)/rxb_top.gds
 $(TOP_BUILD)/rxb_top.gds: $(TOP_BUILD)/11_finish.odb $(PORT_BUILD)/rxb_port.gds flow/common/gds.py
 	$(call stream,$@,rxb_top,$(TOP_BUILD)/11_finish.def,$(TOP_LEFS),$(PORT_BUILD)/rxb_port.gds) | tee $(TOP_BUILD)/gds.log
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_SYNTH)/rxb_top.v $(PORT_VIEWS)
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_SYNTH)/rxb_top.v $(PORT_VIEWS) $(TOP_HEADER_LEF)
+
+# the header bank's abstract, with its rails pulled back from the pins
+$(TOP_HEADER_LEF): flow/rxb_top/header_view.py
+	mkdir -p $(dir $@)
+	$(PYTHON) $< $(ASAP7)/lef/fakeregfile_128x64.lef $@
 $(TOP_BUILD)/2_macros.odb: $(TOP_BUILD)/1_floorplan.odb
 $(TOP_BUILD)/3_pins.odb: $(TOP_BUILD)/2_macros.odb
 $(TOP_BUILD)/4_power.odb: $(TOP_BUILD)/3_pins.odb
@@ -55,7 +61,7 @@ $(TOP_BUILD)/%.odb:
 	$(TOP_ENV) $(call layout,$(TOP_CONFIG),$(TOP_BUILD),flow/rxb_top/$*.tcl,$(TOP_BUILD)/$*.log)
 
 # pictures of the placed levels, for the documents
-TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TOP_PORT_LEF)
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TOP_HEADER_LEF) $(TOP_PORT_LEF)
 top-picture: doc/images/rxb_top_placed.png $(if $(wildcard $(BUILD)/rxb_port/5_detail_place.def),doc/images/rxb_port_placed.png)
 doc/images/rxb_top_placed.png: $(TOP_BUILD)/6_detail_place.odb $(call content,top_picture,flow/rxb_top/picture.tcl)
 	mkdir -p doc/images
