@@ -59,15 +59,16 @@ ci-early: ci-layout
 	$(SIGNOFF_RUN) signoff/rxb_port.toml --early $(PORT_BUILD)/5_detail_place.def --out $(CI_OUT)/rxb_port_early
 	$(SIGNOFF_RUN) signoff/rxb_top.toml --early $(TOP_SYNTH)/rxb_top.v --out $(CI_OUT)/rxb_top_early
 
-# the whole sign-off, outside CI: both levels to GDS, the sign-off of the
-# partition and then of the top, and the project's own checks on what they
+# the whole sign-off, outside CI: the partition to GDS and its sign-off, the
+# top to GDS and its sign-off, and the project's own checks on what they
 # leave. Every step runs, and the target fails at the end if any failed.
 PROJECT_CHECKS := flat-timing check-layout sim-checks
 .PHONY: signoff
 signoff:
-	$(MAKE) port-views top-gds
 	failed=""; \
+	$(MAKE) port-views || failed="$$failed port-layout"; \
 	$(SIGNOFF_RUN) signoff/rxb_port.toml || failed="$$failed rxb_port"; \
+	$(MAKE) top-gds || failed="$$failed top-layout"; \
 	$(SIGNOFF_RUN) signoff/rxb_top.toml || failed="$$failed rxb_top"; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) -k $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
