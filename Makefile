@@ -62,14 +62,17 @@ ci-early: ci-layout
 # the whole sign-off, outside CI: the partition to GDS and its sign-off, the
 # top to GDS and its sign-off, and the project's own checks on what they
 # leave. Every step runs, and the target fails at the end if any failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the sign-off holds
+# the figures to
 PROJECT_CHECKS := flat-timing check-layout sim-checks
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	failed=""; \
 	$(MAKE) port-views || failed="$$failed port-layout"; \
-	$(SIGNOFF_RUN) signoff/rxb_port.toml || failed="$$failed rxb_port"; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/rxb_port.toml || failed="$$failed rxb_port"; \
 	$(MAKE) top-gds || failed="$$failed top-layout"; \
-	$(SIGNOFF_RUN) signoff/rxb_top.toml || failed="$$failed rxb_top"; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/rxb_top.toml || failed="$$failed rxb_top"; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) -k $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
