@@ -264,8 +264,9 @@ if {[catch {
                 lassign [clock_pin [get_cells -of_objects $start]] writer
                 if {$writer eq ""} continue
                 set time [arrival $writer]
-                if {$time ne ""} { lappend writers [lindex $time 0] }
+                if {$time ne ""} { dict set writers $writer [lindex $time 0] }
             }
+            set writers [dict values $writers]
             foreach clock_pin [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"] {
                 set time [arrival $clock_pin]
                 if {$time eq "" || ![llength $writers]} {
@@ -273,13 +274,13 @@ if {[catch {
                     continue
                 }
                 set mean [expr {[tcl::mathop::+ {*}$writers] / [llength $writers]}]
-                lappend sram_rows [format "%-44s %9.1f %9.1f %9.1f %6d" [get_full_name $clock_pin] [lindex $time 0] $mean [expr {[lindex $time 0] - $mean}] [llength $writers]]
+                lappend sram_rows [format "%-44s %9.1f %9.1f %10.1f %9d" [get_full_name $clock_pin] [lindex $time 0] $mean [expr {[lindex $time 0] - $mean}] [llength $writers]]
                 lappend sram_lead [expr {[lindex $time 0] - $mean}]
             }
         }
         if {[info exists sram_lead]} {
             figure "sram_clock_minus_writers_ps" [format "%.1f..%.1f" [tcl::mathfunc::min {*}$sram_lead] [tcl::mathfunc::max {*}$sram_lead]] "(about -60 planned)"
-            write_lines sram_clocks.txt [concat [list [format "%-44s %9s %9s %9s %6s" "SRAM clock pin" arrival writers lead registers]] $sram_rows]
+            write_lines sram_clocks.txt [concat [list [format "%-44s %9s %9s %10s %9s" "SRAM clock pin" arrival writers difference registers]] $sram_rows]
         } elseif {$level eq "rxb_top"} {
             stop "no SRAM clock pin has an arrival"
         }

@@ -13,8 +13,10 @@ timing_session = mkdir -p $(5) && status=0 && LEVEL=$(2) MODE=$(3) CORNER=$(4) O
     $(LAYOUT) checks/$(1).tcl > $(5)/$(1).log 2>&1 || status=$$?; \
     tail -n 1 $(5)/$(1).txt 2>/dev/null || tail -n 5 $(5)/$(1).log; exit $$status
 
+# a run on any estimated input must say so: TIMING_PARASITICS=estimated
+TIMING_PARASITICS ?= extracted
 timing_signoff_inputs = TOP_NETLIST=$(TIMING_TOP_NETLIST) PORT_NETLIST=$(TIMING_PORT_NETLIST) \
-    TOP_SPEF=$(TIMING_TOP_PARASITICS)/$(1).spef PORT_SPEF=$(TIMING_PORT_PARASITICS)/$(1).spef
+    TOP_SPEF=$(TIMING_TOP_PARASITICS)/$(1).spef PORT_SPEF=$(TIMING_PORT_PARASITICS)/$(1).spef PARASITICS=$(TIMING_PARASITICS)
 
 # every run goes on after a failure, and the target fails at the end if any did
 # $(call timing_runs,TARGETS)
@@ -45,8 +47,9 @@ $(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES),$(foreach corner
 $(foreach level,rxb_top rxb_port,$(foreach corner,$(TIMING_CORNERS),$(eval $(call clock_signoff_rules,$(level),$(corner)))))
 
 # estimates from the placed levels
-# The partition gets a trial clock tree and propagated clocks. The top has
-# no tree, so the flat runs take ideal clocks.
+# The partition gets a trial clock tree and propagated clocks. A placed top
+# has no tree, so the flat runs take ideal clocks unless the top's database
+# is named from after its clock tree stage with ESTIMATE_TOP_CLOCKS=propagated.
 ESTIMATE_OUT := $(TIMING_OUT)/estimate
 ESTIMATE_INPUTS := $(ESTIMATE_OUT)/inputs
 ESTIMATE_PORT_DB ?= $(BUILD)/rxb_port/5_detail_place.odb
@@ -55,7 +58,8 @@ ESTIMATE_SRAM_LIBS := $(foreach name,fakeram7_64x256 fakeregfile_128x64,$(FLOW_H
 
 estimate_inputs_port = TOP_NETLIST=$(ESTIMATE_INPUTS)/rxb_top.v PORT_NETLIST=$(ESTIMATE_INPUTS)/rxb_port.v \
     TOP_SPEF=$(ESTIMATE_INPUTS)/rxb_top.spef PORT_SPEF=$(ESTIMATE_INPUTS)/rxb_port.spef PARASITICS=estimated
-ESTIMATE_SETTINGS_rxb_top := $(estimate_inputs_port) CLOCKS=ideal
+ESTIMATE_TOP_CLOCKS ?= ideal
+ESTIMATE_SETTINGS_rxb_top := $(estimate_inputs_port) CLOCKS=$(ESTIMATE_TOP_CLOCKS)
 ESTIMATE_SETTINGS_rxb_port := $(estimate_inputs_port) CLOCKS=propagated
 
 ESTIMATE_RUNS := $(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),estimate-timing-$(level)-$(mode)-$(corner)))) \

@@ -198,22 +198,38 @@ if {[catch {
     write_lines unannotated_drivers.txt [concat $unannotated [list "" "ties and unloaded outputs:"] $exempt]
 
     # constraints
-    # The top's slice ports take a partition's clock pin as their reference, and
-    # in a flat netlist that is a module pin, on which the timer takes no
-    # reference. The leaf pin that drives it, one wire earlier, stands in.
+    # The top's slice ports take a partition's clock pin as their reference,
+    # and their budgets count from that partition's registers. In a flat
+    # netlist the pin is a module pin, on which the timer takes no reference,
+    # and the registers lie behind it, so the delay is referred to the
+    # partition's register of that clock whose arrival is nearest their mean.
     set references_moved 0
     if {$level eq "rxb_top"} {
-        proc leaf_driver {pin} {
-            set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output && is_hierarchical == 0"]
-            if {[llength $drivers] != 1} { stop "no single leaf driver for the reference pin [get_full_name $pin]" }
-            return $drivers
+        proc slice_reference {pin} {
+            global slice_reference clocks
+            set name [get_full_name $pin]
+            if {[info exists slice_reference($name)]} { return $slice_reference($name) }
+            if {![regexp {^(u_port\d+)/(clk_[a-z]+)$} $name -> partition clock]} {
+                stop "no partition register stands in for the reference pin $name"
+            }
+            if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
+            set times {}
+            foreach register [all_registers -clock $clock -edge_triggered -clock_pins] {
+                if {![string match $partition/* [get_full_name $register]]} continue
+                dict set times $register [expr {([get_property $register arrival_min_rise] + [get_property $register arrival_max_rise]) / 2.0}]
+            }
+            if {![dict size $times]} { stop "$partition has no $clock register to stand in for $name" }
+            set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+            set ranked [lsort -real -index 0 [lmap {register time} $times { list [expr {abs($time - $mean)}] $register }]]
+            set slice_reference($name) [lindex $ranked 0 1]
+            return $slice_reference($name)
         }
         foreach command {set_input_delay set_output_delay} {
             rename $command hierarchical_$command
             proc $command {args} [string map [list COMMAND $command] {
                 set at [lsearch -exact $args -reference_pin]
                 if {$at >= 0 && [get_property [lindex $args $at+1] is_hierarchical]} {
-                    lset args $at+1 [leaf_driver [lindex $args $at+1]]
+                    lset args $at+1 [slice_reference [lindex $args $at+1]]
                     incr ::references_moved
                 }
                 hierarchical_COMMAND {*}$args
@@ -223,7 +239,7 @@ if {[catch {
 
     # The partition's views count its own clock tree into every arc, and the
     # top's constraints move the slice budgets by that tree's latency when they
-    # are given the views. A flat netlist has the tree itself, so no move.
+    # are given the views. Referred to the registers, the budgets need no move.
     unset -nocomplain ::env(PORT_VIEWS)
     if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
     lap annotation
@@ -234,7 +250,7 @@ if {[catch {
     read_parasitics
     lap constraints
     if {$references_moved} {
-        note "$references_moved port delays of the top refer to the leaf driver of a partition clock pin, not to the pin"
+        note "$references_moved port delays of the top refer to a register of their partition, not to its clock pin"
     }
     if {$clocks eq "propagated"} {
         set_propagated_clock [all_clocks]
