@@ -30,7 +30,7 @@ top-place: $(TOP_BUILD)/6_detail_place.odb top-picture
 top-cts: $(TOP_BUILD)/7_cts.odb
 top-route: $(TOP_BUILD)/10_route.odb
 top-finish: $(TOP_BUILD)/11_finish.odb
-top-gds: $(TOP_BUILD)/rxb_top.gds
+top-gds: $(TOP_BUILD)/rxb_top.gds doc/images/rxb_top_routed.png
 
 # the top's GDS holds the partitions' drawn layouts; the fakeram views have
 # no drawn layout, so their cells stay empty
@@ -71,6 +71,12 @@ doc/images/rxb_port_placed.png: $(BUILD)/rxb_port/5_detail_place.def $(call cont
 	mkdir -p doc/images
 	LEVEL_LEFS="" PLACED_DEF=$< PICTURE=$@ PICTURE_WIDTH=480 \
 	    $(call picture,flow/rxb_top/picture.tcl,$(TOP_BUILD)/picture_port.log)
+
+# the routed top with its M6 wires, on which the beats run to the crossbar
+doc/images/rxb_top_routed.png: $(TOP_BUILD)/11_finish.odb $(call content,top_picture,flow/rxb_top/picture.tcl)
+	mkdir -p doc/images
+	LEVEL_LEFS="$(TOP_LEFS)" PLACED_DEF=$(TOP_BUILD)/11_finish.def PICTURE=$@ PICTURE_WIDTH=1600 PICTURE_LAYERS=M6 \
+	    $(call picture,flow/rxb_top/picture.tcl,$(TOP_BUILD)/picture_routed.log)
 
 # constraints and taps of the placed top, without routing
 top-early: $(TOP_BUILD)/6_detail_place.odb
