@@ -33,18 +33,42 @@ TIMING_SIGNOFF_RUNS := $(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_
 flat-timing:
 	$(call timing_runs,$(TIMING_SIGNOFF_RUNS))
 
+TIMING_RESULTS ?= $(TIMING_OUT)/signoff
 define timing_signoff_rules
 .PHONY: timing-$(1)-$(2)-$(3)
 timing-$(1)-$(2)-$(3):
-	$$(call timing_session,flat_timing,$(1),$(2),$(3),$(TIMING_OUT)/signoff/$(1)/$(2)/$(3),$$(call timing_signoff_inputs,$(3)))
+	$$(call timing_session,flat_timing,$(1),$(2),$(3),$(TIMING_RESULTS)/$(1)/$(2)/$(3),$$(call timing_signoff_inputs,$(3)))
 endef
 define clock_signoff_rules
 .PHONY: clocks-$(1)-$(2)
 clocks-$(1)-$(2):
-	$$(call timing_session,clock_report,$(1),func,$(2),$(TIMING_OUT)/signoff/$(1)/func/$(2),$$(call timing_signoff_inputs,$(2)))
+	$$(call timing_session,clock_report,$(1),func,$(2),$(TIMING_RESULTS)/$(1)/func/$(2),$$(call timing_signoff_inputs,$(2)))
 endef
 $(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_signoff_rules,$(level),$(mode),$(corner))))))
 $(foreach level,rxb_top rxb_port,$(foreach corner,$(TIMING_CORNERS),$(eval $(call clock_signoff_rules,$(level),$(corner)))))
+
+# routed levels extracted here, before the sign-off command has run on them
+# ASAP7 has one set of wire values, so both corners read the same SPEF.
+ROUTED_INPUTS := $(TIMING_OUT)/routed
+ROUTED_PORT_DB ?= $(BUILD)/rxb_port/9_finish.odb
+ROUTED_TOP_DB ?= $(BUILD)/rxb_top/11_finish.odb
+
+.PHONY: routed-inputs flat-timing-routed
+routed-inputs:
+	test -f $(ROUTED_PORT_DB) && test -f $(ROUTED_TOP_DB)
+	mkdir -p $(ROUTED_INPUTS)/rxb_port $(ROUTED_INPUTS)/rxb_top
+	EXTRACT=1 PLACED_DB=$(ROUTED_PORT_DB) NETLIST=$(ROUTED_INPUTS)/rxb_port/final.v SPEF=$(ROUTED_INPUTS)/rxb_port/SS.spef \
+	    $(LAYOUT) checks/level_inputs.tcl > $(ROUTED_INPUTS)/rxb_port/extract.log 2>&1
+	EXTRACT=1 PLACED_DB=$(ROUTED_TOP_DB) NETLIST=$(ROUTED_INPUTS)/rxb_top/final.v SPEF=$(ROUTED_INPUTS)/rxb_top/SS.spef \
+	EXTRA_LIBS="$(ESTIMATE_SRAM_LIBS) $(BUILD)/rxb_port/rxb_port_slow.lib" \
+	    $(LAYOUT) checks/level_inputs.tcl > $(ROUTED_INPUTS)/rxb_top/extract.log 2>&1
+	cp $(ROUTED_INPUTS)/rxb_port/SS.spef $(ROUTED_INPUTS)/rxb_port/FF.spef
+	cp $(ROUTED_INPUTS)/rxb_top/SS.spef $(ROUTED_INPUTS)/rxb_top/FF.spef
+
+flat-timing-routed: routed-inputs
+	$(MAKE) --no-print-directory flat-timing TIMING_RESULTS=$(ROUTED_INPUTS)/results \
+	    TIMING_TOP_NETLIST=$(ROUTED_INPUTS)/rxb_top/final.v TIMING_PORT_NETLIST=$(ROUTED_INPUTS)/rxb_port/final.v \
+	    TIMING_TOP_PARASITICS=$(ROUTED_INPUTS)/rxb_top TIMING_PORT_PARASITICS=$(ROUTED_INPUTS)/rxb_port
 
 # estimates from the placed levels
 # The partition gets a trial clock tree and propagated clocks. A placed top
@@ -76,10 +100,10 @@ estimate-inputs:
 	mkdir -p $(ESTIMATE_INPUTS)
 	PLACED_DB=$(ESTIMATE_PORT_DB) NETLIST=$(ESTIMATE_INPUTS)/rxb_port.v SPEF=$(ESTIMATE_INPUTS)/rxb_port.spef \
 	TRIAL_TREE_SDC=constraints/rxb_port.func.sdc \
-	    $(LAYOUT) checks/estimate_inputs.tcl > $(ESTIMATE_INPUTS)/rxb_port.log 2>&1
+	    $(LAYOUT) checks/level_inputs.tcl > $(ESTIMATE_INPUTS)/rxb_port.log 2>&1
 	PLACED_DB=$(ESTIMATE_TOP_DB) NETLIST=$(ESTIMATE_INPUTS)/rxb_top.v SPEF=$(ESTIMATE_INPUTS)/rxb_top.spef \
 	EXTRA_LIBS="$(ESTIMATE_SRAM_LIBS) $(BUILD)/rxb_port/rxb_port_slow.lib" \
-	    $(LAYOUT) checks/estimate_inputs.tcl > $(ESTIMATE_INPUTS)/rxb_top.log 2>&1
+	    $(LAYOUT) checks/level_inputs.tcl > $(ESTIMATE_INPUTS)/rxb_top.log 2>&1
 
 define estimate_rules
 .PHONY: estimate-timing-$(1)-$(2)-$(3)

@@ -24,4 +24,11 @@ if {[info exists ::env(TRIAL_TREE_SDC)] && $::env(TRIAL_TREE_SDC) ne ""} {
 }
 
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(NETLIST)
-estimate_parasitics -placement -spef_file $::env(SPEF)
+
+# a routed level is extracted, a placed one estimated
+if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    write_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement -spef_file $::env(SPEF)
+}
