@@ -49,118 +49,119 @@ $(foreach level,rxb_top rxb_port,$(foreach corner,$(TIMING_CORNERS),$(eval $(cal
 
 # routed levels extracted here, before the sign-off command has run on them
 # ASAP7 has one set of wire values, so both corners read the same SPEF.
-ROUTED_INPUTS := $(TIMING_OUT)/routed
-ROUTED_PORT_DB ?= $(BUILD)/rxb_port/9_finish.odb
-ROUTED_TOP_DB ?= $(BUILD)/rxb_top/11_finish.odb
+TIMING_ROUTED_INPUTS := $(TIMING_OUT)/routed
+TIMING_ROUTED_PORT_DB ?= $(BUILD)/rxb_port/9_finish.odb
+TIMING_ROUTED_TOP_DB ?= $(BUILD)/rxb_top/11_finish.odb
 
-.PHONY: routed-inputs flat-timing-routed
-routed-inputs:
-	test -f $(ROUTED_PORT_DB) && test -f $(ROUTED_TOP_DB)
-	mkdir -p $(ROUTED_INPUTS)/rxb_port $(ROUTED_INPUTS)/rxb_top
-	EXTRACT=1 PLACED_DB=$(ROUTED_PORT_DB) NETLIST=$(ROUTED_INPUTS)/rxb_port/final.v SPEF=$(ROUTED_INPUTS)/rxb_port/SS.spef \
-	    $(LAYOUT) checks/level_inputs.tcl > $(ROUTED_INPUTS)/rxb_port/extract.log 2>&1
-	EXTRACT=1 PLACED_DB=$(ROUTED_TOP_DB) NETLIST=$(ROUTED_INPUTS)/rxb_top/final.v SPEF=$(ROUTED_INPUTS)/rxb_top/SS.spef \
-	EXTRA_LIBS="$(ESTIMATE_SRAM_LIBS) $(BUILD)/rxb_port/rxb_port_slow.lib" \
-	    $(LAYOUT) checks/level_inputs.tcl > $(ROUTED_INPUTS)/rxb_top/extract.log 2>&1
-	cp $(ROUTED_INPUTS)/rxb_port/SS.spef $(ROUTED_INPUTS)/rxb_port/FF.spef
-	cp $(ROUTED_INPUTS)/rxb_top/SS.spef $(ROUTED_INPUTS)/rxb_top/FF.spef
+.PHONY: timing-routed-inputs flat-timing-routed
+timing-routed-inputs:
+	test -f $(TIMING_ROUTED_PORT_DB) && test -f $(TIMING_ROUTED_TOP_DB)
+	mkdir -p $(TIMING_ROUTED_INPUTS)/rxb_port $(TIMING_ROUTED_INPUTS)/rxb_top
+	EXTRACT=1 PLACED_DB=$(TIMING_ROUTED_PORT_DB) NETLIST=$(TIMING_ROUTED_INPUTS)/rxb_port/final.v SPEF=$(TIMING_ROUTED_INPUTS)/rxb_port/SS.spef \
+	    $(LAYOUT) checks/level_inputs.tcl > $(TIMING_ROUTED_INPUTS)/rxb_port/extract.log 2>&1
+	EXTRACT=1 PLACED_DB=$(TIMING_ROUTED_TOP_DB) NETLIST=$(TIMING_ROUTED_INPUTS)/rxb_top/final.v SPEF=$(TIMING_ROUTED_INPUTS)/rxb_top/SS.spef \
+	EXTRA_LIBS="$(TIMING_SRAM_LIBS) $(BUILD)/rxb_port/rxb_port_slow.lib" \
+	    $(LAYOUT) checks/level_inputs.tcl > $(TIMING_ROUTED_INPUTS)/rxb_top/extract.log 2>&1
+	cp $(TIMING_ROUTED_INPUTS)/rxb_port/SS.spef $(TIMING_ROUTED_INPUTS)/rxb_port/FF.spef
+	cp $(TIMING_ROUTED_INPUTS)/rxb_top/SS.spef $(TIMING_ROUTED_INPUTS)/rxb_top/FF.spef
 
-flat-timing-routed: routed-inputs
-	$(MAKE) --no-print-directory flat-timing TIMING_RESULTS=$(ROUTED_INPUTS)/results \
-	    TIMING_TOP_NETLIST=$(ROUTED_INPUTS)/rxb_top/final.v TIMING_PORT_NETLIST=$(ROUTED_INPUTS)/rxb_port/final.v \
-	    TIMING_TOP_PARASITICS=$(ROUTED_INPUTS)/rxb_top TIMING_PORT_PARASITICS=$(ROUTED_INPUTS)/rxb_port
+flat-timing-routed: timing-routed-inputs
+	$(MAKE) --no-print-directory flat-timing TIMING_RESULTS=$(TIMING_ROUTED_INPUTS)/results \
+	    TIMING_TOP_NETLIST=$(TIMING_ROUTED_INPUTS)/rxb_top/final.v TIMING_PORT_NETLIST=$(TIMING_ROUTED_INPUTS)/rxb_port/final.v \
+	    TIMING_TOP_PARASITICS=$(TIMING_ROUTED_INPUTS)/rxb_top TIMING_PORT_PARASITICS=$(TIMING_ROUTED_INPUTS)/rxb_port
 
 # estimates from the placed levels
 # The partition gets a trial clock tree and propagated clocks. A placed top
 # has no tree, so the flat runs take ideal clocks unless the top's database
-# is named from after its clock tree stage with ESTIMATE_TOP_CLOCKS=propagated.
-ESTIMATE_OUT := $(TIMING_OUT)/estimate
-ESTIMATE_INPUTS := $(ESTIMATE_OUT)/inputs
-ESTIMATE_PORT_DB ?= $(BUILD)/rxb_port/5_detail_place.odb
-ESTIMATE_TOP_DB ?= $(BUILD)/rxb_top/6_detail_place.odb
-ESTIMATE_SRAM_LIBS := $(foreach name,fakeram7_64x256 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
+# is named from after its clock tree stage, with
+# TIMING_ESTIMATE_TOP_CLOCKS=propagated.
+TIMING_ESTIMATE_OUT := $(TIMING_OUT)/estimate
+TIMING_ESTIMATE_INPUTS := $(TIMING_ESTIMATE_OUT)/inputs
+TIMING_ESTIMATE_PORT_DB ?= $(BUILD)/rxb_port/5_detail_place.odb
+TIMING_ESTIMATE_TOP_DB ?= $(BUILD)/rxb_top/6_detail_place.odb
+TIMING_SRAM_LIBS := $(foreach name,fakeram7_64x256 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
 
-estimate_inputs_port = TOP_NETLIST=$(ESTIMATE_INPUTS)/rxb_top.v PORT_NETLIST=$(ESTIMATE_INPUTS)/rxb_port.v \
-    TOP_SPEF=$(ESTIMATE_INPUTS)/rxb_top.spef PORT_SPEF=$(ESTIMATE_INPUTS)/rxb_port.spef PARASITICS=estimated
-ESTIMATE_TOP_CLOCKS ?= ideal
-ESTIMATE_SETTINGS_rxb_top := $(estimate_inputs_port) CLOCKS=$(ESTIMATE_TOP_CLOCKS)
-ESTIMATE_SETTINGS_rxb_port := $(estimate_inputs_port) CLOCKS=propagated
+timing_estimate_inputs = TOP_NETLIST=$(TIMING_ESTIMATE_INPUTS)/rxb_top.v PORT_NETLIST=$(TIMING_ESTIMATE_INPUTS)/rxb_port.v \
+    TOP_SPEF=$(TIMING_ESTIMATE_INPUTS)/rxb_top.spef PORT_SPEF=$(TIMING_ESTIMATE_INPUTS)/rxb_port.spef PARASITICS=estimated
+TIMING_ESTIMATE_TOP_CLOCKS ?= ideal
+TIMING_ESTIMATE_SETTINGS_rxb_top := $(timing_estimate_inputs) CLOCKS=$(TIMING_ESTIMATE_TOP_CLOCKS)
+TIMING_ESTIMATE_SETTINGS_rxb_port := $(timing_estimate_inputs) CLOCKS=propagated
 
-ESTIMATE_RUNS := $(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),estimate-timing-$(level)-$(mode)-$(corner)))) \
+TIMING_ESTIMATE_RUNS := $(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),estimate-timing-$(level)-$(mode)-$(corner)))) \
     $(foreach level,rxb_top rxb_port,$(foreach corner,$(TIMING_CORNERS),estimate-clocks-$(level)-$(corner)))
 
-flat-timing-estimate: estimate-inputs
-	$(call timing_runs,$(ESTIMATE_RUNS))
+flat-timing-estimate: timing-estimate-inputs
+	$(call timing_runs,$(TIMING_ESTIMATE_RUNS))
 
 # the placed databases belong to the levels' own flows, so they are read
 # where they are and never rebuilt from here
-.PHONY: estimate-inputs
-estimate-inputs:
-	test -f $(ESTIMATE_PORT_DB) && test -f $(ESTIMATE_TOP_DB)
-	mkdir -p $(ESTIMATE_INPUTS)
-	PLACED_DB=$(ESTIMATE_PORT_DB) NETLIST=$(ESTIMATE_INPUTS)/rxb_port.v SPEF=$(ESTIMATE_INPUTS)/rxb_port.spef \
+.PHONY: timing-estimate-inputs
+timing-estimate-inputs:
+	test -f $(TIMING_ESTIMATE_PORT_DB) && test -f $(TIMING_ESTIMATE_TOP_DB)
+	mkdir -p $(TIMING_ESTIMATE_INPUTS)
+	PLACED_DB=$(TIMING_ESTIMATE_PORT_DB) NETLIST=$(TIMING_ESTIMATE_INPUTS)/rxb_port.v SPEF=$(TIMING_ESTIMATE_INPUTS)/rxb_port.spef \
 	TRIAL_TREE_SDC=constraints/rxb_port.func.sdc \
-	    $(LAYOUT) checks/level_inputs.tcl > $(ESTIMATE_INPUTS)/rxb_port.log 2>&1
-	PLACED_DB=$(ESTIMATE_TOP_DB) NETLIST=$(ESTIMATE_INPUTS)/rxb_top.v SPEF=$(ESTIMATE_INPUTS)/rxb_top.spef \
-	EXTRA_LIBS="$(ESTIMATE_SRAM_LIBS) $(BUILD)/rxb_port/rxb_port_slow.lib" \
-	    $(LAYOUT) checks/level_inputs.tcl > $(ESTIMATE_INPUTS)/rxb_top.log 2>&1
+	    $(LAYOUT) checks/level_inputs.tcl > $(TIMING_ESTIMATE_INPUTS)/rxb_port.log 2>&1
+	PLACED_DB=$(TIMING_ESTIMATE_TOP_DB) NETLIST=$(TIMING_ESTIMATE_INPUTS)/rxb_top.v SPEF=$(TIMING_ESTIMATE_INPUTS)/rxb_top.spef \
+	EXTRA_LIBS="$(TIMING_SRAM_LIBS) $(BUILD)/rxb_port/rxb_port_slow.lib" \
+	    $(LAYOUT) checks/level_inputs.tcl > $(TIMING_ESTIMATE_INPUTS)/rxb_top.log 2>&1
 
-define estimate_rules
+define timing_estimate_rules
 .PHONY: estimate-timing-$(1)-$(2)-$(3)
 estimate-timing-$(1)-$(2)-$(3):
-	$$(call timing_session,flat_timing,$(1),$(2),$(3),$(ESTIMATE_OUT)/$(1)/$(2)/$(3),$$(ESTIMATE_SETTINGS_$(1)))
+	$$(call timing_session,flat_timing,$(1),$(2),$(3),$(TIMING_ESTIMATE_OUT)/$(1)/$(2)/$(3),$$(TIMING_ESTIMATE_SETTINGS_$(1)))
 endef
-define estimate_clock_rules
+define timing_estimate_clock_rules
 .PHONY: estimate-clocks-$(1)-$(2)
 estimate-clocks-$(1)-$(2):
-	$$(call timing_session,clock_report,$(1),func,$(2),$(ESTIMATE_OUT)/$(1)/func/$(2),$$(ESTIMATE_SETTINGS_$(1)))
+	$$(call timing_session,clock_report,$(1),func,$(2),$(TIMING_ESTIMATE_OUT)/$(1)/func/$(2),$$(TIMING_ESTIMATE_SETTINGS_$(1)))
 endef
-$(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call estimate_rules,$(level),$(mode),$(corner))))))
-$(foreach level,rxb_top rxb_port,$(foreach corner,$(TIMING_CORNERS),$(eval $(call estimate_clock_rules,$(level),$(corner)))))
+$(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_estimate_rules,$(level),$(mode),$(corner))))))
+$(foreach level,rxb_top rxb_port,$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_estimate_clock_rules,$(level),$(corner)))))
 
 # failing inputs
 # Each check is run on an input that it must refuse, and the target fails if
 # the input gets through or is refused on another item.
-CASES_OUT := $(TIMING_OUT)/cases
-CASE_DELAY_CELL ?= HB4xp67_ASAP7_75t_R
-CASE_DELAY_COUNT ?= 4
+TIMING_CASES_OUT := $(TIMING_OUT)/cases
+TIMING_CASE_DELAY_CELL ?= HB4xp67_ASAP7_75t_R
+TIMING_CASE_DELAY_COUNT ?= 4
 # the late clock case may be run on a routed partition instead
-CASE_PORT_NETLIST ?= $(ESTIMATE_INPUTS)/rxb_port.v
-CASE_PORT_SETTINGS ?= $(ESTIMATE_SETTINGS_rxb_port)
+TIMING_CASE_PORT_NETLIST ?= $(TIMING_ESTIMATE_INPUTS)/rxb_port.v
+TIMING_CASE_PORT_SETTINGS ?= $(TIMING_ESTIMATE_SETTINGS_rxb_port)
 
-# $(call expect_miss,SESSION,SUMMARY,ITEM)
-expect_miss = if ( $(1) ); then echo "the check passed a bad input: $(2)"; exit 1; fi; \
+# $(call timing_expect_miss,SESSION,SUMMARY,ITEM)
+timing_expect_miss = if ( $(1) ); then echo "the check passed a bad input: $(2)"; exit 1; fi; \
     grep -E '^$(3) .*FAIL' $(2) || { echo "the check failed, but not on $(3): $(2)"; exit 1; }
 
-CASES := crossing-false-path late-clk-s wrong-spef missing-netlist tight-setup
-timing-cases: estimate-inputs
-	$(call timing_runs,$(foreach case,$(CASES),timing-case-$(case)))
+TIMING_CASES := crossing-false-path late-clk-s wrong-spef missing-netlist tight-setup
+timing-cases: timing-estimate-inputs
+	$(call timing_runs,$(foreach case,$(TIMING_CASES),timing-case-$(case)))
 
-.PHONY: $(foreach case,$(CASES),timing-case-$(case))
+.PHONY: $(foreach case,$(TIMING_CASES),timing-case-$(case))
 timing-case-crossing-false-path:
-	$(call expect_miss,$(call timing_session,clock_report,rxb_top,func,SS,$(CASES_OUT)/crossing_false_path,$(ESTIMATE_SETTINGS_rxb_top) SDC_EXTRA=tests/cases/crossing_false_path.sdc), \
-	    $(CASES_OUT)/crossing_false_path/clock_report.txt,untimed_crossing_pairs)
+	$(call timing_expect_miss,$(call timing_session,clock_report,rxb_top,func,SS,$(TIMING_CASES_OUT)/crossing_false_path,$(TIMING_ESTIMATE_SETTINGS_rxb_top) SDC_EXTRA=tests/cases/crossing_false_path.sdc), \
+	    $(TIMING_CASES_OUT)/crossing_false_path/clock_report.txt,untimed_crossing_pairs)
 
 timing-case-late-clk-s:
-	mkdir -p $(CASES_OUT)/late_clk_s
-	tclsh tests/cases/delay_clock.tcl $(CASE_PORT_NETLIST) $(CASES_OUT)/late_clk_s/rxb_port.v rxb_port clk_s $(CASE_DELAY_COUNT) $(CASE_DELAY_CELL)
-	$(call expect_miss,$(call timing_session,clock_report,rxb_port,func,SS,$(CASES_OUT)/late_clk_s,$(CASE_PORT_SETTINGS) PORT_NETLIST=$(CASES_OUT)/late_clk_s/rxb_port.v), \
-	    $(CASES_OUT)/late_clk_s/clock_report.txt,crossing_registers_over_100ps)
+	mkdir -p $(TIMING_CASES_OUT)/late_clk_s
+	tclsh tests/cases/delay_clock.tcl $(TIMING_CASE_PORT_NETLIST) $(TIMING_CASES_OUT)/late_clk_s/rxb_port.v rxb_port clk_s $(TIMING_CASE_DELAY_COUNT) $(TIMING_CASE_DELAY_CELL)
+	$(call timing_expect_miss,$(call timing_session,clock_report,rxb_port,func,SS,$(TIMING_CASES_OUT)/late_clk_s,$(TIMING_CASE_PORT_SETTINGS) PORT_NETLIST=$(TIMING_CASES_OUT)/late_clk_s/rxb_port.v), \
+	    $(TIMING_CASES_OUT)/late_clk_s/clock_report.txt,crossing_registers_over_100ps)
 
 # parasitics of the level's other copy, and an extraction cut short after
 # its first thousand nets
 timing-case-wrong-spef:
-	$(call expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(CASES_OUT)/wrong_spef,$(ESTIMATE_SETTINGS_rxb_top) PORT_SPEF=$(ESTIMATE_INPUTS)/rxb_top.spef), \
-	    $(CASES_OUT)/wrong_spef/flat_timing.txt,run_completed)
-	mkdir -p $(CASES_OUT)/cut_spef
-	tclsh tests/cases/cut_spef.tcl $(ESTIMATE_INPUTS)/rxb_port.spef $(CASES_OUT)/cut_spef/rxb_port.spef 1000
-	$(call expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(CASES_OUT)/cut_spef,$(ESTIMATE_SETTINGS_rxb_top) PORT_SPEF=$(CASES_OUT)/cut_spef/rxb_port.spef), \
-	    $(CASES_OUT)/cut_spef/flat_timing.txt,unannotated_drivers)
+	$(call timing_expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(TIMING_CASES_OUT)/wrong_spef,$(TIMING_ESTIMATE_SETTINGS_rxb_top) PORT_SPEF=$(TIMING_ESTIMATE_INPUTS)/rxb_top.spef), \
+	    $(TIMING_CASES_OUT)/wrong_spef/flat_timing.txt,run_completed)
+	mkdir -p $(TIMING_CASES_OUT)/cut_spef
+	tclsh tests/cases/cut_spef.tcl $(TIMING_ESTIMATE_INPUTS)/rxb_port.spef $(TIMING_CASES_OUT)/cut_spef/rxb_port.spef 1000
+	$(call timing_expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(TIMING_CASES_OUT)/cut_spef,$(TIMING_ESTIMATE_SETTINGS_rxb_top) PORT_SPEF=$(TIMING_CASES_OUT)/cut_spef/rxb_port.spef), \
+	    $(TIMING_CASES_OUT)/cut_spef/flat_timing.txt,unannotated_drivers)
 
 timing-case-missing-netlist:
-	$(call expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(CASES_OUT)/missing_netlist,$(ESTIMATE_SETTINGS_rxb_top) TOP_NETLIST=$(CASES_OUT)/missing_netlist/rxb_top.v), \
-	    $(CASES_OUT)/missing_netlist/flat_timing.txt,run_completed)
+	$(call timing_expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(TIMING_CASES_OUT)/missing_netlist,$(TIMING_ESTIMATE_SETTINGS_rxb_top) TOP_NETLIST=$(TIMING_CASES_OUT)/missing_netlist/rxb_top.v), \
+	    $(TIMING_CASES_OUT)/missing_netlist/flat_timing.txt,run_completed)
 
 timing-case-tight-setup:
-	$(call expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(CASES_OUT)/tight_setup,$(ESTIMATE_SETTINGS_rxb_top) SDC_EXTRA=tests/cases/tight_clk_x.sdc), \
-	    $(CASES_OUT)/tight_setup/flat_timing.txt,setup_wns_ps)
+	$(call timing_expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(TIMING_CASES_OUT)/tight_setup,$(TIMING_ESTIMATE_SETTINGS_rxb_top) SDC_EXTRA=tests/cases/tight_clk_x.sdc), \
+	    $(TIMING_CASES_OUT)/tight_setup/flat_timing.txt,setup_wns_ps)
