@@ -6,7 +6,7 @@ LAYOUT_CHECKS_OUT := $(BUILD)/layout_checks
 # the layouts and reports to judge, the top placed until it is routed
 CHECK_PORT_DEF ?= $(PORT_BUILD)/9_finish.def
 CHECK_PORT_START_DEF ?= $(PORT_BUILD)/3_scan.def
-CHECK_TOP_DEF ?= $(TOP_BUILD)/rxb_top_placed.def
+CHECK_TOP_DEF ?= $(TOP_BUILD)/11_finish.def
 CHECK_PORT_REPORT ?= $(BUILD)/signoff/rxb_port/report.json
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/rxb_top/report.json
 
