@@ -3,7 +3,7 @@
 
 LAYOUT_CHECKS_OUT := $(BUILD)/layout_checks
 
-# the layouts and reports to judge, the top placed until it is routed
+# the layouts and reports to judge
 CHECK_PORT_DEF ?= $(PORT_BUILD)/9_finish.def
 CHECK_PORT_START_DEF ?= $(PORT_BUILD)/3_scan.def
 CHECK_TOP_DEF ?= $(TOP_BUILD)/11_finish.def

@@ -3,6 +3,7 @@
 usage: python gds.py OUT.gds TOP DEF LYT LEF... -- GDS...
 """
 
+import os
 import sys
 
 import klayout.db as db
@@ -27,8 +28,9 @@ def main():
     options = technology.load_layout_options
     lefdef = options.lefdef_config
     # the technology's own LEF path is relative to the flow's folder, so the
-    # full list is given here
-    lefdef.lef_files = lef_files
+    # full list is given here; the reader takes relative paths from the
+    # DEF's folder, so every path is made absolute
+    lefdef.lef_files = [os.path.abspath(file) for file in lef_files]
     lefdef.read_lef_with_def = False
     options.lefdef_config = lefdef
 
