@@ -1466,6 +1466,49 @@ module rxb_tb;
     drain(2000);
   endtask
 
+  // Every port holds its own cluster's credits until its entries are all
+  // occupied, with aging off, then streams through the full table. Each
+  // freed entry is written again at once, so every entry's rank is used
+  // while the other entries hold older and younger items, and every item
+  // must leave in the order it was taken.
+  task automatic full_table_case();
+    int streams[PORTS][$];
+    int taken_early[PORTS];
+    int arrived[PORTS];
+    for (int p = 0; p < PORTS; p++)
+      queue_config(p, REG_AGE_THRESHOLD, 0);
+    for (int p = 0; p < PORTS; p++)
+      wait_port_sent(p, 50);
+    wait_cycles(10);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      hold_credits(c);
+      crd_delay[c] = 2;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      taken_early[p] = hits_taken[p];
+      arrived[p] = arrivals[p][p];
+      for (int i = 0; i < CREDIT_LIMIT_RESET + 2 * ENTRIES; i++)
+        streams[p].push_back(queue_full(p, p));
+    end
+    wait_cycles(2 * (CREDIT_LIMIT_RESET + ENTRIES) + 80);
+    for (int p = 0; p < PORTS; p++) begin
+      taken_early[p] = hits_taken[p] - taken_early[p];
+      if (arrivals[p][p] != arrived[p] + CREDIT_LIMIT_RESET)
+        fail($sformatf("port %0d: %0d items reached its cluster while the credits were held", p,
+                       arrivals[p][p] - arrived[p]));
+    end
+    for (int c = 0; c < CLUSTERS; c++)
+      crd_hold[c] = 1'b0;
+    drain(3000);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("  port %0d: %0d items taken before the credits came back", p, taken_early[p]);
+      if (taken_early[p] < CREDIT_LIMIT_RESET + ENTRIES)
+        fail($sformatf("bench: port %0d took %0d items, too few to occupy every entry", p, taken_early[p]));
+      check_order($sformatf("port %0d through a full table", p), streams[p], 0);
+      queue_config(p, REG_AGE_THRESHOLD, AGE_THRESHOLD_RESET);
+    end
+  endtask
+
   // One more starved entry, then a lone probe that is written, sent and
   // freed with no other write between, so that over the sweep the probe
   // passes through every entry.
@@ -1596,6 +1639,7 @@ module rxb_tb;
   endtask
 
   task automatic test_starve();
+    full_table_case();
     bank_full_case();
     fork
       aged_ack_case();
