@@ -1442,6 +1442,91 @@ module rxb_tb;
     end
   endtask
 
+  // Wait for the first of two items to return to a cluster that gets one
+  // credit, and name the one that went first.
+  task automatic expect_first(int first, int second, string what);
+    int start;
+    start = cycle;
+    while (launch(first) < 0 && launch(second) < 0 && cycle - start < 80)
+      @(posedge clk_x);
+    if (launch(first) < 0 && launch(second) < 0)
+      fail($sformatf("%s: neither item returned", what));
+    else if (launch(first) < 0)
+      fail($sformatf("%s: item %0d taken at edge %0d left at edge %0d ahead of item %0d taken at edge %0d",
+                     what, second, taken_at(second), launch(second), first, taken_at(first)));
+  endtask
+
+  // With aging at 4 ticks and a credit limit of 1, the port keeps two or
+  // three fresh reads for its own cluster beside blockers for a cluster at
+  // a limit of 0, and releases one credit at a time:
+  // - before the older read can be aged, so the older one must go first;
+  // - after the younger read must be aged, so the older one, aged too,
+  //   must go first.
+  // One more blocker per round moves the reads through the rows of both
+  // banks, while the blockers around them are far older.
+  localparam int AGE_SWEEP_THRESHOLD = 4;
+  localparam int AGE_SWEEP_ROUNDS = ENTRIES - 3;
+
+  task automatic age_sweep_port(int port);
+    int blocked;
+    int plug;
+    int older;
+    int middle;
+    int younger;
+    blocked = (port + 1) % CLUSTERS;
+    queue_config(port, blocked, 0);
+    queue_config(port, port, 1);
+    queue_config(port, REG_AGE_THRESHOLD, AGE_SWEEP_THRESHOLD);
+    wait_port_sent(port, 60);
+    wait_cycles(10);
+    hold_credits(port);
+    plug = queue_full(port, port);
+    wait_returned(plug, 60);
+    for (int round = 0; round < AGE_SWEEP_ROUNDS; round++) begin
+      void'(queue_full(port, blocked));
+      older = queue_full(port, port);
+      middle = queue_full(port, port);
+      wait_taken(middle, 60);
+      crd_force[port] = taken_at(middle) + 10;
+      expect_first(older, middle, $sformatf("port %0d, round %0d, before aging", port, round));
+      younger = queue_full(port, port);
+      wait_taken(younger, 60);
+      crd_force[port] = taken_at(younger) + 4 + AGE_TICK_CYCLES * AGE_SWEEP_THRESHOLD + 6;
+      expect_first(middle, younger, $sformatf("port %0d, round %0d, after aging", port, round));
+      crd_force[port] = cycle + 2;
+      wait_returned(younger, 40);
+      wait_returned(older, 1);
+      wait_returned(middle, 1);
+      if (errors >= ERROR_LIMIT)
+        break;
+    end
+  endtask
+
+  task automatic age_sweep_case();
+    for (int c = 0; c < CLUSTERS; c++)
+      crd_delay[c] = 2;
+    fork
+      age_sweep_port(0);
+      age_sweep_port(1);
+      age_sweep_port(2);
+      age_sweep_port(3);
+      age_sweep_port(4);
+      age_sweep_port(5);
+      age_sweep_port(6);
+      age_sweep_port(7);
+    join
+    // the blockers are let go only once every port has finished, because
+    // they would take the credits of the next port's own cluster
+    for (int p = 0; p < PORTS; p++) begin
+      crd_force[p] = -1;
+      crd_hold[p] = 1'b0;
+      queue_config(p, (p + 1) % CLUSTERS, CREDIT_LIMIT_RESET);
+      queue_config(p, p, CREDIT_LIMIT_RESET);
+      queue_config(p, REG_AGE_THRESHOLD, AGE_THRESHOLD_RESET);
+    end
+    drain(3000);
+  endtask
+
   task automatic test_config();
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 10; i++)
@@ -1464,6 +1549,7 @@ module rxb_tb;
     ack_run_case(0);
     ack_run_case(4);
     drain(2000);
+    age_sweep_case();
   endtask
 
   // Every port holds its own cluster's credits until its entries are all
