@@ -1763,6 +1763,46 @@ module rxb_tb;
     drain(500);
   endtask
 
+  // The victim was granted last on the shared cluster, so its
+  // acknowledgement is refused when the rival's item asks in the same
+  // cycle. Reads to another cluster follow, and a read for the shared
+  // cluster arrives after the refusal is known. Reads go first by kind, but
+  // that read must wait until the acknowledgement is replayed and granted.
+  // One more blocker per round moves the items through the entries.
+  localparam int REFUSED_ROUNDS = ENTRIES - 10;
+
+  task automatic refused_ack_rounds(int victim, int rival, int shared, int other);
+    int blocked;
+    int blocker;
+    int ack;
+    int rival_item;
+    int late_read;
+    blocked = (shared + 2) % CLUSTERS;
+    queue_config(victim, blocked, 0);
+    late_read = queue_full(victim, shared);
+    wait_returned(late_read, 100);
+    for (int round = 0; round < REFUSED_ROUNDS; round++) begin
+      blocker = queue_full(victim, blocked);
+      wait_taken(blocker, 40);
+      ack = queue_ack(victim, shared);
+      rival_item = queue_full(rival, shared);
+      for (int i = 0; i < 4; i++)
+        void'(queue_full(victim, other));
+      late_read = queue_full(victim, shared);
+      for (int i = 0; i < 2; i++)
+        void'(queue_full(victim, other));
+      wait_returned(ack, 200);
+      wait_returned(late_read, 200);
+      if (launch(rival_item) < 0 || launch(ack) < launch(rival_item) + 8)
+        fail($sformatf("bench: port %0d, round %0d: the acknowledgement was not refused", victim, round));
+      else if (launch(late_read) < launch(ack))
+        fail($sformatf("port %0d, round %0d: a read for cluster %0d taken at edge %0d left at edge %0d, ahead of the refused acknowledgement taken at edge %0d",
+                       victim, round, shared, taken_at(late_read), launch(late_read), taken_at(ack)));
+      if (errors >= ERROR_LIMIT)
+        break;
+    end
+  endtask
+
   task automatic test_contend();
     int streams[PORTS][$];
     int victim;
@@ -1827,6 +1867,16 @@ module rxb_tb;
       queue_config(p, p, CREDIT_LIMIT_RESET);
     end
     drain(200);
+
+    fork
+      refused_ack_rounds(0, 1, 0, 1);
+      refused_ack_rounds(2, 3, 2, 3);
+      refused_ack_rounds(4, 5, 4, 5);
+      refused_ack_rounds(6, 7, 6, 7);
+    join
+    for (int p = 0; p < PORTS; p += 2)
+      queue_config(p, (p + 2) % CLUSTERS, CREDIT_LIMIT_RESET);
+    drain(2000);
   endtask
 
   task automatic wrong_div_pulse(int offset);
