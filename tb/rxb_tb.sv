@@ -2015,6 +2015,32 @@ module rxb_tb;
     hold_f = 1'b0;
     check_first_credit(at);
     drain(4000);
+
+    // Three more clk_f resets at each clk_x edge of the clk_f period, while
+    // the fill buffer drains a sector at a time into a full entry table, so
+    // that some fills leave the buffer in the cycles after the reset and the
+    // credits that they free must be held back within the closing time.
+    // Each port gets its own credit delay, so the ports drain out of step.
+    for (int c = 0; c < CLUSTERS; c++)
+      crd_delay[c] = 40 + 9 * c;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 100; i++)
+        void'(queue_full(p, p));
+      for (int i = 0; i < 80; i++)
+        void'(queue_fill(p, p));
+    end
+    wait_cycles(400);
+    for (int round = 0; round < 12; round++) begin
+      while ((cycle + 1 - div_edge) % 4 != round % 4)
+        @(posedge clk_x);
+      hold_f = 1'b1;
+      wait_cycles(20 + round);
+      hold_f = 1'b0;
+      wait_cycles(GRANT_CYCLES + 4);
+    end
+    for (int c = 0; c < CLUSTERS; c++)
+      crd_delay[c] = 2;
+    drain(6000);
   endtask
 
   // main
