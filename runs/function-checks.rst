@@ -76,6 +76,96 @@ pass their mutant bars:
 The figures above the table are from 20a00b4 and are kept as the record of
 that run.
 
+The partition's next mutant run passed both bars and left five survivors.
+Each was applied to a scratch copy of the RTL and the testbench was run on it
+in Verilator. Four are now caught by sharper checks inside the existing runs,
+so the bench keeps its twelve runs, and all twelve still pass on the RTL as
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - behaviour
+     - run and check
+   * - 9, ``refused[68]`` stuck at 1 in the pick's eligibility
+     - While a partition holds a refused item for a cluster, it picks only
+       refused items for that cluster.
+     - ``contend``: the victim's acknowledgement is refused because a
+       rival's item asks in the same cycle. Reads to another cluster follow,
+       then a read for the shared cluster that must not leave before the
+       acknowledgement, although reads go first by kind. One more blocker
+       per round (118 rounds) moves the items through the entries.
+   * - 11, the rank of entry 127 read from entry 125
+     - Items leave in arrival order, kept exactly for every entry.
+     - ``starve``: every port holds its own cluster's credits until all 128
+       entries are occupied, with aging off, then streams 264 items through
+       the full table. They must leave in the order taken.
+   * - 25, entry 58 checked at the wrong age phase
+     - Every entry is aged between ``4*age_threshold`` and
+       ``4*age_threshold+4`` cycles after its write.
+     - ``config``: at a threshold of 4 and a credit limit of 1, a credit
+       released before the older of two fresh reads can be aged, and one
+       released after the younger must be aged, must both take the older
+       read. Blockers at a limit of 0 grow by one per round (125 rounds).
+   * - 102, ``~f_request_x`` stuck at 1 in the fill credit grant
+     - ``fill_credit`` is low within 8 cycles after ``rst_f_n`` is asserted.
+     - ``reset_f``: twelve more clk_f resets, three at each clk_x edge of the
+       clk_f period, while every fill buffer drains a sector at a time into a
+       full entry table.
+   * - 0, the key register of group 12 loaded in both cycles of the slot
+     - none at the top's pins
+     - not answered, see below
+
+The first failing line of each on its mutant::
+
+    contend, 9:  BENCH ERROR at edge 4569: port 6, round 62: a read for
+                 cluster 6 taken at edge 4546 left at edge 4559, ahead of the
+                 refused acknowledgement taken at edge 4536
+    starve, 11:  BENCH ERROR at edge 955: port 0 through a full table: an
+                 item was passed by 1 younger items of its port and cluster
+    config, 25:  BENCH ERROR at edge 7323: port 2, round 57, before aging:
+                 item 8183 taken at edge 7304 left at edge 7321 ahead of item
+                 8182 taken at edge 7302
+    reset_f, 102: BENCH ERROR at edge 1003: fill_credit 00001000 during a
+                 clk_f reset
+
+Survivor 0 loads a group's key again at the end of the slot's second cycle.
+The key is loaded once more at the end of the next first cycle, before the
+second cycle reads it, so every pick is unchanged. Only ``rd_entry`` and
+``rd_data_en`` of the partition differ, in cycles with ``rd_valid`` low,
+where the interface leaves them undefined and the top's banks do not use
+them. No pin of ``rxb_top`` differs, and the mutant passed all twelve runs.
+It can be answered only by a rule for those ports while ``rd_valid`` is low,
+which the interface does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles before
+     - cycles after
+   * - ``config``
+     - 2,951
+     - 12,751
+   * - ``contend``
+     - 1,805
+     - 7,267
+   * - ``starve``
+     - 3,531
+     - 4,419
+   * - ``reset_f``
+     - 621
+     - 2,263
+   * - all twelve
+     - 15,429
+     - 33,221
+
+The runs on mutants used a Verilator build with C++ optimization off, and the
+runs on the committed RTL one at ``-O1``, both outside sign-off. Sign-off's
+mutant check and its bench and gate-level checks were not repeated on the new
+testbench, and the survivors of the top's run were not examined again.
+
 Hit ingress as Yosys reads it
 -----------------------------
 
