@@ -120,9 +120,9 @@ set_input_delay {*}[at_mean_arrival clk_x] -max 470 [get_ports div_sync]
 set_input_delay {*}[at_mean_arrival clk_x] -min 0 [get_ports div_sync]
 
 # scan ports, held to their chain's clock as the partitions hold theirs:
-# chain 0 is clk_x, chain 1 clk_s and chain 2 clk_f
-set_input_delay {*}[at_mean_arrival clk_x] -max 350 [get_ports {scan_in[0]}]
-set_input_delay {*}[at_mean_arrival clk_x] -min 0 [get_ports {scan_in[0]}]
+# chain 0 is clk_x and ends in the top's own registers, chain 1 clk_s and
+# chain 2 clk_f
+slice_input clk_x 0 350 [get_ports {scan_in[0]}]
 slice_input clk_s 0 350 [get_ports {scan_in[1]}]
 slice_input clk_f 0 350 [get_ports {scan_in[2]}]
 set_output_delay {*}[at_mean_arrival clk_x] -max 350 [get_ports {scan_out[0]}]

@@ -37,12 +37,71 @@ set_load 4 [all_outputs]
 # every port is timed on scan_clk; the partitions take 4 ns at their pins,
 # and 100 ps of that goes to the top's port buffers and wires
 source /opt/signoff/sdc.tcl
-set clocked_inputs [get_ports {hit_valid[*] hit_data[*] hit_mask[*] hit_header[*] fill_valid[*]
-    fill_header[*] fill_data[*] crd_valid[*] crd_port[*] div_sync scan_in[*]}]
-set_input_delay {*}[at_mean_arrival scan_clk] -max 3900 $clocked_inputs
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $clocked_inputs
-set_output_delay {*}[at_mean_arrival scan_clk] -max 3900 [all_outputs]
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [all_outputs]
+
+# A slice's ports and the scan ports that enter or leave a partition count
+# from that partition's registers, as in functional mode: they are set at the
+# partition's clock pin that scan_clk reaches them through, and moved by the
+# mean latency of the partition's tree behind that pin, which the partition
+# writes beside its views. Synthesis reads no views, so there the move is nil.
+set inner_corner ""
+if {[info exists ::timing_corner]} {
+    set inner_corner $::timing_corner
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+    set inner_corner $::env(SIGNOFF_ROLE)
+}
+if {[info exists ::env(PORT_VIEWS)]} {
+    source [file join $::env(PORT_VIEWS) rxb_port_latency_$inner_corner.tcl]
+}
+
+proc inner_latency {pin} {
+    global inner_latency inner_corner
+    if {![info exists ::env(PORT_VIEWS)]} { return 0 }
+    return $inner_latency($inner_corner,$pin)
+}
+
+proc slice_input {pin slice budget ports} {
+    set latency [inner_latency $pin]
+    set reference [list -clock scan_clk -reference_pin [get_pins u_port$slice/$pin]]
+    set_input_delay {*}$reference -max [expr {$budget + $latency}] $ports
+    set_input_delay {*}$reference -min $latency $ports
+}
+
+proc slice_output {pin slice budget ports} {
+    set latency [inner_latency $pin]
+    set reference [list -clock scan_clk -reference_pin [get_pins u_port$slice/$pin]]
+    set_output_delay {*}$reference -max [expr {$budget - $latency}] $ports
+    set_output_delay {*}$reference -min [expr {-$latency}] $ports
+}
+
+proc slice_bits {bus width slice} {
+    set names {}
+    for {set bit [expr {$width * $slice}]} {$bit < $width * ($slice + 1)} {incr bit} {
+        lappend names "$bus\[$bit\]"
+    }
+    return $names
+}
+
+for {set slice 0} {$slice < 8} {incr slice} {
+    slice_input clk_s $slice 3900 [get_ports [concat hit_valid\[$slice\] [slice_bits hit_data 256 $slice] \
+        [slice_bits hit_mask 32 $slice] [slice_bits hit_header 16 $slice]]]
+    slice_output clk_s $slice 3900 [get_ports hit_ready\[$slice\]]
+    slice_input clk_f $slice 3900 [get_ports [concat fill_valid\[$slice\] [slice_bits fill_header 16 $slice] \
+        [slice_bits fill_data 512 $slice]]]
+    slice_output clk_f $slice 3900 [get_ports fill_credit\[$slice\]]
+}
+slice_input clk_x 0 3900 [get_ports {scan_in[0]}]
+slice_input clk_s 0 3900 [get_ports {scan_in[1]}]
+slice_input clk_f 0 3900 [get_ports {scan_in[2]}]
+slice_output clk_s 7 3900 [get_ports {scan_out[1]}]
+slice_output clk_f 7 3900 [get_ports {scan_out[2]}]
+
+# the rest meet the top's own registers
+set top_inputs [get_ports {crd_valid[*] crd_port[*] div_sync}]
+set top_outputs [get_ports {cl_data[*] cl_side[*] scan_out[0]}]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 3900 $top_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $top_inputs
+set_output_delay {*}[at_mean_arrival scan_clk] -max 3900 $top_outputs
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $top_outputs
 
 # asynchronous resets
 # each reset pin enters two-register synchronizers of its own domain, in the

@@ -72,11 +72,18 @@ load_ff = 4.0
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's registers become scan flops and are stitched onto the clk_x chain ahead of the partitions after placement, and the clock gates that synthesis infers get test_mode on their test enable then"
+reason = "the top's registers become scan flops and are stitched onto the clk_x chain behind the last partition after placement, and the clock gates that synthesis infers get test_mode on their test enable then"
 
 # crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_s_n", "rst_f_n"]
+to = ["u_port*"]
+modes = ["func"]
+reason = "the raw clk_s and clk_f resets enter each partition at its pins and are synchronized inside it, in each domain that they reset; the partition's own sign-off judges those synchronizers"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_x_n", "rst_s_n", "rst_f_n"]
 modes = ["func"]
-reason = "each raw reset pin enters two-register synchronizers of its own domain only: u_reset_sync for clk_x and u_sync_s and u_sync_f of the clock generator at the top, and the partitions' own"
+reason = "each raw reset pin enters two-register synchronizers of its own domain at the top: u_reset_sync for clk_x, and u_sync_s and u_sync_f of the clock generator"

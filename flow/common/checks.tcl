@@ -10,6 +10,10 @@ proc read_constraints {sdc} {
     # arcs of the slow ones (STA-1122); that is a library note, not a fault
     # of the constraints
     set faults [lsearch -all -inline -not $faults {*STA-1122*}]
+    # in shift mode scan_clk reaches all three clock pins of each partition,
+    # whose view times them as three clocks (STA-3792); that is known, and
+    # the partition's own shift mode is judged at its level
+    set faults [lsearch -all -inline -not $faults {*STA-3792*}]
     if {[llength $faults]} {
         error "[llength $faults] faults while reading $sdc:\n[join $faults \n]"
     }

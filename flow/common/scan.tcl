@@ -218,3 +218,37 @@ proc stitch_chain_before {inst_name pin async_ports} {
     $target connect $last
     puts "scan: [llength $flops] flops stitched in front of $inst_name/$pin"
 }
+
+# every scan flop of the level goes into one chain that is put behind a
+# macro's scan output: the flops take the macro's output, and what it fed
+# now hangs on the last flop
+proc stitch_chain_after {inst_name pin async_ports} {
+    set block [ord::get_db_block]
+    set source [[$block findInst $inst_name] findITerm $pin]
+    if {$source eq "NULL"} { error "no pin $inst_name/$pin" }
+    set old [$source getNet]
+    if {$old eq "NULL"} { error "$inst_name/$pin is not connected" }
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SI] ne "NULL"} { lappend flops $inst }
+    }
+    if {![llength $flops]} { error "no scan flop to stitch" }
+    set order [snake_order $flops $async_ports]
+
+    set loads [lmap iterm [$old getITerms] { expr {$iterm eq $source ? [continue] : $iterm} }]
+    set ports [$old getBTerms]
+    $source disconnect
+    set start [odb::dbNet_create $block "${inst_name}_scan_out"]
+    $source connect $start
+    set last [thread_chain $start $order]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $last
+    }
+    foreach port $ports {
+        $port disconnect
+        $port connect $last
+    }
+    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+    puts "scan: [llength $flops] flops stitched behind $inst_name/$pin"
+}

@@ -111,3 +111,13 @@ proc read_extracted {name} {
     write_spef $build_dir/$name.spef
     read_spef $build_dir/$name.spef
 }
+
+# test_mode and scan_clk are constant in both modes, so the electrical
+# repair would pass over their long nets to the clock gates and the clock
+# mux; they are freed for that repair alone
+proc free_test_pins_for_repair {} {
+    set pins [get_ports {test_mode scan_clk}]
+    unset_case_analysis $pins
+    repair_design
+    set_case_analysis 0 $pins
+}

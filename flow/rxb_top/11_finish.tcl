@@ -1,5 +1,5 @@
 source flow/common/stage.tcl
-open_stage 10_route
+open_stage 10_eco_shift
 foreach file [top_macro_libs slow] { read_liberty $file }
 set ::clock_tree_built 1
 read_flow_constraints

@@ -41,13 +41,13 @@ foreach bterm [$block getBTerms] {
 puts "port buffers added under $added inputs"
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
-stitch_chain_before $scan_chain_target $scan_chain_target_pin $raw_reset_ports
+stitch_chain_after $scan_chain_source $scan_chain_source_pin $raw_reset_ports
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # slew and load first, then setup against ideal clocks; hold waits for the
 # clock tree
 estimate_parasitics -placement
-repair_design
+free_test_pins_for_repair
 repair_timing -setup
 
 save_stage 5_global_place

@@ -93,10 +93,10 @@ set sram_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0}
 set v6_cut_pitch {0.08 0.08}
 
 # scan
-# the top's flops are all on clk_x, and their chain runs in front of the
-# first partition's clk_x chain
-set scan_chain_target u_port0
-set scan_chain_target_pin {scan_in[0]}
+# the top's flops are all on clk_x, and their chain runs behind the last
+# partition's clk_x chain to scan_out, so no partition input is rewired
+set scan_chain_source u_port7
+set scan_chain_source_pin {scan_out[0]}
 set raw_reset_ports {rst_x_n rst_s_n rst_f_n}
 
 # placement

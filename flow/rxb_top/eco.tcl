@@ -1,0 +1,29 @@
+# a repair round on the routed top with extracted wires, in one corner and
+# one mode; only the nets that the repair touches are routed again
+source flow/common/stage.tcl
+read_libraries $eco_corner
+read_db $build_dir/$eco_from.odb
+source $rc_script
+foreach file [top_macro_libs $eco_corner] { read_liberty $file }
+set ::clock_tree_built 1
+read_constraints $eco_sdc
+if {$eco_sdc eq $func_sdc} { unset_case_analysis [get_ports $free_test_ports] }
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+
+read_extracted ${eco_to}_before
+report_stage_timing $build_dir/${eco_to}_before.timing.rpt
+
+global_route -start_incremental
+if {$eco_setup} { repair_timing -setup -setup_margin $setup_margin }
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $build_dir/$eco_to.drc.rpt -verbose 1
+save_stage $eco_to
+
+read_extracted ${eco_to}_after
+report_stage_timing $build_dir/$eco_to.timing.rpt
