@@ -301,13 +301,17 @@ M1 to M6, with the supply pins on the M6 straps.
 Top outline. The eight partitions stand in one row 11.77 um apart, with
 12.10 um at each end, so the die is 2 x 12.10 + 7 x 151.63 + 139.86 = 1,225.48
 um wide. Each port's column of SRAMs (two data banks of 33.25 um facing each
-other across a 20.16 um pin channel, then 5.40 um and the 8.36 um header bank)
-is 100.42 um wide and stands over its partition. The height is 8.10 um of
+other across a 20.16 um pin channel, then 16.20 um and the 8.36 um header
+bank) is 111.22 um wide and stands over its partition. The gap before the
+header bank gives the router room to turn the bank's pins, which sit on every
+third M4 track of its west edge, up to M5. The height is 8.64 um of
 port-buffer strip, 69.93 um of partition, a 12.15 um channel for the clock
 trunk and the credit return, the SRAM row of 46.80 um with its halos, and a
 54.13 um logic strip, sized for the 1,184 beat bits that run to the crossbar
-in the middle at 60% of the M4 and M6 tracks: 196.02 um in all. The die is
-about 15% wider than planned, because the partition is larger.
+in the middle at 60% of the M4 and M6 tracks: 196.02 um in all. The strip is
+a multiple of 2.16 um, the common multiple of the row height and the M4
+pitch, so that the partitions' west pins on M4 lie on the top's tracks. The
+die is about 15% wider than planned, because the partition is larger.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +346,33 @@ The IR budget is split because the partition's drop adds to the top's at
 every cell. The top's analysis takes each partition's own power from its
 sign-off workload, and adds 5 mW to each data bank and 2 mW to each header
 bank on top of their Liberty power.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 65540df, whose change to the configuration
+write of the hit ingress was the last that the first full pass called for.
+The partition outline is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - item
+     - value
+   * - die
+     - 139.86 x 69.93 um, 9,780.4 um2
+   * - core
+     - 137.70 x 67.77 um, 9,331.9 um2
+   * - starting utilization
+     - 51.99% (target 52%)
+   * - aspect
+     - 2.000 to 1
+   * - routing layers
+     - M1 to M6, supply pins on M6
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason.
 
 Protocol models
 ---------------
