@@ -213,8 +213,20 @@ if {[catch {
                 stop "no partition register stands in for the reference pin $name"
             }
             if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
+            # in shift mode scan_clk reaches all three pins, so the registers
+            # behind this pin are found through its fanout instead of by clock
+            if {[llength [get_clocks -quiet $clock]]} {
+                set candidates [all_registers -clock $clock -edge_triggered -clock_pins]
+            } else {
+                set behind {}
+                foreach fanout [get_fanout -from $pin -flat] { dict set behind [get_full_name $fanout] 1 }
+                set candidates {}
+                foreach register [all_registers -edge_triggered -clock_pins] {
+                    if {[dict exists $behind [get_full_name $register]]} { lappend candidates $register }
+                }
+            }
             set times {}
-            foreach register [all_registers -clock $clock -edge_triggered -clock_pins] {
+            foreach register $candidates {
                 if {![string match $partition/* [get_full_name $register]]} continue
                 dict set times $register [expr {([get_property $register arrival_min_rise] + [get_property $register arrival_max_rise]) / 2.0}]
             }
