@@ -224,6 +224,18 @@ the gate outputs, with edges 1, 2, 5 and 1, 2, 9 of clk_x.
 The crossings between clk_s or clk_f and clk_x are synchronous and timed on
 plain registers. No multicycle path is used.
 
+Clock trees. Each partition's three trees start at its clock pins in the
+middle of the north edge and are built from RVT buffers (BUFx8 to BUFx24). At
+the top one tree runs from the clk_x pin through the clock mux to the eight
+gate sets and the top's own gate, on M6 and M7. The tree builder balances
+each partition's branch with the inner latency that the partition's timing
+view gives, so the partitions' registers and the top's arrive together, and
+the clk_s and clk_f gates of a set are reached later than its clk_x gate by
+the difference of the partition's own trees. The SRAM clocks branch from the
+partition's clk_x gate output as planned, but the tree balances them with
+the registers instead of bringing them about 60 ps ahead, so their hold is
+met by buffers on the write inputs.
+
 Resets
 ------
 
@@ -324,7 +336,7 @@ die is about 15% wider than planned, because the partition is larger.
    * - insertion delay, clk_x
      - 595 ps
      - 370 ps top, 200 ps partition
-     - after the clock tree
+     - 778.6 ps flat at SS, 252 ps of it in the partition (missed)
    * - hit reply to last beat
      - 15 cycles
      - 11 or 12

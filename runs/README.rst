@@ -2,10 +2,11 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner with
-5% derates and 3% setup uncertainty; before the clock tree the clocks are
-ideal, so hold is indicative only. Area is the placed standard-cell area
-without macros. Routing figures (overflow, DRC) are empty until a level is
-routed.
+5% derates and 3% setup uncertainty, hold at the worse of SS and FF; before
+the clock tree the clocks are ideal, so hold is indicative only. Routed rows
+give sign-off's figures where it ran, else the flow's own. Area is the
+standard-cell area without macros, fill and taps. DRC counts the router's
+markers.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +62,57 @@ routed.
      -
      -
      - 6,684
+   * - ``port-route-1``
+     - 54c9f5d
+     - ``rxb_port``
+     - GDS, sign-off PASS
+     - 0 (+28.3)
+     - 0
+     - +8.4
+     - none
+     - 0
+     - 5,743
+   * - ``top-route-1``
+     - f3c5d61
+     - ``rxb_top``
+     - detailed route
+     -
+     -
+     -
+     - none
+     - 2,202
+     -
+   * - ``top-route-2``
+     - 54c9f5d
+     - ``rxb_top``
+     - GDS; sign-off stopped after 63 min with crossings, equiv, rtl,
+       electrical and slack failing
+     - 0 (+115.6 flow, SS)
+     - 0
+     - -16.4 (FF)
+     - none
+     - 0
+     -
+   * - ``port-route-2``
+     - 312a600
+     - ``rxb_port``
+     - GDS, sign-off PASS on the final testbench
+     - 0 (+28.3)
+     - 0
+     - +8.4
+     - none
+     - 0
+     - 5,743
+   * - ``top-route-3``
+     - 312a600
+     - ``rxb_top``
+     - GDS; sign-off not finished when this landed
+     - 0 (+135.5 flow, SS)
+     - 0
+     - +45.9 flow, SS
+     - none
+     - 0
+     -
 
 Records
 -------
@@ -69,5 +121,8 @@ Records
   both levels placed (``port-place-1`` to ``port-place-3``, ``top-place-1``).
 - ``function-checks.rst``: the testbench and mutant runs, and the hit
   ingress that Yosys reads differently.
+- ``first-full-pass.rst``: both levels to GDS and sign-off, the clock tree
+  trials, the header bank's pins, the top's hold and the fixes after the
+  first top sign-off (``port-route-1``, ``top-route-1`` onwards).
 - The protocol models and the replay rule that they called for are recorded
   in the specification, section Protocol models.
