@@ -21,6 +21,7 @@ vars = { PORT_VIEWS = "$port_views" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/rxb_top.shift.sdc"]
+vars = { PORT_VIEWS = "$port_views" }
 
 # macros
 [[macro]]
