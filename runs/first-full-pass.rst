@@ -231,3 +231,53 @@ Other own checks
      - 139.86 x 69.93 um, 2.000 to 1, 52.00%
    * - channels
      - 11.772 um, all seven
+
+Top sign-off after the fixes
+----------------------------
+
+The second top sign-off (312a600, 5 threads; a first try at 10 threads was
+stopped by the machine's memory limit) passed the checks that had failed on
+the functional side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first run (54c9f5d)
+     - second run (312a600)
+   * - crossings
+     - FAIL
+     - PASS, 4 of 4
+   * - equiv
+     - FAIL
+     - PASS, 6 of 6
+   * - rtl
+     - FAIL
+     - PASS, 6 of 6
+   * - slack, functional mode
+     - FAIL (hold -16.4 ps at FF)
+     - PASS at SS, TT and FF
+   * - slack, shift mode
+     - FAIL (hold, 6,578 endpoints at FF)
+     - FAIL (hold -119.6 ps at SS, 6,651 endpoints)
+   * - electrical
+     - FAIL (4 pins at SS)
+     - FAIL (13 pins at SS)
+
+The shift-mode misses are all slice inputs into the partitions. The
+constraints as read show the cause::
+
+    set_input_delay 0.172500 -clock [get_clocks {clk_s}] -min ... -reference_pin [get_pins {u_port5/clk_s}] [get_ports {hit_data[1421]}]     (func)
+    set_input_delay 0.000000 -clock [get_clocks {scan_clk}] -min ... -reference_pin [get_pins {u_port5/clk_s}] [get_ports {hit_data[1421]}]  (shift)
+
+The sign-off configuration gave the partitions' views folder to the
+functional mode only, so the shift budgets were not moved by the inner
+latency. The configuration now gives it to both modes; the run has not been
+repeated, and at FF the move (92.5 ps) is about as large as the miss
+(92.3 ps), so the margin there is not known.
+
+The slew misses are the scan_clk input of the clock mux (0.876 ns) and the
+test enables of twelve clock gates (up to 0.683 ns). test_mode and scan_clk
+are constant in both modes, their ports get no buffer, and freeing them for
+the electrical repair at placement did not hold through the clock tree and
+the repair rounds. Each wants a port buffer and a buffer tree of its own.

@@ -18,13 +18,14 @@ and the beats running to the crossbar in the middle of the north strip.
 
 This is the first full pass. From a clean checkout (54c9f5d) `make signoff`
 built both levels to GDS and signed off the partition; the top's sign-off of
-that run was stopped after an hour, with five failing checks that were then
-fixed (`runs/first-full-pass.rst`). The final partition and top were then
-signed off in the working tree at 312a600. The RTL is frozen (see the
-specification, section RTL freeze), with the partition outline of
-139.86 x 69.93 um. The partition signs off. The flat insertion delay misses
-its limits, so the design is **not signed off**. Every open item stands in
-`signoff/pending`, and the runs behind the figures are in `runs/`.
+that run was stopped after an hour, with five checks failing
+(`runs/first-full-pass.rst`). After the fixes both levels were judged again
+in the working tree at 312a600. The RTL is frozen (see the specification,
+section RTL freeze), with the partition outline of 139.86 x 69.93 um. The
+partition signs off. The top still misses hold in shift mode and the slew of
+its test pins' nets, and the flat insertion delay misses its limits, so the
+design is **not signed off**. Every open item stands in `signoff/pending`,
+and the runs behind the figures are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -33,7 +34,7 @@ its limits, so the design is **not signed off**. Every open item stands in
 | returned credit to pick | at most 5 cycles | 4 | bench `latency`, 312a600 |
 | random-destination throughput | reported only | 58.57 GB/s | bench `random`, 312a600 |
 | partition sign-off, both modes, SS/TT/FF | PASS | PASS (setup +28.3 ps, hold +8.4 ps) | `port-route-2`, 312a600 |
-| top sign-off, both modes, SS/TT/FF | PASS | not finished when this landed: lock, size, structure, design, equiv, placement, crossings, rtl, bench, coverage, grid and lvs passed, and the rest were still running | `top-route-3`, 312a600 |
+| top sign-off, both modes, SS/TT/FF | PASS | **not signed off**: shift-mode hold (-119.6 ps, 6,651 slice inputs) and the slew of the test pins' nets (13 pins) fail; functional setup and hold pass at SS, TT and FF; lock, size, structure, design, equiv, placement, crossings, rtl, bench, coverage, grid, lvs, parasitics, corners, macros, power and gatesim pass, and ir, drc, routing, mutants, clocks, sdc, exceptions, constrained and levels had not finished when this landed | `top-route-3`, 312a600 |
 | flat setup and hold, both modes, SS and FF | met | met: worst setup +26.1 ps (func SS), worst hold +5.9 ps (shift FF) | `flat-timing`, 744f298 |
 | insertion delay, clk_x (flat, SS) | at most 595 ps | **778.6** ps | `flat-timing`, 744f298 |
 | insertion delay, clk_s and clk_f (flat, SS) | at most 714 ps | **723.1** and **720.3** ps | `flat-timing`, 744f298 |
