@@ -93,7 +93,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the testbench, coverage and the mutants at both levels, places the
 partition, proves the placed netlist equal to the RTL, holds the placed
 partition to its floorplan and scan targets, and runs the early sign-off of
-both levels. It took about 26 minutes on this machine's last CI run.
+both levels. The last CI run took 26 minutes, before coverage joined it and
+the testbench's runs grew about fourfold, so it now takes longer; that time
+has not been measured.
 
     make signoff
 
