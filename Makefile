@@ -54,10 +54,13 @@ ci-layout:
 	$(MAKE) port-place
 	$(MAKE) port-eqcheck check-floorplan
 
+# the top's early run reads the synthesis netlist, whose partitions are black
+# boxes without views or inner clock trees
 ci-early: ci-layout
 	$(MAKE) top-synth
 	$(SIGNOFF_RUN) signoff/rxb_port.toml --early $(PORT_BUILD)/5_detail_place.def --out $(CI_OUT)/rxb_port_early
-	$(SIGNOFF_RUN) signoff/rxb_top.toml --early $(TOP_SYNTH)/rxb_top.v --out $(CI_OUT)/rxb_top_early
+	$(SIGNOFF_RUN) signoff/rxb_top.toml --early $(TOP_SYNTH)/rxb_top.v -D port_views=constraints/unplaced_port \
+	    --out $(CI_OUT)/rxb_top_early
 
 # the whole sign-off, outside CI: the partition to GDS and its sign-off, the
 # top to GDS and its sign-off, and the project's own checks on what they
