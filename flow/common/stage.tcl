@@ -114,10 +114,14 @@ proc read_extracted {name} {
 
 # test_mode and scan_clk are constant in both modes, so the electrical
 # repair would pass over their long nets to the clock gates and the clock
-# mux; they are freed for that repair alone
+# mux; they are freed for that repair alone. The wires are estimated again
+# once they are free, since constant nets get no estimate, and a repair
+# without one saw the 600 um scan_clk wire as bare pin load.
 proc free_test_pins_for_repair {} {
     set pins [get_ports {test_mode scan_clk}]
     unset_case_analysis $pins
+    estimate_parasitics -placement
     repair_design
     set_case_analysis 0 $pins
+    estimate_parasitics -placement
 }

@@ -9,8 +9,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 
 # setup at the slow corner alone: with both corners in one session the
 # divided clocks would take the slow latency into the fast corner
-estimate_parasitics -placement
-repair_design
+# the electrical repair takes the test pins' nets too, on the placement
+# that the tree left
+free_test_pins_for_repair
 repair_timing -setup -setup_margin $setup_margin
 # hold at the slow corner too, where the derates on the long tree cost the
 # most; the fast corner has a session of its own
