@@ -57,6 +57,9 @@ def main():
     # the libraries' unused cells stay out
     save = db.SaveLayoutOptions()
     save.select_cell(top.cell_index())
+    # no write date in the header, so that the same layout streams to the
+    # same bytes and sign-off's record of the file's hash holds on a rebuild
+    save.gds2_write_timestamps = False
     layout.write(output, save)
     print(f"gds: wrote {output}, {len(used)} cells under {top_name}, {len(empty)} without a drawn layout")
 
