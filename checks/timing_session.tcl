@@ -213,17 +213,16 @@ if {[catch {
                 stop "no partition register stands in for the reference pin $name"
             }
             if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
-            # in shift mode scan_clk reaches all three pins, so the registers
-            # behind this pin are found through its fanout instead of by clock
-            if {[llength [get_clocks -quiet $clock]]} {
-                set candidates [all_registers -clock $clock -edge_triggered -clock_pins]
-            } else {
-                set behind {}
-                foreach fanout [get_fanout -from $pin -flat] { dict set behind [get_full_name $fanout] 1 }
-                set candidates {}
-                foreach register [all_registers -edge_triggered -clock_pins] {
-                    if {[dict exists $behind [get_full_name $register]]} { lappend candidates $register }
-                }
+            # the registers behind this pin are found through its fanout, not
+            # by clock: in shift mode scan_clk reaches all three pins, and in
+            # functional mode clk_x passes the clk_s and clk_f gates too, so
+            # that a register behind clk_f also counts as clk_x's, and one
+            # such was once taken as clk_x's reference, with no latency
+            set behind {}
+            foreach fanout [get_fanout -from $pin -flat] { dict set behind [get_full_name $fanout] 1 }
+            set candidates {}
+            foreach register [all_registers -edge_triggered -clock_pins] {
+                if {[dict exists $behind [get_full_name $register]]} { lappend candidates $register }
             }
             set times {}
             foreach register $candidates {
