@@ -119,6 +119,15 @@ set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_max_skew 40
 set clock_max_slew 45
 set clock_layers M6-M7
+# the trial of copies of the top's own clock gate (TOP_GATE_COPIES=1), the
+# gate and the cell that ties its copies' enables high; loads from the top
+# logic strip up go to the strip's two copies
+set top_gate_copies 0
+if {[info exists ::env(TOP_GATE_COPIES)] && $::env(TOP_GATE_COPIES) ne ""} { set top_gate_copies $::env(TOP_GATE_COPIES) }
+set top_clock_gate u_clkgen.u_gate_top.u_icg
+set tie_high_cell TIEHIx1_ASAP7_75t_R
+set partition_pattern {^u_port\d$}
+set gate_split_strip_y 140
 set setup_margin 0
 set hold_margin 10
 

@@ -6,14 +6,18 @@ TOP_SYNTH := $(BUILD)/synth/rxb_top
 
 TOP_RTL ?= $(wildcard rtl/*.sv)
 TOP_SDC := constraints/rxb_top.func.sdc constraints/rxb_top.shift.sdc
-TOP_COMMON := $(wildcard flow/common/*.tcl) $(TOP_CONFIG) flow/rxb_top/plan.tcl flow/rxb_top/checks.tcl
+TOP_COMMON := $(wildcard flow/common/*.tcl) $(TOP_CONFIG) flow/rxb_top/plan.tcl flow/rxb_top/checks.tcl flow/rxb_top/clock_setup.tcl
 TOP_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_global_place 6_detail_place 7_cts 8_setup 9_hold 10_route 10_eco_slow 10_eco_fast 10_eco_shift 11_finish
 
 # the routed partition's abstract and timing views
 TOP_PORT_LEF ?= $(BUILD)/rxb_port/rxb_port.lef
 TOP_PORT_LIB ?= $(BUILD)/rxb_port/rxb_port_slow.lib
 TOP_HEADER_LEF := $(TOP_BUILD)/macros/fakeregfile_128x64.lef
-TOP_ENV := NETLIST=$(TOP_SYNTH)/rxb_top.v PORT_LEF=$(TOP_PORT_LEF) PORT_LIB=$(TOP_PORT_LIB) PORT_VIEWS=$(PORT_BUILD) HEADER_LEF=$(TOP_HEADER_LEF)
+# the trial of copies of the top's own clock gate, in a build folder of its
+# own: make top-gds BUILD=FOLDER TOP_GATE_COPIES=1
+TOP_GATE_COPIES ?= 0
+TOP_ENV := NETLIST=$(TOP_SYNTH)/rxb_top.v PORT_LEF=$(TOP_PORT_LEF) PORT_LIB=$(TOP_PORT_LIB) PORT_VIEWS=$(PORT_BUILD) HEADER_LEF=$(TOP_HEADER_LEF) \
+    TOP_GATE_COPIES=$(TOP_GATE_COPIES)
 
 SIGNOFF_EARLY ?= signoff run signoff/rxb_top.toml --early
 
