@@ -113,6 +113,37 @@ markers.
      - none
      - 0
      -
+   * - ``port-route-3``
+     - 710fda9
+     - ``rxb_port``
+     - GDS, sign-off PASS (27 passed); the same layout as ``port-route-2``
+     - 0 (+28.3)
+     - 0
+     - +8.4
+     - none
+     - 0
+     - 5,743
+   * - ``top-route-4``
+     - 710fda9
+     - ``rxb_top``
+     - GDS; sign-off: 22 checks passed, the constraint audit timed out,
+       drc not finished when this landed
+     - 0 (+80.1)
+     - 0
+     - +14.3 (shift FF)
+     - none
+     - 0
+     -
+   * - ``top-gate-copies``
+     - 1c3cded, ``TOP_GATE_COPIES=1``
+     - ``rxb_top``
+     - GDS, flat timing and clock report on its own extraction; not taken
+     - 0 (+19.2 flat)
+     - 0
+     - -11.2 (flat, FF)
+     - none
+     - 0
+     -
 
 Records
 -------
@@ -124,5 +155,8 @@ Records
 - ``first-full-pass.rst``: both levels to GDS and sign-off, the clock tree
   trials, the header bank's pins, the top's hold and the fixes after the
   first top sign-off (``port-route-1``, ``top-route-1`` onwards).
+- ``top-closure.rst``: the test pins' slew, the shift mode's budgets, the
+  early run in CI, and the trials on the top's clock tree (``port-route-3``,
+  ``top-route-4``, ``top-gate-copies``).
 - The protocol models and the replay rule that they called for are recorded
   in the specification, section Protocol models.

@@ -222,3 +222,52 @@ The mutant runs have not been repeated, so the figures in
 the tables above still leave out the hit ingress. Synthesis, the equivalence
 check of its netlist and the simulator's runs were not repeated on the new
 unit.
+
+Top mutants on the final testbench
+----------------------------------
+
+The top's sign-off at 710fda9 ran the mutant check on the final testbench
+and passed both bars: 26 of 30 mutants caught over all modules (86.7%, at
+least 85%) and 18 of 20 in control logic (90%, at least 70%). Six survived
+and have no better test yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - draw
+     - change
+   * - 7
+     - all
+     - ``rxb_reset_sync``: ``u_port3.u_hit_in.u_s_sync.stage1`` stuck at 0
+   * - 10
+     - all
+     - ``rxb_clock_gate``: ``u_port3.u_bank_if.wr_valid`` stuck at 1 at the
+       enable of ``u_bank3.u_write_gate``
+   * - 20
+     - all
+     - ``rxb_pick``, line 285: the ``winner_refused`` term stuck at 0 in
+       ``u_port7``
+   * - 27
+     - all
+     - ``rxb_pick``, line 118: bit 0 of the constant inverted in
+       ``answer_cluster == 3`` of ``u_port7``'s replay group 6
+   * - 90
+     - control
+     - ``rxb_hit_in``, line 162: ``u_port5.u_hit_in.s_hold`` stuck at 0 in
+       ``hit_ready``
+   * - 93
+     - control
+     - ``rxb_packer``, line 224: ``u_port6.u_packer.leave`` stuck at 1 in
+       ``out_data``
+
+Survivor 7 holds the first stage of one partition's clk_s reset
+synchronizer at 0, and survivor 90 drops the hold term of ``hit_ready``; both
+point to a bench that does not insist on every port's hit ingress after reset
+and under back-pressure, which is the first test to add. Survivor 10 leaves a
+write gate always open, which the bank's own write enable may hide at every
+pin; that is not proved. The sign-off's extra analysis of
+the survivors did not finish: its equivalence proof ran out of its 15 minutes,
+and the run that looks for differences no output uses was killed (exit -9)
+while the machine's memory was shared with a CI run, so neither says whether
+any survivor is equivalent.

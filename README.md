@@ -16,40 +16,46 @@ and the beats running to the crossbar in the middle of the north strip.
 
 ## Status
 
-This is the first full pass. From a clean checkout (54c9f5d) `make signoff`
-built both levels to GDS and signed off the partition; the top's sign-off of
-that run was stopped after an hour, with five checks failing
-(`runs/first-full-pass.rst`). After the fixes both levels were judged again
-in the working tree at 312a600. The RTL is frozen (see the specification,
-section RTL freeze), with the partition outline of 139.86 x 69.93 um. The
-partition signs off. The top still misses hold in shift mode and the slew of
-its test pins' nets, and the flat insertion delay misses its limits, so the
-design is **not signed off**. Every open item stands in `signoff/pending`,
-and the runs behind the figures are in `runs/`.
+This is the first full pass with the first round of closure at the top.
+From a clean checkout (54c9f5d) `make signoff` built both levels to GDS and
+signed off the partition (`runs/first-full-pass.rst`). At 710fda9 the
+partition signs off again (SIGNOFF PASS, 27 passed, on the same layout), and
+the top's sign-off passed every check that finished: lock, size, design,
+structure, equiv, placement, rtl, crossings, grid, lvs, parasitics,
+electrical, slack (setup and hold in both modes at SS, TT and FF), corners,
+bench, power, coverage, macros, gatesim, ir, routing and mutants. Its
+constraint audit timed out, so sdc, exceptions, clocks and constrained ended
+in ERROR, and drc, levels and record had not finished when this landed
+(`runs/top-closure.rst`). The flat insertion delay misses its limits for all
+three clocks. The RTL is frozen (see the specification, section RTL freeze),
+with the partition outline of 139.86 x 69.93 um. The design is **not signed
+off**. Every open item stands in `signoff/pending`, and the runs behind the
+figures are in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sustained return throughput | at least 108.5 GB/s | 108.84 GB/s | bench `workload` in sign-off, 312a600 |
-| full-sector hit to last beat | at most 15 cycles | 12 | bench `latency`, 312a600 |
-| returned credit to pick | at most 5 cycles | 4 | bench `latency`, 312a600 |
-| random-destination throughput | reported only | 58.57 GB/s | bench `random`, 312a600 |
-| partition sign-off, both modes, SS/TT/FF | PASS | PASS (setup +28.3 ps, hold +8.4 ps) | `port-route-2`, 312a600 |
-| top sign-off, both modes, SS/TT/FF | PASS | **not signed off**: shift-mode hold (-119.6 ps, 6,651 slice inputs) and the slew of the test pins' nets (13 pins) fail; functional setup and hold pass at SS, TT and FF; lock, size, structure, design, equiv, placement, crossings, rtl, bench, coverage, grid, lvs, parasitics, corners, macros, power and gatesim pass, and ir, drc, routing, mutants, clocks, sdc, exceptions, constrained and levels had not finished when this landed | `top-route-3`, 312a600 |
-| flat setup and hold, both modes, SS and FF | met | met: worst setup +26.1 ps (func SS), worst hold +5.9 ps (shift FF) | `flat-timing`, 744f298 |
-| insertion delay, clk_x (flat, SS) | at most 595 ps | **778.6** ps | `flat-timing`, 744f298 |
-| insertion delay, clk_s and clk_f (flat, SS) | at most 714 ps | **723.1** and **720.3** ps | `flat-timing`, 744f298 |
-| skew within each domain (flat, SS) | at most 100 ps | 87.0 / 25.8 / 23.1 (clk_x / clk_s / clk_f) ps | `flat-timing`, 744f298 |
-| skew at clk_s and clk_f crossing registers | at most 100 ps | worst 15.0 ps over 10,920 registers | `flat-timing`, 744f298 |
-| untimed crossing paths | none | none | `flat-timing`, 744f298 |
-| partition starting utilization | 52% | 52.00% | `check-outline`, 312a600 |
-| partition outline | 2:1 | 139.86 x 69.93 um, 2.000:1 | `check-outline`, 312a600 |
-| channels between partitions | at most 12 um | 11.77 um | `check-channels`, 312a600 |
-| SLVT share | at most 35% | 0.72% partition, 0.35% top, 0.63% flat | `check-slvt`, 312a600 |
-| static IR drop | 1% partition, 2% top, 3% summed | 0.237% partition, 0.54% top on each rail (log of the stopped top run), 0.78% summed | `port-route-2`, 312a600; `top-route-2`, 54c9f5d; `check-ir` could not judge the top, whose report was not written |
-| coverage (partition bench) | 90% lines and branches | 100% / 100% | sign-off `coverage`, 312a600 |
-| mutants (partition) | 85% all, 70% control | 96.7% all, 100% control | sign-off `mutants`, 312a600 |
-| scan shift through every chain | all chains intact | 3 chains of 49,512, 2,480 and 8,472 flops intact | `sim-scan-port`, `sim-scan-top`, 312a600 |
-| four-state, no unknown control output after reset | none | none (56 control outputs at the top, 6 at the partition) | `sim-xstate-*`, 312a600 |
+| sustained return throughput | at least 108.5 GB/s | 108.84 GB/s | bench `workload` in sign-off, 710fda9 |
+| full-sector hit to last beat | at most 15 cycles | 12 | bench `latency`, 710fda9 |
+| returned credit to pick | at most 5 cycles | 4 | bench `latency`, 710fda9 |
+| random-destination throughput | reported only | 58.57 GB/s | bench `random`, 710fda9 |
+| partition sign-off, both modes, SS/TT/FF | PASS | PASS, 27 passed (setup +28.3 ps, hold +8.4 ps) | `port-route-3`, 710fda9 |
+| top sign-off, both modes, SS/TT/FF | PASS | **not signed off**: 22 checks pass, among them slack (worst setup +80.1 ps at func SS, worst hold +14.3 ps at shift FF), electrical, ir and mutants; sdc, exceptions, clocks and constrained ended in ERROR when the constraint audit timed out after 60 minutes; drc, levels and record had not finished when this landed | `top-route-4`, 710fda9 |
+| flat setup and hold, both modes, SS and FF | met | met: worst setup +26.1 ps (func SS), worst hold +6.9 ps (shift FF) | `flat-timing`, 710fda9 |
+| insertion delay, clk_x (flat, SS) | at most 595 ps | **780.7** ps | `flat-timing`, 710fda9 |
+| insertion delay, clk_s and clk_f (flat, SS) | at most 714 ps | **738.9** and **750.7** ps | `flat-timing`, 710fda9 |
+| skew within each domain (flat, SS) | at most 100 ps | 86.5 / 44.7 / 47.3 (clk_x / clk_s / clk_f) ps | `flat-timing`, 710fda9 |
+| skew at clk_s and clk_f crossing registers | at most 100 ps | worst 23.7 ps over 10,920 registers | `flat-timing`, 710fda9 |
+| untimed crossing paths | none | none | `flat-timing`, 710fda9 |
+| partition starting utilization | 52% | 52.00% | `check-outline`, 710fda9 |
+| partition outline | 2:1 | 139.86 x 69.93 um, 2.000:1 | `check-outline`, 710fda9 |
+| channels between partitions | at most 12 um | 11.77 um | `check-channels`, 710fda9 |
+| SLVT share | at most 35% | 0.72% partition, 0.10% top, 0.57% flat | `check-slvt`, 710fda9 |
+| static IR drop | 1% partition, 2% top, 3% summed | 0.237% partition; top 0.60% VDD, 0.69% VSS; at most 0.84% and 0.93% summed | `port-route-3` and `top-route-4`, 710fda9; `check-ir` not run, since the top's report is written only at the end of its run |
+| coverage (partition bench) | 90% lines and branches | 100% / 100% | sign-off `coverage`, 710fda9 |
+| mutants (partition) | 85% all, 70% control | 96.7% all, 100% control | sign-off `mutants`, 710fda9 |
+| mutants (top) | 85% all, 70% control | 86.7% all, 90% control; six survivors without a better test yet | sign-off `mutants`, 710fda9 |
+| scan shift through every chain | all chains intact | 3 chains of 49,512, 2,480 and 8,472 flops intact | `sim-scan-port`, `sim-scan-top`, 710fda9 |
+| four-state, no unknown control output after reset | none | none (56 control outputs at the top, 6 at the partition) | `sim-xstate-*`, 710fda9 |
 
 Timing is at SS 0.63 V 100 C with 5% derates and 3% setup uncertainty, and
 hold also at FF. The SRAM views are typical-only, so every figure that
@@ -57,12 +63,17 @@ involves an SRAM is an estimate.
 
 Known weaknesses, besides the open rows of `signoff/pending`:
 
-- The flat insertion delay misses its limits: clk_x by 184 ps, clk_s and clk_f by about 8 ps. The partition's
-  own trees take about 250 ps against the 200 ps planned, and the top's tree,
-  which the tool builds from the clock mux to the eight gate sets and to the
-  top's own gate, brings the partition pins in at 460 to 530 ps against the
-  planned 370 ps. A designed trunk along the clock channel, or clocking each
-  column's read register from its partition's clk_x gate, is the next step.
+- The flat insertion delay misses its limits: clk_x by 186 ps, clk_s by 25 ps
+  and clk_f by 37 ps. The tool's top tree balances every branch to the top's
+  own registers, which stand behind one clock gate with ten levels of tree
+  under it, and the partition pins follow them; the partition's own trees
+  take 220 to 250 ps against the 200 ps planned. Copies of the top's gate
+  near their loads (a trial, `TOP_GATE_COPIES=1`) took clk_x to 697.8 ps
+  and clk_s and clk_f under their limit, but the tree then set a partition's
+  three clock pins apart, and a crossing path inside partition 5 missed hold
+  by 11.2 ps at FF, which only flat timing sees (`runs/top-closure.rst`).
+  Holding each gate set's pins together, then the copies, then a designed
+  trunk along the clock channel are the next steps.
 - The SRAM clocks arrive level with the registers that write them, not about
   60 ps ahead as planned, so their hold is met by buffers.
 - The top needs some 8,000 hold buffers, most of them on the port inputs of
@@ -75,8 +86,14 @@ Known weaknesses, besides the open rows of `signoff/pending`:
   estimated, even at two open sectors (`runs/trial-netlist.rst`). The locked
   planned size of the partition, 44,000 cells, is twice the requirements'
   estimate, and that of the top, 36,000, twice its 18,000.
-- One mutant of the pick survives, because no pin of the top shows the group
-  key that it reloads (`runs/function-checks.rst`).
+- One mutant of the pick survives in the partition's draw, because no pin of
+  the top shows the group key that it reloads, and six survive in the top's
+  draw, among them a reset synchronizer stage and the hold term of
+  `hit_ready`; the bench does not yet insist on every port's hit ingress
+  after reset and under back-pressure (`runs/function-checks.rst`).
+- The top's constraint audit does not finish within the sign-off's time-out:
+  its path searches from some 7,900 ports run through the clock mux and the
+  gate sets to the partitions' clock pins, at about 2.7 s a port.
 
 ## Building
 
