@@ -336,7 +336,8 @@ die is about 15% wider than planned, because the partition is larger.
    * - insertion delay, clk_x
      - 595 ps
      - 370 ps top, 200 ps partition
-     - 778.6 ps flat at SS, 252 ps of it in the partition (missed)
+     - 780.7 ps flat at SS at 710fda9, about 220 to 250 ps of it in the
+       partition (missed)
    * - hit reply to last beat
      - 15 cycles
      - 11 or 12
@@ -352,7 +353,7 @@ die is about 15% wider than planned, because the partition is larger.
    * - static IR drop
      - 3%
      - 1% partition, 2% top
-     - after routing
+     - 0.237% partition; 0.60% VDD and 0.69% VSS at the top (710fda9)
 
 The IR budget is split because the partition's drop adds to the top's at
 every cell. The top's analysis takes each partition's own power from its

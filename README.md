@@ -110,15 +110,21 @@ The test command, which CI runs through `.ci/run`, is
 It runs the testbench, coverage and the mutants at both levels, places the
 partition, proves the placed netlist equal to the RTL, holds the placed
 partition to its floorplan and scan targets, and runs the early sign-off of
-both levels. The last CI run took 26 minutes, before coverage joined it and
-the testbench's runs grew about fourfold, so it now takes longer; that time
-has not been measured.
+both levels. From a clean clone of 710fda9 it passed in 65 minutes on this
+machine, while the top's sign-off ran beside it; the top's early run, whose
+constraint audit reads every port, takes 36 of them.
 
     make signoff
 
 builds the partition to GDS and signs it off, then the top, and then runs the
 project's own checks (`checks/README.rst`) on what the sign-off left. It runs
-outside CI and takes about three hours on this machine: some 20 minutes of layout, an hour for the partition's sign-off at 6 threads, well over an hour for the top's at 5, and 20 minutes of own checks. The top's sign-off needs more than 32 GB at 10 threads (one run was stopped by the memory limit).
+outside CI and takes more than five hours on this machine: some 20 minutes
+of layout, 55 minutes for the partition's sign-off at 6 threads, and for the
+top's at 5 threads about 95 minutes until its constraint audit times out,
+while its DRC deck needs an estimated five hours for its 492 windows (158 in
+the first 100 minutes at 710fda9), then 15 minutes of own checks. The top's
+sign-off needs more than 32 GB at 10 threads (one run was stopped by the
+memory limit).
 
 Other targets: `make port-views` and `make top-gds` build each level,
 `make model` runs the protocol models, and `make help` lists the rest. Build
