@@ -194,7 +194,7 @@ the registers behind the clk_s and clk_f gates, which clk_x passes too, and
 on the layout of 710fda9 one of those was taken as clk_x's reference with no
 latency: hold on scan_in[0] read -324.7 ps at FF. The candidates are now the
 registers in the fanout of the partition's clock pin, in both modes, and the
-same session read +10.5 ps.
+same timing run read +10.5 ps.
 
 Sign-off at 710fda9
 -------------------
