@@ -33,3 +33,9 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# partition outline, fixed at RTL freeze: 139.86 x 69.93 um, from 52% starting utilization at 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 9780.0
+max = 9781.0
