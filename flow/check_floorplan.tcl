@@ -4,6 +4,7 @@
 source flow/common/platform.tcl
 source $env(DESIGN_CONFIG)
 
+set target_outline {139.86 69.93}
 set target_utilization 0.52
 set utilization_tolerance 0.01
 set target_aspect 2.0
@@ -38,9 +39,13 @@ set die_height [expr {[$die dy] / $dbu}]
 set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
 
 # outline
+lassign $target_outline target_width target_height
+lassign $outline setting_width setting_height
 set aspect [expr {$die_width / $die_height}]
-verdict outline [expr {abs($aspect - $target_aspect) < 0.005 && abs($aspect_ratio - $target_aspect) < 0.005}] \
-    [format "die %.3f x %.3f um, %.3f to 1 (setting %s)" $die_width $die_height $aspect $aspect_ratio]
+verdict outline [expr {abs($die_width - $target_width) < 0.001 && abs($die_height - $target_height) < 0.001
+                       && abs($setting_width - $target_width) < 0.001 && abs($setting_height - $target_height) < 0.001
+                       && abs($aspect - $target_aspect) < 0.005}] \
+    [format "die %.3f x %.3f um, %.3f to 1 (setting %s, fixed %s)" $die_width $die_height $aspect $outline $target_outline]
 
 # starting utilization, from the cells of the floorplan after scan swap
 set text [read [set channel [open $env(FLOORPLAN_DEF)]]]

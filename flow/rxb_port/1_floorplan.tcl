@@ -8,8 +8,18 @@ read_constraints $func_sdc
 check_constraints
 
 # outline
-# the core is sized for the cell area after every flop has become its scan
-# twin, taps included, and the die is twice as wide as tall
+# the die is the outline fixed at RTL freeze, and the starting utilization
+# that it gives this netlist is checked once the taps are in
+lassign $outline die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "a core of $core_width x $core_height um is not a whole number of rows and sites"
+}
+
+# cell area after every flop has become its scan twin
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -24,28 +34,8 @@ foreach inst [$block getInsts] {
         set scan_area [expr {$scan_area + [$twin getWidth] * [$twin getHeight] / double($dbu * $dbu) - $area}]
     }
 }
-set tap_master [$db findMaster $tap_cell]
-set tap_width [expr {[$tap_master getWidth] / double($dbu)}]
-
-# the number of rows that brings the starting utilization closest to its
-# target, counting two endcaps per row and taps on every other row at the tap
-# distance
-set best {}
-for {set rows 20} {$rows < 2000} {incr rows} {
-    set core_height [expr {$rows * $row_height}]
-    set die_height [expr {$core_height + 2 * $core_margin}]
-    set die_width [expr {$aspect_ratio * $die_height}]
-    set core_width [expr {$die_width - 2 * $core_margin}]
-    set taps_per_row [expr {2 + $core_width / (2.0 * $tap_distance)}]
-    set tap_area [expr {$rows * $taps_per_row * $tap_width * $row_height}]
-    set need [expr {$cell_area + $scan_area + $tap_area}]
-    set miss [expr {abs($need / ($core_width * $core_height) - $core_utilization)}]
-    if {[llength $best] && $miss > [lindex $best 0]} break
-    set best [list $miss $rows $core_height $die_height $die_width $core_width $tap_area]
-}
-lassign $best miss rows core_height die_height die_width core_width tap_area
-puts [format "cells %.1f um2, scan twins +%.1f um2, taps about %.1f um2" $cell_area $scan_area $tap_area]
-puts [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows" $die_width $die_height $core_width $core_height $rows]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows of %d sites" \
+    $die_width $die_height $core_width $core_height $rows $sites]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -90,6 +80,8 @@ place_edge west $west_layer [expr {$die_height / 4}] [expr {3 * $die_height / 4}
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
+# starting utilization
+set tap_master [$db findMaster $tap_cell]
 set tap_area 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tap_cell} {
@@ -99,8 +91,9 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $scan_area + $tap_area) / ($core_width * $core_height)}]
 puts [format "starting utilization %.2f%% (cells %.1f, scan twins %.1f, taps %.1f um2)" \
     [expr {100 * $utilization}] $cell_area $scan_area $tap_area]
-if {abs($utilization - $core_utilization) > 0.01} {
-    error "starting utilization is off its target of [expr {100 * $core_utilization}]%"
+if {abs($utilization - $core_utilization) > $utilization_tolerance} {
+    error [format "starting utilization %.2f%% in the fixed outline is more than %.0f point off its target of %.0f%%" \
+        [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] [expr {100 * $core_utilization}]]
 }
 
 check_macros

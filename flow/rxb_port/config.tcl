@@ -22,8 +22,11 @@ set synth_effort medium
 set clock_gate_min_bits 4
 
 # floorplan
+# the outline is fixed since RTL freeze, from a 52% start at 2 to 1, and the
+# floorplan holds the netlist's starting utilization to that target
+set outline {139.86 69.93}
 set core_utilization 0.52
-set aspect_ratio 2.0
+set utilization_tolerance 0.01
 set core_margin 1.08
 set pin_length 0.24
 set south_layer M5
