@@ -13,6 +13,15 @@ set_clock_uncertainty -setup 70.6 [get_clocks clk_s]
 set_clock_uncertainty -setup 141.2 [get_clocks clk_f]
 set_clock_uncertainty -hold 8 [get_clocks {clk_x clk_s clk_f}]
 
+# the top brings the three clock pins within 10 ps of each other, which a
+# path between two of these clocks takes on top of its capture clock's own
+set_clock_uncertainty -setup 45.3 -from [get_clocks {clk_s clk_f}] -to [get_clocks clk_x]
+set_clock_uncertainty -setup 80.6 -from [get_clocks {clk_x clk_f}] -to [get_clocks clk_s]
+set_clock_uncertainty -setup 151.2 -from [get_clocks {clk_x clk_s}] -to [get_clocks clk_f]
+set_clock_uncertainty -hold 18 -from [get_clocks {clk_s clk_f}] -to [get_clocks clk_x]
+set_clock_uncertainty -hold 18 -from [get_clocks {clk_x clk_f}] -to [get_clocks clk_s]
+set_clock_uncertainty -hold 18 -from [get_clocks {clk_x clk_s}] -to [get_clocks clk_f]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -6,6 +6,9 @@
 create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports {clk_x clk_s clk_f}]
 
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+# one clock reaches all three clock pins here, so the 10 ps that the top
+# allows between them has no clock pair; the paths between the pins are the
+# functional crossings, which carry it in functional mode
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 set_timing_derate -early 0.95 -cell_delay
