@@ -14,6 +14,7 @@ help:
 	@echo "partition: port-synth port-floorplan port-gpl port-place port-views port-eqcheck port-early check-floorplan"
 	@echo "top:       top-synth top-floorplan top-place top-picture top-early"
 	@echo "checks:    ci (what CI runs), signoff (every level to GDS, sign-off and own checks), model (protocol models, outside CI)"
+	@echo "hand-off:  handoff (both levels' views from the build tree, with a manifest), check-abstract, check-abstract-cases"
 
 # a stage is redone when the content of its sources changes, not their
 # dates: it depends on a signature file that is rewritten only when the
