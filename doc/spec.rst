@@ -256,6 +256,140 @@ Every register that is scanned has a synchronous reset, because the kit's
 scan flip-flops have none. Registers without a reset hold data only, behind a
 valid bit that has one.
 
+Timing exceptions
+-----------------
+
+Each level is timed in functional mode (``func``) and in scan shift
+(``shift``), from its own constraints in ``constraints/``. The table gives
+every case analysis and path exception in them. Clock definitions,
+uncertainties, derates and port budgets are not exceptions and are left
+out. Neither level has a multicycle path or a clock group, because every
+crossing between clk_x, clk_s and clk_f is timed as a synchronous path.
+
+For a false path whose start and end are in one clock, the last column names
+the proof or the testbench assertion that covers it, or says that there is
+none. Sign-off figures are those of 710fda9 (``port-route-3`` and
+``top-route-4``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 9 22 30 28
+
+   * - level
+     - mode
+     - exception
+     - reason
+     - covered by
+   * - ``rxb_port``
+     - func
+     - ``set_case_analysis 0`` on ``test_mode`` and ``scan_en``
+     - The inner clock gates take their functional enables and every scan
+       flop its functional input.
+     - The shift mode times the other value. The testbench holds both pins
+       at 0 in every run.
+   * - ``rxb_port``
+     - shift
+     - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en``
+     - Every inner clock gate is open and the chains are selected while they
+       shift.
+     - The scan shift simulation of the sign-off netlist (``sim-scan-port``).
+   * - ``rxb_port``
+     - both
+     - ``set_max_delay 600 -ignore_clock_latency -from {rst_s_n rst_f_n}``
+     - The raw reset pins enter two-register synchronizers (``rst_s_n`` on
+       clk_s, ``rst_f_n`` on clk_f and on clk_x, where a second synchronizer
+       closes ``fill_credit`` early). The first stage may go metastable by
+       design, so the wire to it is bounded in length instead of timed to an
+       edge.
+     - The sign-off's crossing check finds both pins entering
+       ``rxb_reset_sync`` only (3 crossings, functional mode).
+   * - ``rxb_port``
+     - both
+     - ``set_false_path -hold -from {rst_s_n rst_f_n}``
+     - As above. A hold check on an asynchronous input to a synchronizer
+       judges nothing. The path lies in one clock for ``rst_s_n`` to clk_s
+       and ``rst_f_n`` to clk_f in functional mode, and for both pins in
+       shift mode.
+     - The same crossing check, in functional mode only. No testbench
+       assertion covers it, because the testbench changes the reset pins at
+       the falling clk_x edge and never meets the first stage's
+       metastability.
+   * - ``rxb_top``
+     - func
+     - ``set_case_analysis 0`` on ``test_mode`` and ``scan_en``
+     - ``test_mode`` selects clk_x at the clock mux and closes the clock gates'
+       test enables, and ``scan_en`` deselects the chains.
+     - The shift mode times the other value. The testbench holds both pins
+       at 0 in every run.
+   * - ``rxb_top``
+     - func
+     - ``set_case_analysis 0`` on ``scan_clk``
+     - scan_clk idles low while clk_x runs, and the mux never passes it then.
+     - Not a path exception. The chip must hold scan_clk low outside test.
+   * - ``rxb_top``
+     - both
+     - ``set_case_analysis 0`` on ``u_port*/wr_header[48]`` to ``[63]``
+       (128 pins)
+     - The interface holds these bits at 0, and the partition's timing view
+       has no arc that says so.
+     - The partition's sign-off finds the 16 outputs constant (structure
+       check, listed as allowed) and proves the netlist equal to the RTL.
+   * - ``rxb_top``
+     - shift
+     - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en``
+     - test_mode selects scan_clk at the mux and opens every clock gate, and
+       the chains are selected while they shift.
+     - The scan shift simulation of the sign-off netlists
+       (``sim-scan-top``).
+   * - ``rxb_top``
+     - shift
+     - ``set_case_analysis 0`` on ``clk_x``
+     - clk_x idles low while the chains shift, and the mux never passes it
+       then.
+     - Not a path exception. The tester must hold clk_x low while it shifts.
+   * - ``rxb_top``
+     - func
+     - ``set_false_path -to [get_ports {scan_out[*]}]``
+     - The chains end in port 7 at the east end, and ``scan_out`` leaves at
+       the west edge about 1,100 um away, which no clk_x cycle covers. Only
+       the tester reads ``scan_out``, and only while the chains shift. The
+       paths lie in one clock: ``scan_out[0]`` from the top's last clk_x
+       chain register, ``scan_out[1]`` and ``[2]`` from partition 7's clk_s
+       and clk_f chains, each against an output delay on its own clock.
+     - Shift mode times the same paths at the scan_clk period, and the top's
+       sign-off passed setup and hold in shift mode at SS, TT and FF. The
+       scan shift simulation flushes every chain to ``scan_out``. No
+       testbench assertion covers functional mode, where the testbench does
+       not read ``scan_out``.
+   * - ``rxb_top``
+     - both
+     - ``set_max_delay 1176 -ignore_clock_latency -from {rst_x_n rst_s_n
+       rst_f_n}``
+     - Each raw reset pin enters two-register synchronizers of its own
+       domain, at the top (``u_reset_sync`` for clk_x, ``u_clkgen.u_sync_s``
+       and ``u_sync_f`` on clk_x for the divider) and in every partition. The
+       wire is bounded to one clk_x cycle.
+     - The top's sign-off crossing check (4 of 4 items, 19 crossings in
+       functional mode, 16 of them into the partitions, which the partition's
+       own check covers).
+   * - ``rxb_top``
+     - both
+     - ``set_false_path -hold -from {rst_x_n rst_s_n rst_f_n}``
+     - As above. The paths into the top's synchronizers lie in clk_x in
+       functional mode, and every path lies in scan_clk in shift mode.
+     - The same crossing check, in functional mode only. No testbench
+       assertion covers it, for the reason given for the partition.
+
+The sign-off's exception check passed on the partition (8 exceptions, each
+with its reason and each matching a path). On the top it did not finish at
+710fda9, because the constraint audit that it shares with three other checks
+timed out, so the top's exceptions are not judged by sign-off yet.
+
+The layout flow lifts the case analysis on the free test pins (``scan_en``,
+and ``test_mode`` at the partition) for its own repair steps, so that the
+scan enable gets a buffer tree and the shift paths get hold repair. The
+constraints that sign-off reads and the hand-off carries keep it.
+
 Sizes and floorplan
 -------------------
 
