@@ -9,9 +9,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
+
+# delay at the shorter trees' roots
+foreach {clock side cell} $clock_root_delay {
+    set net [get_nets -of_objects [get_ports $clock]]
+    if {$side eq "after"} {
+        set root [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+        set net [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
+    }
+    set_dont_touch [insert_buffer -buffer_cell $cell -net $net -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay]
+}
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+set ::clock_tree_built 1
+foreach clock {clk_x clk_s clk_f} {
+    puts [format "%s mean register arrival %.1f ps slow, %.1f ps fast" \
+        $clock [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+}
 report_stage_timing $build_dir/6_cts.timing.rpt
 save_stage 6_cts

@@ -63,13 +63,22 @@ set slvt_limit 0.35
 
 # clock tree
 # RVT buffers only, as for the flops; the partition's share of the skew in
-# each domain is a quarter of the 100 ps, and the clock-pin slew stays under
-# the 60 ps that sign-off allows at the typical corner
+# each domain is a quarter of the 100 ps
 # the larger buffers took 50 ps off the clk_x tree in a trial
 set clock_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_max_skew 25
-set clock_max_slew 45
+# a slew aim of 55 ps at the slow corner leaves out the buffer behind many
+# clock gates; sign-off allows 60 ps at the typical corner, where it reads
+# about a third less
+set clock_max_slew 55
+# the clk_s and clk_f trees come out shorter than clk_x's, so each gets one
+# buffer at its root that brings it to the mean register arrival of clk_x;
+# a BUFx24 in front of a root keeps the pin's load equal to the other pins'
+set clock_root_delay {
+    clk_s after BUFx24_ASAP7_75t_R
+    clk_f before BUFx24_ASAP7_75t_R
+}
 # hold at the fast corner is read alone at sign-off, a few ps worse than here
 set hold_margin 10
 
