@@ -5,25 +5,34 @@ read_flow_constraints
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
-# A trial, off unless TOP_GATE_COPIES=1: the top's own gate copied out to
-# the regions of its loads (runs/top-clock-tree.rst). The mux is then not
-# copied either: a copy splits scan_clk ahead of the tree, and in the trial
-# the two ways to one partition's clk_x and clk_f pins differed by some
-# 200 ps in shift mode.
-set cts_extra {}
-if {$top_gate_copies} {
-    source flow/rxb_top/clock_setup.tcl
-    set gate_split_columns [gate_split_columns_from $partition_pattern]
-    split_clock_gate $top_clock_gate $tie_high_cell
-    lappend cts_extra -no_gate_clones
+# trunk, taps and gate sets by hand, held from here on
+source flow/rxb_top/clock_trunk.tcl
+set copies [build_clock_trunk]
+foreach net $trunk_nets { set_dont_touch [get_nets [$net getName]] }
+foreach inst $trunk_cells { set_dont_touch [get_cells [$inst getName]] }
+foreach gate [get_cells u_clkgen.gen_port*.u_gate_*.u_icg] {
+    set_dont_touch $gate
+    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
 }
 
-# one tree from the clk_x pin through the clock mux: the gate sets at the
-# partitions and the top's own gate are its sinks, balanced with the
-# partitions' inner latency as their views give it
+# The tree builder builds the leaves under each copy of the top's gate with
+# the copy's output as a clock of its own, so that it balances the branches
+# behind the synthesis clock gates against the rest of that copy's tree.
+set period [get_property [get_clocks clk_x] period]
+delete_clock -all
+set leaf 0
+foreach net $copies {
+    set driver [$net getFirstOutput]
+    create_clock -name leaf$leaf -period $period [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    incr leaf
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$cts_extra
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -no_gate_clones
+
+delete_clock -all
+read_flow_constraints
 set_propagated_clock [all_clocks]
+balance_clock_branches 3
 detailed_placement
 check_placement -verbose
 

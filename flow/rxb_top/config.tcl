@@ -111,23 +111,34 @@ set slvt_limit 0.35
 set free_test_ports {scan_en}
 
 # clock tree
-# the trunk runs some 600 um from the clk_x pin to the end partitions, so it
-# takes the strongest RVT buffers and the two upper layers, whose wires are
-# the fastest (45 ps less latency than M4 to M7 in a trial at placement)
+# The trunk is built by hand (flow/rxb_top/clock_trunk.tcl): SLVT buffers no
+# more than 160 um apart on M5 to M7 at twice the width and spacing, and the
+# mux and the gates at the taps in SLVT at four times the smallest drive.
+# Under each tap the tree builder hangs the top's registers from copies of
+# the top's gate, one for every 400 registers of a column, and copies a
+# synthesis gate whose registers spread over 100 um. Delay buffers then
+# bring each branch to the partitions' register arrival, and the data banks'
+# clocks 60 ps ahead of it.
 set clock_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_max_skew 40
 set clock_max_slew 45
 set clock_layers M6-M7
-# the trial of copies of the top's own clock gate (TOP_GATE_COPIES=1), the
-# gate and the cell that ties its copies' enables high; loads from the top
-# logic strip up go to the strip's two copies
-set top_gate_copies 0
-if {[info exists ::env(TOP_GATE_COPIES)] && $::env(TOP_GATE_COPIES) ne ""} { set top_gate_copies $::env(TOP_GATE_COPIES) }
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_pin_buffer BUFx24_ASAP7_75t_SL
+set trunk_mux AO22x2_ASAP7_75t_SL
+set trunk_gate ICGx4_ASAP7_75t_SL
+set trunk_sram_buffer BUFx16f_ASAP7_75t_R
+set trunk_delay_buffer BUFx2_ASAP7_75t_R
+set trunk_delay_step 32.0
+set trunk_span 160.0
+set trunk_rule {M5:M7 *2}
+set trunk_gate_span 100.0
+set trunk_column_loads 400
+set trunk_sram_lead 60.0
 set top_clock_gate u_clkgen.u_gate_top.u_icg
 set tie_high_cell TIEHIx1_ASAP7_75t_R
 set partition_pattern {^u_port\d$}
-set gate_split_strip_y 140
 set setup_margin 0
 set hold_margin 10
 

@@ -15,4 +15,8 @@ if {![llength $shown]} { lappend options -display_option {{Heat Maps/Placement D
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer [expr {$layer in $shown}]]
 }
+# with PICTURE_NETS=clock only the clock nets' wires are drawn
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) eq "clock"} {
+    foreach kind {Signal Power Ground Reset {Tie off} Scan Analog} { lappend options -display_option [list Nets/$kind false] }
+}
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)

@@ -6,18 +6,14 @@ TOP_SYNTH := $(BUILD)/synth/rxb_top
 
 TOP_RTL ?= $(wildcard rtl/*.sv)
 TOP_SDC := constraints/rxb_top.func.sdc constraints/rxb_top.shift.sdc
-TOP_COMMON := $(wildcard flow/common/*.tcl) $(TOP_CONFIG) flow/rxb_top/plan.tcl flow/rxb_top/checks.tcl flow/rxb_top/clock_setup.tcl
+TOP_COMMON := $(wildcard flow/common/*.tcl) $(TOP_CONFIG) flow/rxb_top/plan.tcl flow/rxb_top/checks.tcl
 TOP_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_global_place 6_detail_place 7_cts 8_setup 9_hold 10_route 10_eco_slow 10_eco_fast 10_eco_shift 11_finish
 
 # the routed partition's abstract and timing views
 TOP_PORT_LEF ?= $(BUILD)/rxb_port/rxb_port.lef
 TOP_PORT_LIB ?= $(BUILD)/rxb_port/rxb_port_slow.lib
 TOP_HEADER_LEF := $(TOP_BUILD)/macros/fakeregfile_128x64.lef
-# the trial of copies of the top's own clock gate, in a build folder of its
-# own: make top-gds BUILD=FOLDER TOP_GATE_COPIES=1
-TOP_GATE_COPIES ?= 0
-TOP_ENV := NETLIST=$(TOP_SYNTH)/rxb_top.v PORT_LEF=$(TOP_PORT_LEF) PORT_LIB=$(TOP_PORT_LIB) PORT_VIEWS=$(PORT_BUILD) HEADER_LEF=$(TOP_HEADER_LEF) \
-    TOP_GATE_COPIES=$(TOP_GATE_COPIES)
+TOP_ENV := NETLIST=$(TOP_SYNTH)/rxb_top.v PORT_LEF=$(TOP_PORT_LEF) PORT_LIB=$(TOP_PORT_LIB) PORT_VIEWS=$(PORT_BUILD) HEADER_LEF=$(TOP_HEADER_LEF)
 
 SIGNOFF_EARLY ?= signoff run signoff/rxb_top.toml --early
 
@@ -34,7 +30,7 @@ top-place: $(TOP_BUILD)/6_detail_place.odb top-picture
 top-cts: $(TOP_BUILD)/7_cts.odb
 top-route: $(TOP_BUILD)/10_route.odb
 top-finish: $(TOP_BUILD)/11_finish.odb
-top-gds: $(TOP_BUILD)/rxb_top.gds doc/images/rxb_top_routed.png
+top-gds: $(TOP_BUILD)/rxb_top.gds doc/images/rxb_top_routed.png doc/images/rxb_top_clock.png
 
 # the top's GDS holds the partitions' drawn layouts; the fakeram views have
 # no drawn layout, so their cells stay empty
@@ -62,6 +58,7 @@ $(TOP_BUILD)/10_eco_shift.odb: $(TOP_BUILD)/10_eco_fast.odb
 $(TOP_BUILD)/11_finish.odb: $(TOP_BUILD)/10_eco_shift.odb
 
 $(foreach stage,$(TOP_STAGES),$(eval $(TOP_BUILD)/$(stage).odb: $(call content,top_$(stage),flow/rxb_top/$(stage).tcl flow/rxb_top/eco.tcl $(TOP_COMMON) $(TOP_SDC))))
+$(TOP_BUILD)/7_cts.odb: $(call content,top_clock_trunk,flow/rxb_top/clock_trunk.tcl)
 
 $(TOP_BUILD)/%.odb:
 	mkdir -p $(TOP_BUILD)
@@ -84,6 +81,12 @@ doc/images/rxb_top_routed.png: $(TOP_BUILD)/11_finish.odb $(call content,top_pic
 	mkdir -p doc/images
 	LEVEL_LEFS="$(TOP_LEFS)" PLACED_DEF=$(TOP_BUILD)/11_finish.def PICTURE=$@ PICTURE_WIDTH=1600 PICTURE_LAYERS=M6 \
 	    $(call picture,flow/rxb_top/picture.tcl,$(TOP_BUILD)/picture_routed.log)
+
+# the routed top's clock nets on every layer
+doc/images/rxb_top_clock.png: $(TOP_BUILD)/11_finish.odb $(call content,top_picture,flow/rxb_top/picture.tcl)
+	mkdir -p doc/images
+	LEVEL_LEFS="$(TOP_LEFS)" PLACED_DEF=$(TOP_BUILD)/11_finish.def PICTURE=$@ PICTURE_WIDTH=1600 PICTURE_NETS=clock \
+	    PICTURE_LAYERS="M2 M3 M4 M5 M6 M7 V2 V3 V4 V5 V6" $(call picture,flow/rxb_top/picture.tcl,$(TOP_BUILD)/picture_clock.log)
 
 # constraints and taps of the placed top, without routing
 top-early: $(TOP_BUILD)/6_detail_place.odb
