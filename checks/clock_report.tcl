@@ -105,6 +105,47 @@ if {[catch {
         write_lines domains.txt [concat $table [list ""] $details]
     }
 
+    # gate set alignment
+    # The partition's constraints allow 10 ps between any two of its three
+    # clock pins on the paths that cross between them. For each ordered pair
+    # the launching pin is taken late and the capturing pin early, from the
+    # gates' common input net on, as the partition's own timing sees them.
+    if {$measured && $level eq "rxb_top"} {
+        set alignment_limit 10.0
+        set rows [list [format "%-8s %9s %9s %9s %9s" partition clk_x clk_s clk_f worst_pair]]
+        set worst_alignment 0.0
+        foreach block [lsort -dictionary [lsort -unique [lmap pin [get_pins -hierarchical u_port*/clk_x] { lindex [split [get_full_name $pin] /] 0 }]]] {
+            regexp {(\d+)$} $block -> index
+            set late {}
+            set early {}
+            set middle {}
+            foreach clock {clk_x clk_s clk_f} {
+                set pin [get_pins $block/$clock]
+                set gate [get_cells -hierarchical -filter "full_name =~ *gen_port?$index?.u_gate_[string index $clock end].u_icg"]
+                if {[llength $gate] != 1} { stop "no single clock gate drives $block/$clock" }
+                set gate_input [get_pins -of_objects $gate -filter "name == CLK"]
+                set at_pin [arrival $pin]
+                set at_input [arrival $gate_input]
+                if {$at_pin eq "" || $at_input eq ""} { stop "$block/$clock has no clock arrival" }
+                dict set late $clock [expr {[lindex $at_pin 2] - [lindex $at_input 2] + [lindex $at_input 0]}]
+                dict set early $clock [expr {[lindex $at_pin 1] - [lindex $at_input 1] + [lindex $at_input 0]}]
+                dict set middle $clock [lindex $at_pin 0]
+            }
+            set pair 0.0
+            foreach launch {clk_x clk_s clk_f} {
+                foreach capture {clk_x clk_s clk_f} {
+                    if {$launch eq $capture} continue
+                    set pair [expr {max($pair, abs([dict get $late $launch] - [dict get $early $capture]))}]
+                }
+            }
+            set worst_alignment [expr {max($worst_alignment, $pair)}]
+            lappend rows [format "%-8s %9.1f %9.1f %9.1f %9.1f" $block {*}[dict values $middle] $pair]
+        }
+        if {[llength $rows] != 9} { stop "found [expr {[llength $rows] - 1}] partitions' clock pins, not 8" }
+        judge "gate_set_alignment_ps" [format %.1f $worst_alignment] "<= $alignment_limit" [expr {$worst_alignment <= $alignment_limit}]
+        write_lines gate_sets.txt $rows
+    }
+
     # crossing registers
     # A crossing register is a clk_s or clk_f register with a path to or from a
     # clk_x register or clock gate. Its partners are found from the netlist, so

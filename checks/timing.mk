@@ -133,7 +133,7 @@ TIMING_CASE_PORT_SETTINGS ?= $(TIMING_ESTIMATE_SETTINGS_rxb_port)
 timing_expect_miss = if ( $(1) ); then echo "the check passed a bad input: $(2)"; exit 1; fi; \
     grep -E '^$(3) .*FAIL' $(2) || { echo "the check failed, but not on $(3): $(2)"; exit 1; }
 
-TIMING_CASES := crossing-false-path late-clk-s wrong-spef missing-netlist tight-setup
+TIMING_CASES := crossing-false-path late-clk-s wrong-spef missing-netlist tight-setup gate-set-apart
 timing-cases: timing-estimate-inputs
 	$(call timing_runs,$(foreach case,$(TIMING_CASES),timing-case-$(case)))
 
@@ -157,6 +157,11 @@ timing-case-wrong-spef:
 	tclsh tests/cases/cut_spef.tcl $(TIMING_ESTIMATE_INPUTS)/rxb_port.spef $(TIMING_CASES_OUT)/cut_spef/rxb_port.spef 1000
 	$(call timing_expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(TIMING_CASES_OUT)/cut_spef,$(TIMING_ESTIMATE_SETTINGS_rxb_top) PORT_SPEF=$(TIMING_CASES_OUT)/cut_spef/rxb_port.spef), \
 	    $(TIMING_CASES_OUT)/cut_spef/flat_timing.txt,unannotated_drivers)
+
+# one gate of a set made slower, on the sign-off's outputs
+timing-case-gate-set-apart:
+	$(call timing_expect_miss,$(call timing_session,clock_report,rxb_top,func,SS,$(TIMING_CASES_OUT)/gate_set_apart,$(call timing_signoff_inputs,SS) SDC_EXTRA=tests/cases/gate_set_apart.sdc), \
+	    $(TIMING_CASES_OUT)/gate_set_apart/clock_report.txt,gate_set_alignment_ps)
 
 timing-case-missing-netlist:
 	$(call timing_expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(TIMING_CASES_OUT)/missing_netlist,$(TIMING_ESTIMATE_SETTINGS_rxb_top) TOP_NETLIST=$(TIMING_CASES_OUT)/missing_netlist/rxb_top.v), \
