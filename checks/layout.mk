@@ -73,3 +73,10 @@ check-layout-cases:
 	$(call expect_layout_failure,ir_port_no_rails,ir rxb_port,check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port_no_rails.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top.json)
 	$(call expect_layout_failure,ir_top_not_run,ir rxb_top,check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top_not_run.json)
 	$(LAYOUT_CASE_MAKE) check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top.json
+
+# the top's hold buffers by the class of path that they pad (figures only)
+.PHONY: hold-buffers
+hold-buffers:
+	mkdir -p $(LAYOUT_CHECKS_OUT)
+	LEVEL_LEFS="$(TOP_LEFS)" ROUTED_DEF=$(CHECK_TOP_DEF) REPORT=$(LAYOUT_CHECKS_OUT)/hold_buffers.txt \
+	    $(call layout,$(TOP_CONFIG),$(LAYOUT_CHECKS_OUT),checks/hold_buffers.tcl,$(LAYOUT_CHECKS_OUT)/hold_buffers.log)
