@@ -4,6 +4,10 @@ foreach file [top_macro_libs slow] { read_liberty $file }
 read_flow_constraints
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+# the platform prices clock wires at 51 ohm/um, some three times what the
+# clock layers have, which would build and balance the leaves for wires
+# slower than they route
+set_wire_rc -clock -layer [lindex [split $clock_layers -] 0]
 
 # trunk, taps and gate sets by hand, held from here on
 source flow/rxb_top/clock_trunk.tcl

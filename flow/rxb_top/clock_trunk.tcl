@@ -259,11 +259,12 @@ proc build_clock_trunk {} {
         dict set copy_cells $index $copy
     }
 
-    # the SRAM clocks leave each clk_x gate through a buffer of their own,
-    # so that the partition's clk_x pin carries the same load as its clk_s
-    # and clk_f pins; the header bank's clock pins take some 25 fF each, so
-    # its two gates take the trunk's size
-    global trunk_gate trunk_sram_buffer sram_nets sram_gate_nets
+    # gate sets side by side over the partition's clock pins; the SRAM
+    # clocks leave each clk_x gate through the smallest buffer, right at the
+    # gate, so that the gate carries about the load of its neighbours, and
+    # the header bank's clock pins take some 25 fF each, so its two gates
+    # take the trunk's size
+    global trunk_gate trunk_sram_buffer trunk_delay_buffer trunk_pin_driver row_height sram_nets sram_gate_nets
     set sram_nets {}
     set sram_gate_nets {}
     set gate_cell [[ord::get_db] findMaster $trunk_gate]
@@ -273,15 +274,27 @@ proc build_clock_trunk {} {
         foreach gate [lsort -command trunk_gate_order [dict get $gate_sets $index]] offset {-1.5 -0.5 0.5} {
             $gate swapMaster $gate_cell
             set y [trunk_microns [lindex [$gate getLocation] 1]]
-            trunk_place $gate [expr {$x + $offset * $gate_width}] $y
-            if {![string match *u_gate_x* [$gate getName]]} continue
+            trunk_place $gate [expr {$x + $offset * $gate_width}] [expr {$y + 2 * $row_height}]
+
+            # the partition's three clock pins take 6, 11 and 2 fF, so each
+            # gate reaches its pin through an equal strong driver
             set gclk [[$gate findITerm GCLK] getNet]
+            regexp {u_gate_([xsf])} [$gate getName] -> clock
+            foreach iterm [$gclk getITerms] {
+                if {[regexp $partition_pattern [[$iterm getInst] getName]]} { set pin $iterm }
+            }
+            $pin disconnect
+            set driven [trunk_cell $trunk_pin_driver clock_pin${index}_$clock $gclk [expr {$x + $offset * $gate_width}] $y]
+            $pin connect $driven
+            if {$clock ne "x"} continue
             set loads {}
             foreach iterm [$gclk getITerms] {
                 set inst [$iterm getInst]
-                if {$inst ne $gate && ![regexp $partition_pattern [$inst getName]]} { lappend loads $iterm }
+                if {$inst ne $gate && [$inst getName] ne "clock_pin${index}_x"} { lappend loads $iterm }
             }
-            set sram_net [trunk_cell $trunk_sram_buffer clock_sram$index $gclk [expr {$x - 3.0}] [expr {$trunk_y + 2.0}]]
+            lassign [$gate getLocation] gate_x gate_y
+            set sram_tap [trunk_cell $trunk_delay_buffer clock_sram${index}_tap $gclk [trunk_microns $gate_x] [trunk_microns $gate_y]]
+            set sram_net [trunk_cell $trunk_sram_buffer clock_sram$index $sram_tap [expr {$x - 3.0}] [expr {$trunk_y + 2.0}]]
             set trunk_nets [lrange $trunk_nets 0 end-1]
             foreach iterm $loads { $iterm disconnect; $iterm connect $sram_net }
             lappend sram_nets $sram_net

@@ -113,7 +113,8 @@ set free_test_ports {scan_en}
 # clock tree
 # The trunk is built by hand (flow/rxb_top/clock_trunk.tcl): SLVT buffers no
 # more than 160 um apart on M5 to M7 at twice the width and spacing, and the
-# mux and the gates at the taps in SLVT at four times the smallest drive.
+# mux and the gates at the taps in SLVT at four times the smallest drive,
+# each gate of a set with an equal driver at its partition pin.
 # Under each tap the tree builder hangs the top's registers from copies of
 # the top's gate, one for every 400 registers of a column, and copies a
 # synthesis gate whose registers spread over 100 um. Delay buffers then
@@ -129,6 +130,7 @@ set trunk_pin_buffer BUFx24_ASAP7_75t_SL
 set trunk_mux AO22x2_ASAP7_75t_SL
 set trunk_gate ICGx4_ASAP7_75t_SL
 set trunk_sram_buffer BUFx16f_ASAP7_75t_R
+set trunk_pin_driver BUFx16f_ASAP7_75t_SL
 set trunk_delay_buffer BUFx2_ASAP7_75t_R
 set trunk_delay_step 32.0
 set trunk_span 160.0
