@@ -1,6 +1,12 @@
 include = "signoff/rxb_top.limits.toml"
 design = "design.json"
 
+# The constraint audit searches the paths from each of the 6,689 inputs
+# twice, at about 0.4 s a search on the routed top, and the DRC deck reads
+# 492 windows at about 2 CPU minutes each; both take over an hour, so every
+# time-out is eight times the command's own.
+patience = 8
+
 # the partition's views; -D port_views=FOLDER points at another set
 [vars]
 port_views = "build/rxb_port"
