@@ -247,43 +247,32 @@ The south ports are timed to the phase that the pulse sets. The slices and
 the memory controller must therefore pulse ``div_sync`` once during the
 power-on reset.
 
-Clock structure at 710fda9
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock structure
+~~~~~~~~~~~~~~~
 
-At the top one tree runs from the clk_x pin through the clock mux to the
-eight gate sets and the top's own gate, on M6 and M7, built from RVT buffers
-(BUFx8 to BUFx24, a BUFx24 root) with a skew target of 40 ps and a slew
-target of 45 ps. The tree builder balances each partition's branch with the
-inner latency that the partition's timing view gives, so that the
-partitions' registers and the top's own arrive together. The clk_s and clk_f
-gates of a set are therefore reached later than its clk_x gate, by the
-difference of the partition's own trees. Each partition's three trees start
-at its clock pins in the middle of its north edge, from RVT buffers (BUFx8 to
-BUFx24) on M4 to M6 with a skew target of 25 ps.
+clk_x enters on the south edge between partitions 3 and 4. A buffer at the
+pin drives the channel up to the clock mux, which stands where that channel
+meets the clock channel above the partitions. From the mux a binary trunk
+runs along the clock channel to one tap per partition: every way passes five
+SLVT BUFx24 and the same length of wire, routed on M5 to M7 at twice the
+width and spacing. Each tap drives the partition's gate set, three SLVT
+ICGx4 side by side over the partition's clock pins with their clock inputs
+on that one net, each reaching its pin through an equal SLVT BUFx16f. The
+partition's clk_x, clk_s and clk_f pins therefore leave together; the flat
+clock report holds them within 10 ps, the inter-clock uncertainty that the
+partition's constraints carry on every path between two of its clocks.
 
-The top's own registers stand behind one always-enabled gate in the middle
-of the clock channel, whose tree sets the latency of the whole block, because
-the partition branches are delayed to match it. The insertion delay of all
-three clocks misses its limit (595 ps for clk_x, 714 ps for clk_s and clk_f,
-at SS) as the rows of flat insertion delay show. The skew within each domain
-and at every crossing register is within its 100 ps limit. The SRAM clocks
-come level with the registers that write them instead of about 60 ps ahead,
-and their hold is met by buffers on the write inputs.
+The top's own registers hang from copies of the top's always-enabled gate at
+each tap, one for every 400 registers of the column over that partition, and
+the tree builder builds the leaves under each copy. Delay buffers at each
+copy's input bring its registers to the partitions' mean register arrival.
+The data banks' clocks leave the partition's clk_x gate through a buffer of
+their own and come ahead of the registers that write them (see the table of
+measured figures). The script is ``flow/rxb_top/clock_trunk.tcl``, and the
+run record Top clock structure gives the figures before and after.
 
-From ba2af20 on, the partition's functional constraints allow its three
-clock pins to arrive up to 10 ps apart, as an inter-clock uncertainty on
-every path between two of its clocks. The layout of 710fda9 was signed off
-with the constraints of 710fda9, which do not have it, and its clock pins are
-not held together (see above).
-
-Clock structure after 710fda9
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The top's clock structure is being redesigned after 710fda9, to hold each
-gate set's three pins together and to bring the insertion delay within its
-limits (run record Top closure, section Clock tree trials). No figure of the
-new structure has been measured. The clock rows of the table of measured
-figures are those of 710fda9.
+Each partition's three trees start at its clock pins in the middle of its
+north edge and take about 200 to 220 ps at SS (its views' inner latency).
 
 Resets
 ------

@@ -225,16 +225,25 @@ The crossings between clk_s or clk_f and clk_x are synchronous and timed on
 plain registers. No multicycle path is used.
 
 Clock trees. Each partition's three trees start at its clock pins in the
-middle of the north edge and are built from RVT buffers (BUFx8 to BUFx24). At
-the top one tree runs from the clk_x pin through the clock mux to the eight
-gate sets and the top's own gate, on M6 and M7. The tree builder balances
-each partition's branch with the inner latency that the partition's timing
-view gives, so the partitions' registers and the top's arrive together, and
-the clk_s and clk_f gates of a set are reached later than its clk_x gate by
-the difference of the partition's own trees. The SRAM clocks branch from the
-partition's clk_x gate output as planned, but the tree balances them with
-the registers instead of bringing them about 60 ps ahead, so their hold is
-met by buffers on the write inputs.
+middle of the north edge and are built from RVT buffers (BUFx8 to BUFx24) to
+about 200 to 220 ps at SS. At the top the trunk is built by design: from the
+clk_x pin and the clock mux at the junction of the pin's channel and the
+clock channel, a binary trunk of SLVT buffers along the clock channel reaches
+one tap per partition through the same number of cells and the same length
+of wire. Each tap drives the partition's gate set, whose three gates share
+that net and reach the pins through equal drivers, so the three pins leave
+within 10 ps of each other, which the partition's constraints carry as
+inter-clock uncertainty on its crossing paths. Copies of the top's gate at
+the taps carry the top's registers, and delay buffers bring them to the
+partitions' registers.
+
+The SRAM clocks branch from the partition's clk_x gate output as planned,
+through a buffer of their own, and are not brought into the balance: they
+come ahead of the partition registers that write them by about 100 to 125 ps
+for the data banks and 60 ps for the header bank, which is more than the
+60 ps planned. The lead costs the write paths setup that they have to spare
+and saves hold buffers on the SRAM inputs (209 at the top against 314 when
+the SRAM clocks came level with their writers).
 
 Resets
 ------
@@ -470,8 +479,8 @@ die is about 15% wider than planned, because the partition is larger.
    * - insertion delay, clk_x
      - 595 ps
      - 370 ps top, 200 ps partition
-     - 780.7 ps flat at SS at 710fda9, about 220 to 250 ps of it in the
-       partition (missed)
+     - 546.7 ps flat at SS (285aebf with the partition of a8f2391), about
+       300 to 316 ps to the partition pins and 218 ps in the partition
    * - hit reply to last beat
      - 15 cycles
      - 11 or 12
