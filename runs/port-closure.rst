@@ -159,10 +159,13 @@ and larger out of layout, so they were not taken. No setting shortened clk_x
 by more than about 20 ps, and at 55 ps both other trees came out shorter
 than clk_x's, so they were lengthened to it. A BUFx24 after the root buffer
 added 31.6 ps to clk_s, and one before the root added 8.1 ps to clk_f. A
-BUFx4f before the root would have matched clk_f better (+19.5 ps), but it
-would have given that pin less than half of the other pins' load (0.95
-against 2.19 fF), and the top's ICGx1 would then drive the three pins of a
-set with different delays.
+BUFx4f before the root would have matched clk_f better (+19.5 ps). The
+BUFx24 was taken for its input, which equals that of the other roots, but
+the pins' loads are set mostly by the wire to the first cell, which the
+builder places near the middle of its registers. Routed, the clk_x, clk_s
+and clk_f pins take 5.3, 10.6 and 1.7 fF (6.0, 9.3 and 11.3 fF at 710fda9),
+since only the clk_f buffer stands at its pin. A BUFx24 at each pin would
+give all three about 1.7 fF.
 
 Results
 -------

@@ -73,8 +73,7 @@ set clock_max_skew 25
 # about a third less
 set clock_max_slew 55
 # the clk_s and clk_f trees come out shorter than clk_x's, so each gets one
-# buffer at its root that brings it to the mean register arrival of clk_x;
-# a BUFx24 in front of a root keeps the pin's load equal to the other pins'
+# buffer at its root that brings it to the mean register arrival of clk_x
 set clock_root_delay {
     clk_s after BUFx24_ASAP7_75t_R
     clk_f before BUFx24_ASAP7_75t_R
