@@ -4,16 +4,16 @@ rxb_port,bench_cycles,829
 rxb_port,bench_hit_latency_cycles,12
 rxb_port,bench_random_throughput_gbps,58.57
 rxb_port,bench_throughput_gbps,108.84
-rxb_port,cell_area_um2,5743.32
+rxb_port,cell_area_um2,5708.99
 rxb_port,core_area_um2,9331.93
 rxb_port,die_area_um2,9780.41
 rxb_port,excepted_endpoints,12
 rxb_port,exceptions,8
-rxb_port,hold_slack_ns,0.008413
+rxb_port,hold_slack_ns,0.009741
 rxb_port,max_delays_ns,0.6
 rxb_port,period_ns,1.176
-rxb_port,power_mw,9.12031
-rxb_port,setup_slack_ns,0.028261
-rxb_port,synth_cells,27454
+rxb_port,power_mw,8.7292
+rxb_port,setup_slack_ns,0.039223
+rxb_port,synth_cells,27381
 rxb_port,timed_endpoints,30112
-rxb_port,wire_length_um,222593
+rxb_port,wire_length_um,223066
