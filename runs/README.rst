@@ -144,6 +144,47 @@ markers.
      - none
      - 0
      -
+   * - ``port-closure-1``
+     - a8f2391
+     - ``rxb_port``
+     - sign-off PASS (26 passed, lock not applicable in its worktree)
+     - 0 (+39.2)
+     - 0
+     - +9.7 (func FF)
+     - none
+     - 0
+     - 5,709
+   * - ``top-trunk-1``
+     - 8a4436d, partition of 710fda9
+     - ``rxb_top``
+     - GDS, flat timing and clock report on its own extraction; gate sets
+       10.8 ps apart
+     - 0 (+19.2 flat)
+     - 0
+     - +2.3 (flat, shift FF)
+     - none
+     - 0
+     -
+   * - ``top-trunk-2``
+     - ce85f40 and the SRAM tap, partition of 710fda9
+     - ``rxb_top``
+     - GDS, flat timing and clock report; gate sets 12.4 ps apart
+     - 0 (+30.0 flat)
+     - 0
+     - +4.8 (flat, func FF)
+     - none
+     - 0
+     -
+   * - ``top-trunk-3``
+     - 285aebf, partition of a8f2391
+     - ``rxb_top``
+     - GDS, flat timing and clock report; every clock figure met
+     - 0 (+30.0 flat)
+     - 0
+     - +8.3 (flat, shift FF)
+     - none
+     - 0
+     -
 
 Records
 -------
@@ -158,5 +199,12 @@ Records
 - ``top-closure.rst``: the test pins' slew, the shift mode's budgets, the
   early run in CI, and the trials on the top's clock tree (``port-route-3``,
   ``top-route-4``, ``top-gate-copies``).
+- ``top-constraint-audit.rst``: the time of the top's constraint audit,
+  measured port by port, and why the form of the budgets is not its cause.
+- ``port-closure.rst``: the partition's fixed outline, crossing uncertainty
+  and matched inner trees (``port-closure-1``).
+- ``top-clock-trunk.rst``: the designed clock trunk of the top, its figures
+  before and after, and the hold buffers by class (``top-trunk-1`` to
+  ``top-trunk-3``).
 - The protocol models and the replay rule that they called for are recorded
   in the specification, section Protocol models.
