@@ -1803,6 +1803,53 @@ module rxb_tb;
     end
   endtask
 
+  // The victim was granted last on the cluster, so both rivals are ahead of
+  // it. Its two items ask in consecutive slots, each in the same cycle as one
+  // rival's item, and both are refused. Only one refused item of a port and
+  // cluster may be in flight: the second may be picked only in a slot that
+  // begins after the answer to the first, at least three slots after it.
+  localparam int REPLAY_GAP_CYCLES = 6;
+
+  task automatic double_refusal(int victim, int cluster, int spacer);
+    int primer;
+    int older;
+    int younger;
+    int first_rival_item;
+    int second_rival_item;
+    primer = queue_full(victim, cluster);
+    wait_returned(primer, 100);
+    older = queue_full(victim, cluster);
+    younger = queue_full(victim, cluster);
+    first_rival_item = queue_full((victim + 1) % PORTS, cluster);
+    void'(queue_full((victim + 2) % PORTS, spacer));
+    second_rival_item = queue_full((victim + 2) % PORTS, cluster);
+    wait_returned(older, 200);
+    wait_returned(younger, 200);
+    wait_returned(first_rival_item, 200);
+    wait_returned(second_rival_item, 200);
+    if (launch(older) < 0 || launch(younger) < 0)
+      return;
+    if (launch(older) < launch(first_rival_item) || launch(younger) < launch(second_rival_item))
+      fail($sformatf("bench: port %0d, cluster %0d: the two items were not both refused", victim, cluster));
+    else if (launch(younger) < launch(older) + REPLAY_GAP_CYCLES)
+      fail($sformatf("port %0d, cluster %0d: refused items replayed at edges %0d and %0d, the second while the first was in flight",
+                     victim, cluster, launch(older), launch(younger)));
+  endtask
+
+  // every port against every cluster, two victims at a time on clusters
+  // four apart
+  task automatic replay_sweep();
+    for (int offset = 0; offset < CLUSTERS; offset++)
+      for (int victim = 0; victim < PORTS / 2; victim++) begin
+        fork
+          double_refusal(victim, (victim + offset) % CLUSTERS, (victim + offset + 2) % CLUSTERS);
+          double_refusal(victim + 4, (victim + offset + 4) % CLUSTERS, (victim + offset + 6) % CLUSTERS);
+        join
+        if (errors >= ERROR_LIMIT)
+          return;
+      end
+  endtask
+
   task automatic test_contend();
     int streams[PORTS][$];
     int victim;
@@ -1877,6 +1924,9 @@ module rxb_tb;
     for (int p = 0; p < PORTS; p += 2)
       queue_config(p, (p + 2) % CLUSTERS, CREDIT_LIMIT_RESET);
     drain(2000);
+
+    replay_sweep();
+    drain(500);
   endtask
 
   task automatic wrong_div_pulse(int offset);
@@ -1966,6 +2016,23 @@ module rxb_tb;
     crd_hold[1] = 1'b0;
   endtask
 
+  // A clk_s reset alone, asserted on a clk_x edge of the given clk_s phase
+  // while every port is open, so that each port must close hit_ready through
+  // its own synchronizer within the closing time, and open again after the
+  // release while its slice keeps hit_valid high.
+  task automatic s_reset_round(int phase, int length);
+    int start;
+    start = cycle;
+    while ((hit_ready !== '1 || (cycle + 1 - div_edge) % 2 != phase) && cycle - start < 100)
+      @(posedge clk_x);
+    if (hit_ready !== '1)
+      fail($sformatf("bench: hit_ready %b, not every port open before the clk_s reset", hit_ready));
+    hold_s = 1'b1;
+    wait_cycles(length);
+    hold_s = 1'b0;
+    wait_cycles(REOPEN_CYCLES + 1);
+  endtask
+
   task automatic test_reset_s();
     int at;
     queue_config(4, 6, 2);
@@ -1976,6 +2043,8 @@ module rxb_tb;
         queue_mixed(p, 100, BUT_CLUSTER_1, 10, 20, 5, 15);
     wait_cycles(60 + rnd.below(20));
     hold_s = 1'b1;
+    // s_assert is taken when the pin falls, at the next falling edge
+    wait_cycles(1);
     wait_until_edge(s_assert + 29);
     at = cycle + 1;
     crd_force[1] = at;
@@ -1985,6 +2054,15 @@ module rxb_tb;
     drain(4000);
     count_case(4, 6, 2);
     queue_config(4, 6, CREDIT_LIMIT_RESET);
+
+    // four more clk_s resets in a stream of hits on every port, at both
+    // phases of clk_s and with the shortest hold and longer ones
+    for (int p = 0; p < PORTS; p++)
+      queue_mixed(p, 140, ALL_CLUSTERS, 10, 20, 5, 10);
+    wait_cycles(30);
+    for (int round = 0; round < 4; round++)
+      s_reset_round(round % 2, 16 + round);
+    drain(3000);
   endtask
 
   task automatic test_reset_f();
