@@ -6,6 +6,15 @@ read_constraints $func_sdc
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# The grid leaves its straps out of the north pins' span, so the rails of
+# the top rows have no via to them there for some 40 um at a time, and the
+# cells that land there (the cluster outputs' buffers) drop 55 mV. Those rows
+# take no cells.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set blocked [expr {round($north_blocked_rows * $row_height * [$block getDbUnitsPerMicron])}]
+odb::dbBlockage_create $block [$core xMin] [expr {[$core yMax] - $blocked}] [$core xMax] [$core yMax]
+
 # scan twins for the top's own flops, whose chain is stitched by place once
 # they have one
 swap_scan_flops

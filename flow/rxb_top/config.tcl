@@ -101,6 +101,7 @@ set raw_reset_ports {rst_x_n rst_s_n rst_f_n}
 
 # placement
 set place_density 0.55
+set north_blocked_rows 3
 set place_seed 1
 set min_routing_layer M2
 set max_routing_layer M7
