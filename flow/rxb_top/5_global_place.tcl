@@ -9,11 +9,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # The grid leaves its straps out of the north pins' span, so the rails of
 # the top rows have no via to them there for some 40 um at a time, and the
 # cells that land there (the cluster outputs' buffers) drop 55 mV. Those rows
-# take no cells.
+# are taken out, with their taps and end cells.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set blocked [expr {round($north_blocked_rows * $row_height * [$block getDbUnitsPerMicron])}]
-odb::dbBlockage_create $block [$core xMin] [expr {[$core yMax] - $blocked}] [$core xMax] [$core yMax]
+set cut [expr {[[$block getCoreArea] yMax] - round($north_blocked_rows * $row_height * [$block getDbUnitsPerMicron])}]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] >= $cut} { odb::dbRow_destroy $row }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getBBox] yMin] >= $cut} { odb::dbInst_destroy $inst }
+}
 
 # scan twins for the top's own flops, whose chain is stitched by place once
 # they have one
