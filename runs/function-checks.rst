@@ -228,8 +228,7 @@ Top mutants on the final testbench
 
 The top's sign-off at 710fda9 ran the mutant check on the final testbench
 and passed both bars: 26 of 30 mutants caught over all modules (86.7%, at
-least 85%) and 18 of 20 in control logic (90%, at least 70%). Six survived
-and have no better test yet:
+least 85%) and 18 of 20 in control logic (90%, at least 70%). Six survived:
 
 .. list-table::
    :header-rows: 1
@@ -261,13 +260,212 @@ and have no better test yet:
      - ``rxb_packer``, line 224: ``u_port6.u_packer.leave`` stuck at 1 in
        ``out_data``
 
-Survivor 7 holds the first stage of one partition's clk_s reset
-synchronizer at 0, and survivor 90 drops the hold term of ``hit_ready``; both
-point to a bench that does not insist on every port's hit ingress after reset
-and under back-pressure, which is the first test to add. Survivor 10 leaves a
-write gate always open, which the bank's own write enable may hide at every
-pin; that is not proved. The sign-off's extra analysis of
-the survivors did not finish: its equivalence proof ran out of its 15 minutes,
-and the run that looks for differences no output uses was killed (exit -9)
-while the machine's memory was shared with a CI run, so neither says whether
-any survivor is equivalent.
+Survivors 7 and 90 showed that the ``reset_s`` run had never reset clk_s. It
+set ``hold_s`` and at once waited for edge ``s_assert + 29``, but
+``s_assert`` is set only at the falling edge at which the pin falls. The run
+therefore waited for an edge long past and released the reset in the same
+step, and the pin never fell. Its log shows first hits taken before the
+release (``first hit after the release at edge 142 taken at edge 76``). The
+run now waits one cycle before it counts the hold. It then adds four clk_s
+resets in a stream of hits to every cluster, held 16 to 19 cycles and
+asserted at both clk_x edges of the clk_s period, each once every port is
+open. Every port's ``hit_ready`` must be low from 8 cycles after the pin
+falls, and must rise again within 24 cycles of the release while its slice
+keeps ``hit_valid`` high.
+
+Survivors 20 and 27 sit in the replay rule's limit of one refused item in
+flight per port and cluster, which no run checked with two refused items.
+The ``contend`` run now ends with a sweep over every port and cluster, two
+victims at a time. The victim is granted last on the cluster and then sends
+two items in consecutive slots, each of which meets an item of a different
+rival in the same cycle, so both are refused. The second replay may be picked
+only in a slot that begins after the answer to the first, so it must leave
+at least 6 cycles (three slots) after the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - answer
+     - first failing line on the mutant
+   * - 7
+     - ``reset_s``: clk_s resets with every port open
+     - ``BENCH ERROR at edge 149: hit_ready 00001000 during a clk_s reset``
+   * - 90
+     - ``reset_s``: clk_s resets with every port open
+     - ``BENCH ERROR at edge 149: hit_ready 00100000 during a clk_s reset``,
+       and again in each of the four added resets
+   * - 20
+     - ``contend``: two refused items of one port and cluster
+     - ``BENCH ERROR at edge 7535: port 7, cluster 7: refused items replayed
+       at edges 7531 and 7533, the second while the first was in flight``
+   * - 27
+     - ``contend``: two refused items of one port and cluster
+     - ``BENCH ERROR at edge 8775: port 7, cluster 6: refused items replayed
+       at edges 8771 and 8773, the second while the first was in flight``
+   * - 10
+     - proved equivalent at the pins of ``rxb_bank``
+     - none
+   * - 93
+     - proved equivalent at the pins of ``rxb_port``, and no longer drawn
+     - none
+
+The lines are those of the sign-off's own runs on the mutants at 276e146.
+The two guards that keep the new cases from passing without a test were seen
+to fail on scratch copies of the testbench. Clk_s resets started while a
+clk_x reset held every port closed gave ``bench: hit_ready 00000000, not
+every port open before the clk_s reset``, and rival items sent one slot late
+gave ``bench: port 0, cluster 0: the two items were not both refused``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles at 710fda9
+     - cycles at 276e146
+   * - ``reset_s``
+     - 671
+     - 1,291
+   * - ``contend``
+     - 7,267
+     - 8,803
+   * - all twelve
+     - 33,221
+     - 35,377
+
+In the top's bench check the twelve runs took 11.6 s together. All twelve
+also passed in the simulator, with the same cycle counts.
+
+Proofs of equivalence
+~~~~~~~~~~~~~~~~~~~~~
+
+Survivors 10 and 93 of the top and survivor 0 of the partition change no pin
+of ``rxb_top``. Each was written into a copy of the RTL, the unit that holds
+it was synthesized with ``tools/synth.tcl``, and ``tools/eqcheck_job.sh``
+proved that netlist equal to the RTL and to the mutated copy, with a budget
+of 900 s. Both runs passing shows that the mutated RTL equals the RTL at the
+unit's pins. A copy with a real fault at the same place had to fail the
+first run, and did (exit 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change in the copy
+     - unit and pins compared
+     - clocks and reset
+     - result
+   * - 10
+     - ``.enable (1'b1)`` on ``u_write_gate`` of ``rxb_bank``
+     - ``rxb_bank`` with the header bank's model, the data banks as boxes
+       compared at their pins
+     - ``clk``, ``clk_port``, ``x_rst=1``
+     - equal to both, with ``test_mode`` held at 0 and with it free
+   * - 93
+     - ``if (advance)`` for ``if (advance & leave)``, ``rxb_packer`` line 224
+     - ``rxb_packer`` with two open sectors as ``rxb_port`` sets it, whose
+       ``sec_data``, ``sec_mask``, ``sec_cluster`` and ``sec_tag`` are
+       compared while ``sec_valid`` is high
+     - ``clk_x``, ``x_rst=1``
+     - equal to both
+   * - partition 0
+     - ``~second | (g == 12)`` for ``~second`` in the key's load,
+       ``rxb_pick`` line 208
+     - ``rxb_pick`` with every input free, whose ``read_entry`` and
+       ``read_data_en`` are compared while ``read_valid`` is high
+     - ``clk``, ``x_rst=1``
+     - equal to both
+
+The controls were the write gate open together with the header bank's write
+enable held at 1, the output fields loaded on ``leave`` alone, and group 12's
+key loaded only in the second cycle of the slot.
+
+The fields compared only while valid rest on the RTL as read. The entry
+table reads ``sec_data``, ``sec_mask``, ``sec_cluster`` and ``sec_tag`` only
+on a take (``sec_valid & sec_ready``), into the write request and the held
+fields (``rxb_entry_table.sv`` lines 67 to 91), and ``rxb_bank_if`` loads
+``wr_data`` and ``wr_header`` only on ``write_load``, which is the take. For
+the pick, ``rxb_bank_if`` registers ``read_entry`` and ``read_data_en`` as
+``rd_entry`` and ``rd_data_en`` in every cycle. The entry table reads them
+only with ``read_valid`` (lines 73 and 74) and reads ``rd_entry`` only with
+``rd_valid`` (line 224). The top connects each partition's read request only
+to its own ``rxb_bank``, which uses it only with ``rd_valid``. The data
+banks' selects and the lookup registers take it with ``rd_valid``, and the
+header bank samples its read address only on a read clock edge that the
+read gate passes with ``rd_valid``, with its read enable high. Partition
+survivor 0 therefore changes ``rd_entry`` and
+``rd_data_en`` at the partition's pins in cycles with ``rd_valid`` low, where
+the interface leaves them undefined, and no pin of ``rxb_top``. The
+partition's mutant check will keep counting it, because its bench drives the
+top.
+
+The first attempts on survivor 93 were undecided, which is no pass: all of
+``rxb_port`` after 1,800 s, where the 302 output field registers found no
+partner, and the packer unit at the default of four open sectors after
+900 s. An inductive proof of the packer unit with SymbiYosys (``abc pdr``,
+every register equal and the output fields equal while ``out_valid`` is
+high) passed in 80 s before the unit was run with two open sectors, and a
+one-step induction of the pick with Yosys's SAT solver agreed on partition
+survivor 0.
+
+Figures
+~~~~~~~
+
+Both levels ran ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 2`` on the tree of d374467, whose
+RTL, testbench and sign-off configuration are those of 276e146. All five
+checks passed at both levels, with line and branch coverage at 100%::
+
+    rxb_top   PASS  mutants      2 of 2 items passed, 2698 s
+                      note: survivor 10 (all): rtl/rxb_clock_gate.sv:8:
+                      u_port3.u_bank_if.wr_valid stuck at 1 at pin ENA of
+                      u_bank3.u_write_gate.u_icg
+    rxb_port  PASS  mutants      2 of 2 items passed, 1235 s
+                      note: survivor 0 (all): rtl/rxb_pick.sv:209: the value
+                      after 'group_winner[g].key <= group_best[g].key;' stuck
+                      at 1, in the logic of u_pick.group_winner
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - 710fda9
+     - 276e146
+     - bar
+   * - ``rxb_top``
+     - all modules
+     - 26 of 30 (86.7%)
+     - 29 of 30 (96.7%)
+     - 85%
+   * - ``rxb_top``
+     - control logic
+     - 18 of 20 (90%)
+     - 20 of 20 (100%)
+     - 70%
+   * - ``rxb_port``
+     - all modules
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+     - 85%
+   * - ``rxb_port``
+     - control logic
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+     - 70%
+
+The top's draw no longer holds survivor 93, and the report does not name
+replaced mutants. The check replaces a drawn mutant when its own proof shows
+that no output changes, so that proof, which ran out of time at 710fda9,
+most likely decided this mutant with the eightfold time-outs of
+``patience = 8`` (77e2848). The mutants after it in the control draw moved
+up by one, and the one added at its end (``rxb_clkgen`` line 54, ``div_sync
+& s_reset`` stuck at 1) was caught in ``reset_x``. Every other mutant of both
+levels' draws is one of 710fda9. The check's analysis of the remaining survivor did not run
+(``survivors were not tried for differences that no output uses: the design
+is too large``), so survivor 10 and partition survivor 0 stay survivors of
+the check and rest on the proofs above.
+
+The check times are long because other work loaded the machine during the
+runs. The gate-level runs of the new testbench and CI's time were not
+measured.
