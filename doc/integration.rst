@@ -10,7 +10,8 @@ inside it. The ports and their protocol are given in the interface document
 specification (Pintail-RXB specification). These notes give what the chip
 needs to place, clock, reset, supply, time and test the block.
 
-The views described here are those of commit 710fda9. Measured figures are
+The views described here are those that ``make handoff`` builds from the
+layouts of d374467 and the partition of a8f2391. Measured figures are
 collected in the table of measured figures at the end, each with its run and
 commit, and the text refers to them by name.
 
@@ -331,7 +332,7 @@ Port budgets
 
 Every functional port of the top meets a register near its pin, in the top
 or in the partition below it. The budgets below are the
-input and output delays of the top's constraints of 710fda9, outside the
+input and output delays of the top's constraints, outside the
 block, in ps. The minimum delays are 0, so that the block takes no credit for
 the chip's wires in hold. Every input is driven by a BUFx4 in the
 constraints, and every output drives 4 fF.
@@ -534,7 +535,10 @@ Measured figures
 ----------------
 
 SS is 0.63 V and 100 C with 5% derates and 3% setup uncertainty. The runs are
-those of the run table, the project's make targets, or the run record named.
+those of the run table (``runs/README.rst``), the project's make targets, or
+the run record named. ``top-route-6`` is the layout that the committed flow
+builds (d374467); ``top-route-5`` is the layout of 285aebf, whose whole
+sign-off ran.
 
 .. list-table::
    :header-rows: 1
@@ -545,76 +549,67 @@ those of the run table, the project's make targets, or the run record named.
      - run
      - commit
    * - partition sign-off
-     - PASS, 27 checks passed; worst setup +28.3 ps (func, SS), worst hold
-       +8.4 ps (shift, FF)
-     - ``port-route-3``
-     - 710fda9
+     - PASS, 26 checks passed; worst setup +39.2 ps (func, SS), worst hold
+       +9.7 ps (func, FF)
+     - ``port-closure-1``
+     - a8f2391
    * - top sign-off
-     - not signed off: 22 checks passed, the constraint audit timed out
-       (sdc, exceptions, clocks and constrained in ERROR), drc, levels and
-       record not finished, no report written; worst setup +80.1 ps (func,
-       SS), worst hold +14.3 ps (shift, FF)
-     - ``top-route-4``
-     - 710fda9
+     - FAIL, 27 checks passed; ir failed in the north rows (fixed in
+       ``top-route-6``) and sdc reads the partitions' budgets from their
+       clock pins (a fault of the command); worst setup +151.5 ps, worst
+       hold +15.7 ps
+     - ``top-route-5``
+     - 285aebf
    * - flat setup and hold, both modes, SS and FF
-     - worst setup +26.1 ps (func, SS), worst hold +6.9 ps (shift, FF)
-     - ``flat-timing`` on the sign-off outputs
-     - 710fda9
+     - worst setup +30.0 ps (func, SS), worst hold +7.5 ps (shift, FF)
+     - ``flat-timing-routed``
+     - d374467
    * - flat insertion delay, SS
-     - clk_x 780.7 ps, clk_s 738.9 ps, clk_f 750.7 ps (missed)
-     - ``flat-timing``
-     - 710fda9
+     - clk_x 557.6 ps, clk_s 536.4 ps, clk_f 554.2 ps
+     - ``flat-timing-routed``
+     - d374467
    * - flat skew within each domain, SS
-     - clk_x 86.5 ps, clk_s 44.7 ps, clk_f 47.3 ps
-     - ``flat-timing``
-     - 710fda9
+     - clk_x 71.1 ps, clk_s 35.8 ps, clk_f 36.8 ps
+     - ``flat-timing-routed``
+     - d374467
+   * - a partition's three clock pins, SS and FF
+     - within 8.7 ps (limit 10 ps)
+     - ``flat-timing-routed``
+     - d374467
    * - crossing registers
-     - 10,920, worst skew to clk_x 23.7 ps, no untimed crossing
-     - ``flat-timing``
-     - 710fda9
+     - 10,920, worst skew to clk_x 25.9 ps, no untimed crossing
+     - ``flat-timing-routed``
+     - d374467
    * - SRAM clock minus its writers, SS
-     - -0.5 to +9.6 ps (about -60 planned)
-     - ``flat-timing``
-     - 710fda9
+     - -124.0 to -57.8 ps (about -60 planned)
+     - ``flat-timing-routed``
+     - d374467
    * - partition inner latency (mean register clock arrival from its pin)
-     - slow 222.4 / 172.5 / 217.2 ps, typical 162.1 / 127.7 / 159.9 ps,
-       fast 128.0 / 101.8 / 126.4 ps (clk_x / clk_s / clk_f)
-     - partition views of ``port-route-3``
-     - 710fda9
-   * - partition clk_x pins at the top, SS, estimate
-     - 568 to 575 ps
-     - clock tree trial on the placement (run record Top closure)
-     - 710fda9
+     - slow 218.0 / 200.9 / 219.5 ps, fast 125.1 / 116.7 / 125.9 ps (clk_x /
+       clk_s / clk_f)
+     - partition views of ``port-closure-1``
+     - a8f2391
+   * - clk_x pin to the partitions' clock pins, SS
+     - 298 to 316 ps
+     - ``top-trunk-3``
+     - 285aebf
    * - partition workload power, TT
-     - 9.12 mW
-     - ``port-route-3``
-     - 710fda9
-   * - partition IR drop
-     - 0.237% on VDD, 0.228% on VSS (limit 1%)
-     - ``port-route-3``
-     - 710fda9
-   * - top IR drop, estimate
-     - 0.60% on VDD, 0.69% on VSS (limit 2%), at 268 mW in all
-     - ``top-route-4``
-     - 710fda9
-   * - summed IR drop, estimate
-     - at most 0.84% on VDD and 0.93% on VSS (limit 3%), added from the two
-       rows above because ``check-ir`` reads the top's report, which was not
-       written
-     - none
-     - 710fda9
-   * - scan chains, partition
-     - 5,506, 310 and 1,059 flops, intact
-     - ``sim-scan-port``
-     - 710fda9
+     - 8.73 mW
+     - ``port-closure-1``
+     - a8f2391
+   * - IR drop
+     - partition 0.284%; top 0.686% on VDD and 0.514% on VSS; summed 0.970%
+       and 0.798% (limits 1%, 2%, 3%)
+     - ``port-closure-1``, ir check alone on ``top-route-6``, ``check-ir``
+     - d374467
    * - scan chains, top
      - 49,512, 2,480 and 8,472 flops, intact
-     - ``sim-scan-top``
-     - 710fda9
+     - ``sim-scan-top`` on ``top-route-6``
+     - d374467
    * - channels between partitions
      - 11.772 um (limit 12 um)
      - ``check-channels``
-     - 710fda9
+     - d374467
    * - abstract against the routed partition
      - size, GDS outline, 1,207 pin names, directions and layers, and 1,231
        pin shapes agree
@@ -635,24 +630,19 @@ figures in the run records.
    * - item
      - state
    * - top sign-off
-     - The constraint audit did not finish within the sign-off's time-out, so
-       sdc, exceptions, clocks and constrained are not judged at the top, and
-       the DRC deck, the level check and the record had not finished.
-   * - insertion delay
-     - missed on all three clocks, with the clock structure being redesigned
-       (section Clocks)
-   * - IR share
-     - not judged by ``check-ir``, which needs the top's sign-off report
-   * - SRAM clocks
-     - level with their writers instead of about 60 ps ahead, with hold met
-       by buffers
+     - The layout that the committed flow builds (``top-route-6``) has not had
+       a whole sign-off; its ir check passed alone. The sign-off reads the
+       hit, fill and scan budgets from the partitions' clock pins, which it
+       fails as a fault of the command (``rxb_top:sdc:*_delay/*``).
    * - hold buffers at the top
-     - some 8,000, most on the partitions' port inputs
+     - 34,094, nine in ten on the partitions' ingress pins
+   * - SRAM clocks
+     - up to 124 ps ahead of their writers, against about 60 ps planned
    * - header bank abstract
      - laid out from a copy of the kit's abstract with its rails pulled back
    * - size
      - the partition is about a quarter larger than the 22,000 instances
        estimated
    * - mutants
-     - one survivor in the partition's draw and six in the top's, without a
-       sharper test yet
+     - one survivor at each level, proved equal at its unit's pins with proofs
+       that are not kept in the repository

@@ -185,6 +185,27 @@ markers.
      - none
      - 0
      -
+   * - ``top-route-5``
+     - layout of 285aebf, sign-off at 77e2848
+     - ``rxb_top``
+     - sign-off FAIL: 27 passed, ir and sdc failed
+     - 0 (+151.5)
+     - 0
+     - +15.7 (FF)
+     - none
+     - 0
+     - 9,911
+   * - ``top-route-6``
+     - d374467
+     - ``rxb_top``
+     - GDS; ir check alone PASS, flat timing, clock report and own checks
+       PASS; whole sign-off not run
+     - 0 (+30.0 flat)
+     - 0
+     - +7.5 (flat, shift FF)
+     - none
+     - 0
+     -
 
 Records
 -------
@@ -206,5 +227,9 @@ Records
 - ``top-clock-trunk.rst``: the designed clock trunk of the top, its figures
   before and after, and the hold buffers by class (``top-trunk-1`` to
   ``top-trunk-3``).
+- ``top-signoff.rst``: the top's first whole sign-off, its time and memory,
+  the IR miss in the north rows and its fix, and the port budgets that the
+  sign-off reads from the partitions' pins (``top-route-5``,
+  ``top-route-6``).
 - The protocol models and the replay rule that they called for are recorded
   in the specification, section Protocol models.
