@@ -90,6 +90,10 @@ Known weaknesses, besides the open rows of `signoff/pending`:
   be run again from it (`runs/function-checks.rst`).
 - The partition's clock pins take 5.3, 10.6 and 1.7 fF, so the top drives
   each through an equal buffer to keep the three together.
+- Two false paths inside clk_x have neither a proof nor a testbench
+  assertion: the hold paths from the reset pins into their synchronizers and,
+  in functional mode, the paths to `scan_out` (specification, section Timing
+  exceptions).
 
 ## Building
 
@@ -104,16 +108,17 @@ through `$FLOW_HOME`. The protocol models need Rumur.
 is the test command that CI runs through `.ci/run`: the testbench, coverage
 and the mutants at both levels beside the partition's placement, its
 equivalence proof and floorplan check, and the early sign-off of both
-levels. With its function runs beside the layout and early runs it took @CITIME@
-on a clean clone of d374467, most of it in the top's early run, whose
-constraint audit searches the paths of every port twice.
+levels. With its function runs beside the layout and early runs it passed
+in 45 minutes on a clean clone of d374467 (65 minutes one after another at
+710fda9); the top's early run, whose constraint audit searches the paths of
+every port twice, takes 37 of them.
 
     make signoff
 
 builds the partition to GDS and signs it off, then the top, and then runs the
 project's own checks (`checks/README.rst`) on what the sign-off left. It runs
 outside CI. The top's sign-off takes about two and a half hours at 8
-threads (2 h 28 min at 285aebf), most of it in the DRC deck's 492 windows
+threads (`make signoff THREADS=8`; 2 h 28 min at 285aebf), most of it in the DRC deck's 492 windows
 and the constraint audit, and needs the machine's memory to itself (45 GB
 used at its peak); the partition's takes about 70 minutes.
 
