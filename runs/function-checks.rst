@@ -341,8 +341,8 @@ Proofs of equivalence
 
 Survivors 10 and 93 of the top and survivor 0 of the partition change no pin
 of ``rxb_top``. Each was written into a copy of the RTL, the unit that holds
-it was synthesized with ``tools/synth.tcl``, and ``tools/eqcheck_job.sh``
-proved that netlist equal to the RTL and to the mutated copy, with a budget
+it was synthesized with the project's synthesis script, and the equivalence
+job of ``tools/`` proved that netlist equal to the RTL and to the mutated copy, with a budget
 of 900 s. Both runs passing shows that the mutated RTL equals the RTL at the
 unit's pins. A copy with a real fault at the same place had to fail the
 first run, and did (exit 1).
