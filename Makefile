@@ -68,8 +68,10 @@ ci-early: ci-layout
 	    --out $(CI_OUT)/rxb_top_early
 
 # the whole sign-off, outside CI: the partition to GDS and its sign-off, the
-# top to GDS and its sign-off, and the project's own checks on what they
-# leave. Every step runs, and the target fails at the end if any failed.
+# top to GDS beside the partition's sign-off (the top reads the partition's
+# views and GDS, which its layout writes), the top's sign-off once the
+# partition's has ended (the top's reads its report), and the project's own
+# checks on what they leave. Every step runs, and the target fails at the end if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the sign-off holds
 # the figures to
 PROJECT_CHECKS := flat-timing check-layout sim-checks
@@ -78,8 +80,9 @@ SIGNOFF_FLAGS ?=
 signoff:
 	failed=""; \
 	$(MAKE) port-views || failed="$$failed port-layout"; \
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/rxb_port.toml || failed="$$failed rxb_port"; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/rxb_port.toml & port=$$!; \
 	$(MAKE) top-gds || failed="$$failed top-layout"; \
+	wait $$port || failed="$$failed rxb_port"; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/rxb_top.toml || failed="$$failed rxb_top"; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) -k $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
