@@ -277,8 +277,9 @@ crossing between clk_x, clk_s and clk_f is timed as a synchronous path.
 
 For a false path whose start and end are in one clock, the last column names
 the proof or the testbench assertion that covers it, or says that there is
-none. Sign-off figures are those of 710fda9 (``port-route-3`` and
-``top-route-4``).
+none. The make targets named there read the routed netlists, and
+``check-exceptions`` runs them all. Sign-off figures are those of 710fda9
+(``port-route-3`` and ``top-route-4``).
 
 .. list-table::
    :header-rows: 1
@@ -319,10 +320,17 @@ none. Sign-off figures are those of 710fda9 (``port-route-3`` and
        judges nothing. The path lies in one clock for ``rst_s_n`` to clk_s
        and ``rst_f_n`` to clk_f in functional mode, and for both pins in
        shift mode.
-     - The same crossing check, in functional mode only. No testbench
-       assertion covers it, because the testbench changes the reset pins at
-       the falling clk_x edge and never meets the first stage's
-       metastability.
+     - ``check-reset-exception``. On the routed partition each pin reaches
+       only the D pins of its synchronizers' first stages, through buffers
+       and inverters. The scan enable reaches each first stage's SE without
+       inversion, so D is deselected in shift mode, and each first stage
+       feeds only its second stage and, through SI, its chain. A proof by
+       induction on ``rxb_reset_sync`` shows that when the first stage takes
+       either level at the edge where the pin changes, the output changes
+       exactly once, at the second or third edge after the pin. The proof
+       assumes that the pin holds each level for at least three edges of the
+       synchronizer's clock and that a metastable first stage resolves
+       within one period.
    * - ``rxb_top``
      - func
      - ``set_case_analysis 0`` on ``test_mode`` and ``scan_en``
@@ -365,11 +373,16 @@ none. Sign-off figures are those of 710fda9 (``port-route-3`` and
        paths lie in one clock: ``scan_out[0]`` from the top's last clk_x
        chain register, ``scan_out[1]`` and ``[2]`` from partition 7's clk_s
        and clk_f chains, each against an output delay on its own clock.
-     - Shift mode times the same paths at the scan_clk period, and the top's
-       sign-off passed setup and hold in shift mode at SS, TT and FF. The
-       scan shift simulation flushes every chain to ``scan_out``. No
-       testbench assertion covers functional mode, where the testbench does
-       not read ``scan_out``.
+     - ``check-scan-out-exception``. On the routed top each ``scan_out``
+       bit is driven through buffers only from the end of its chain (the
+       top's last clk_x chain register, and partition 7's ``scan_out[1]``
+       and ``[2]``), and nothing in the top reads it, so the cut removes only
+       the chain's tail to the pin. That no reader outside the block samples
+       ``scan_out`` in functional mode rests on the interface, which defines
+       it on scan_clk alone, and is not checked. Shift mode times the same
+       paths at the scan_clk period, and the top's sign-off passed setup and
+       hold in shift mode at SS, TT and FF. The scan shift simulation
+       flushes every chain to ``scan_out``.
    * - ``rxb_top``
      - both
      - ``set_max_delay 1176 -ignore_clock_latency -from {rst_x_n rst_s_n
@@ -386,8 +399,10 @@ none. Sign-off figures are those of 710fda9 (``port-route-3`` and
      - ``set_false_path -hold -from {rst_x_n rst_s_n rst_f_n}``
      - As above. The paths into the top's synchronizers lie in clk_x in
        functional mode, and every path lies in scan_clk in shift mode.
-     - The same crossing check, in functional mode only. No testbench
-       assertion covers it, for the reason given for the partition.
+     - ``check-reset-exception``, as for the partition. On the routed top
+       each pin reaches only the first stage of its top synchronizer and the
+       same pin of all eight partitions, behind which the partition's run
+       looks.
 
 The sign-off's exception check passed on the partition (8 exceptions, each
 with its reason and each matching a path). On the top it did not finish at

@@ -90,10 +90,16 @@ Known weaknesses, besides the open rows of `signoff/pending`:
   be run again from it (`runs/function-checks.rst`).
 - The partition's clock pins take 5.3, 10.6 and 1.7 fF, so the top drives
   each through an equal buffer to keep the three together.
-- Two false paths inside clk_x have neither a proof nor a testbench
-  assertion: the hold paths from the reset pins into their synchronizers and,
-  in functional mode, the paths to `scan_out` (specification, section Timing
-  exceptions).
+- Two false paths lie inside one clock: the hold paths from the reset pins
+  into their synchronizers and, in functional mode, the paths to `scan_out`.
+  `make check-exceptions` covers them, and passed from a clean clone of
+  2b38c18 on the routed netlists of `top-route-6`. Each reset pin reaches
+  only synchronizer first stages through buffers, the synchronizer is proved
+  to change its output exactly once, two or three edges after the pin,
+  whichever level its first stage takes at that edge, and each `scan_out`
+  bit carries only the end of its chain. That nothing outside the block
+  reads `scan_out` in functional mode is not checked (specification, section
+  Timing exceptions).
 
 ## Building
 
