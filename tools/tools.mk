@@ -17,6 +17,11 @@ TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 synthesize = DESIGN_CONFIG=$(1) SYNTH_DIR=$(2) THREADS=$(THREADS) \
     $(SYNTH) $(TOOLS_DIR)synth.tcl 2>&1 | tee $(2)/synth.log
 
+# one unit of a level on its own, which may build memories of up to
+# MEMORY_BITS from registers: $(call synthesize_unit,CONFIG,OUT_DIR,MEMORY_BITS)
+synthesize_unit = DESIGN_CONFIG=$(1) SYNTH_DIR=$(2) THREADS=$(THREADS) SYNTH_MEMORY_BITS=$(3) \
+    $(SYNTH) $(TOOLS_DIR)synth_unit.tcl 2>&1 | tee $(2)/synth.log
+
 # a layout script with the level's settings: $(call layout,CONFIG,BUILD_DIR,SCRIPT,LOG)
 layout = DESIGN_CONFIG=$(1) BUILD_DIR=$(2) $(LAYOUT) $(3) 2>&1 | tee $(4)
 
@@ -24,6 +29,10 @@ layout = DESIGN_CONFIG=$(1) BUILD_DIR=$(2) $(LAYOUT) $(3) 2>&1 | tee $(4)
 # TOP, RTL, NETLIST, HINTS, CLOCKS, RESETS, CONSTANTS and REMOVED set in front:
 # $(call equivalence,WORK)
 equivalence = WORK=$(1) THREADS=$(THREADS) $(TOOLS_DIR)eqcheck_job.sh
+
+# the same job on a netlist with a planted fault, which passes only when a
+# difference is found: $(call equivalence_differs,WORK)
+equivalence_differs = WORK=$(1) THREADS=$(THREADS) $(TOOLS_DIR)eqcheck_differs.sh
 
 # a simulation in four states, every register starting unknown, with the
 # cells' specify blocks off; PARAMETERS are NAME=VALUE words for the top
