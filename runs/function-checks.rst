@@ -340,45 +340,113 @@ Proofs of equivalence
 ~~~~~~~~~~~~~~~~~~~~~
 
 Survivors 10 and 93 of the top and survivor 0 of the partition change no pin
-of ``rxb_top``. Each was written into a copy of the RTL, the unit that holds
-it was synthesized with the project's synthesis script, and the equivalence
-job of ``tools/`` proved that netlist equal to the RTL and to the mutated copy, with a budget
-of 900 s. Both runs passing shows that the mutated RTL equals the RTL at the
-unit's pins. A copy with a real fault at the same place had to fail the
-first run, and did (exit 1).
+of ``rxb_top``. Their proofs are run by ``make mutant-proofs``
+(``checks/mutants.mk``). Each change is kept in ``tests/mutants/`` as a
+unified diff against ``rtl/``, beside a control with a real fault at the same
+place. The target applies each diff to a copy of ``rtl/`` in the build folder
+and fails if a hunk no longer matches or the copy lacks a line that the diff
+adds. It then synthesizes the unit that holds the change from the copy with
+the project's synthesis script, and runs the equivalence job of ``tools/``
+with a budget of 900 s. A survivor's netlist must equal the committed RTL and
+the mutated copy, and the two passes together show that the mutated RTL
+equals the RTL at the unit's pins. A control's netlist must differ from the
+committed RTL with a counterexample. An equal, undecided or crashed run of a
+control fails the target, and so does a survivor's run that is undecided.
+
+Every proof takes the same form, a sequential equivalence proof by the
+equivalence checker on one unit, starting from ``x_rst`` held high. The
+packer and the pick are wrapped in units of their own
+(``tests/mutants/rxb_packer_valid_fields.sv`` and
+``rxb_pick_valid_fields.sv``) that hide the fields while they are not valid.
+SymbiYosys is not needed, because the checker decides the packer at two open
+sectors.
 
 .. list-table::
    :header-rows: 1
 
    * - survivor
-     - change in the copy
+     - diff and control
      - unit and pins compared
      - clocks and reset
-     - result
    * - 10
-     - ``.enable (1'b1)`` on ``u_write_gate`` of ``rxb_bank``
+     - ``top_10_survivor.diff``: ``.enable (1'b1)`` on ``u_write_gate`` of
+       ``rxb_bank``. ``top_10_control.diff`` also holds the header bank's
+       write enable at 1.
      - ``rxb_bank`` with the header bank's model, the data banks as boxes
-       compared at their pins
+       compared at their pins, ``test_mode`` free
      - ``clk``, ``clk_port``, ``x_rst=1``
-     - equal to both, with ``test_mode`` held at 0 and with it free
    * - 93
-     - ``if (advance)`` for ``if (advance & leave)``, ``rxb_packer`` line 224
+     - ``top_93_survivor.diff``: ``if (advance)`` for ``if (advance & leave)``,
+       ``rxb_packer`` line 224. ``top_93_control.diff`` loads the output
+       fields on ``leave`` alone.
      - ``rxb_packer`` with two open sectors as ``rxb_port`` sets it, whose
        ``sec_data``, ``sec_mask``, ``sec_cluster`` and ``sec_tag`` are
        compared while ``sec_valid`` is high
      - ``clk_x``, ``x_rst=1``
-     - equal to both
    * - partition 0
-     - ``~second | (g == 12)`` for ``~second`` in the key's load,
-       ``rxb_pick`` line 208
+     - ``port_0_survivor.diff``: ``~second | (g == 12)`` for ``~second`` in
+       the key's load, ``rxb_pick`` line 208. ``port_0_control.diff`` loads
+       group 12's key only in the second cycle of the slot.
      - ``rxb_pick`` with every input free, whose ``read_entry`` and
        ``read_data_en`` are compared while ``read_valid`` is high
      - ``clk``, ``x_rst=1``
-     - equal to both
 
-The controls were the write gate open together with the header bank's write
-enable held at 1, the output fields loaded on ``leave`` alone, and group 12's
-key loaded only in the second cycle of the slot.
+The target ran on a clean clone of 559f265 with ``THREADS=1``, in 5 min 51 s
+with a peak of 0.8 GB resident. Every survivor passed and every control
+failed as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - synthesis
+     - against the RTL
+     - against the copy
+     - result
+   * - survivor 10
+     - 7 s
+     - 61 s
+     - 61 s
+     - equal to both
+   * - control 10
+     - 6 s
+     - 13 s
+     - not run
+     - differs
+   * - survivor 93
+     - 2 s
+     - 27 s
+     - 4 s
+     - equal to both
+   * - control 93
+     - 3 s
+     - 8 s
+     - not run
+     - differs
+   * - partition survivor 0
+     - 6 s
+     - 122 s
+     - 8 s
+     - equal to both
+   * - partition control 0
+     - 7 s
+     - 14 s
+     - not run
+     - differs
+
+The controls' failing lines::
+
+    top_10_control: the designs differ at read_cluster[0] in frame 36
+    top_93_control: the designs differ at valid_data[0] in frame 36
+    port_0_control: the designs differ at valid_entry[0] in frame 38
+
+The target was also seen to fail on scratch diffs given through
+``MUTANT_DIFFS``. With the two diffs of survivor 93 swapped, the survivor
+ended ``netlist differs from the RTL`` and the control ``expected a
+difference, but the job ended with exit 0``. A survivor diff of the pick
+with one changed context line stopped at the copy (``Hunk #1 FAILED at
+205``). With ``MUTANT_BUDGET_S=3`` both proofs of the pick were undecided,
+and both failed the target.
 
 The fields compared only while valid rest on the RTL as read. The entry
 table reads ``sec_data``, ``sec_mask``, ``sec_cluster`` and ``sec_tag`` only

@@ -86,8 +86,8 @@ Known weaknesses, besides the open rows of `signoff/pending`:
 - One mutant in each level's draw survives the testbench: the header bank's
   write gate held open at the top and a group key reloaded in the partition.
   Both were proved equal to the RTL at their unit's pins by the equivalence
-  checker, but the proofs' files are not in the repository, so they cannot
-  be run again from it (`runs/function-checks.rst`).
+  checker. The proofs are now run by `make mutant-proofs`, which passed on
+  559f265 with every control failing as it must (`runs/function-checks.rst`).
 - The partition's clock pins take 5.3, 10.6 and 1.7 fF, so the top drives
   each through an equal buffer to keep the three together.
 - Two false paths lie inside one clock: the hold paths from the reset pins
