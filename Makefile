@@ -14,6 +14,7 @@ help:
 	@echo "partition: port-synth port-floorplan port-gpl port-place port-views port-eqcheck port-early check-floorplan"
 	@echo "top:       top-synth top-floorplan top-place top-picture top-early"
 	@echo "checks:    ci (what CI runs), signoff (every level to GDS, sign-off and own checks), model (protocol models, outside CI)"
+	@echo "proofs:    check-exceptions, check-exceptions-cases, mutant-proofs (outside CI)"
 	@echo "hand-off:  handoff (both levels' views from the build tree, with a manifest), check-abstract, check-abstract-cases"
 
 # a stage is redone when the content of its sources changes, not their
@@ -74,7 +75,7 @@ ci-early: ci-layout
 # checks on what they leave. Every step runs, and the target fails at the end if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the sign-off holds
 # the figures to
-PROJECT_CHECKS := flat-timing check-layout sim-checks
+PROJECT_CHECKS := flat-timing check-layout sim-checks check-exceptions mutant-proofs
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:

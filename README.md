@@ -107,7 +107,8 @@ The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and the synthesis, layout, equivalence and simulation
 programs named in [tools/README.rst](tools/README.rst), together with
 Verilator, OpenROAD, KLayout's Python module and the ASAP7 platform found
-through `$FLOW_HOME`. The protocol models need Rumur.
+through `$FLOW_HOME`. The protocol models need Rumur, and the proof of
+`check-exceptions` needs SymbiYosys.
 
     make ci
 
