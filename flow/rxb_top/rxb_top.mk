@@ -66,7 +66,8 @@ $(TOP_BUILD)/%.odb:
 
 # pictures of the placed levels, for the documents
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TOP_HEADER_LEF) $(TOP_PORT_LEF)
-top-picture: doc/images/rxb_top_placed.png $(if $(wildcard $(BUILD)/rxb_port/5_detail_place.def),doc/images/rxb_port_placed.png)
+top-picture: doc/images/rxb_top_placed.png $(if $(wildcard $(BUILD)/rxb_port/5_detail_place.def),doc/images/rxb_port_placed.png) \
+    $(if $(wildcard $(BUILD)/rxb_port/9_finish.def),doc/images/rxb_port_routed.png)
 doc/images/rxb_top_placed.png: $(TOP_BUILD)/6_detail_place.odb $(call content,top_picture,flow/rxb_top/picture.tcl)
 	mkdir -p doc/images
 	LEVEL_LEFS="$(TOP_LEFS)" PLACED_DEF=$(TOP_BUILD)/rxb_top_placed.def PICTURE=$@ PICTURE_WIDTH=1600 \
@@ -81,6 +82,12 @@ doc/images/rxb_top_routed.png: $(TOP_BUILD)/11_finish.odb $(call content,top_pic
 	mkdir -p doc/images
 	LEVEL_LEFS="$(TOP_LEFS)" PLACED_DEF=$(TOP_BUILD)/11_finish.def PICTURE=$@ PICTURE_WIDTH=1600 PICTURE_LAYERS=M6 \
 	    $(call picture,flow/rxb_top/picture.tcl,$(TOP_BUILD)/picture_routed.log)
+
+# the routed partition with its wires on M2 to M6
+doc/images/rxb_port_routed.png: $(BUILD)/rxb_port/9_finish.def $(call content,top_picture,flow/rxb_top/picture.tcl)
+	mkdir -p doc/images
+	LEVEL_LEFS="" PLACED_DEF=$< PICTURE=$@ PICTURE_WIDTH=800 PICTURE_LAYERS="M2 M3 M4 M5 M6" \
+	    $(call picture,flow/rxb_top/picture.tcl,$(TOP_BUILD)/picture_port_routed.log)
 
 # the routed top's clock nets on every layer
 doc/images/rxb_top_clock.png: $(TOP_BUILD)/11_finish.odb $(call content,top_picture,flow/rxb_top/picture.tcl)
