@@ -278,8 +278,8 @@ crossing between clk_x, clk_s and clk_f is timed as a synchronous path.
 For a false path whose start and end are in one clock, the last column names
 the proof or the testbench assertion that covers it, or says that there is
 none. The make targets named there read the routed netlists, and
-``check-exceptions`` runs them all. Sign-off figures are those of 710fda9
-(``port-route-3`` and ``top-route-4``).
+``check-exceptions`` runs them all. Sign-off figures are those of release 1.0
+(``release-1.0``, commit 6f7fdca).
 
 .. list-table::
    :header-rows: 1
@@ -404,10 +404,9 @@ none. The make targets named there read the routed netlists, and
        same pin of all eight partitions, behind which the partition's run
        looks.
 
-The sign-off's exception check passed on the partition (8 exceptions, each
-with its reason and each matching a path). On the top it did not finish at
-710fda9, because the constraint audit that it shares with three other checks
-timed out, so the top's exceptions are not judged by sign-off yet.
+The sign-off's exception check passed on both levels in ``release-1.0``:
+8 exceptions on the partition and 13 on the top, each with its reason and
+each matching a path.
 
 The layout flow lifts the case analysis on the free test pins (``scan_en``,
 and ``test_mode`` at the partition) for its own repair steps, so that the
@@ -494,8 +493,8 @@ die is about 15% wider than planned, because the partition is larger.
    * - insertion delay, clk_x
      - 595 ps
      - 370 ps top, 200 ps partition
-     - 546.7 ps flat at SS (285aebf with the partition of a8f2391), about
-       300 to 316 ps to the partition pins and 218 ps in the partition
+     - 578.9 ps flat at SS (``release-1.0``), about 300 to 316 ps to the
+       partition pins and 218 ps in the partition
    * - hit reply to last beat
      - 15 cycles
      - 11 or 12
@@ -511,7 +510,8 @@ die is about 15% wider than planned, because the partition is larger.
    * - static IR drop
      - 3%
      - 1% partition, 2% top
-     - 0.237% partition; 0.60% VDD and 0.69% VSS at the top (710fda9)
+     - 0.284% partition; 0.686% VDD and 0.514% VSS at the top
+       (``release-1.0``)
 
 The IR budget is split because the partition's drop adds to the top's at
 every cell. The top's analysis takes each partition's own power from its
