@@ -10,8 +10,9 @@ inside it. The ports and their protocol are given in the interface document
 specification (Pintail-RXB specification). These notes give what the chip
 needs to place, clock, reset, supply, time and test the block.
 
-The views described here are those that ``make handoff`` builds from the
-layouts of d374467 and the partition of a8f2391. Measured figures are
+The views described here are those of release 1.0 (commit 6f7fdca), which
+``make handoff`` built after ``make signoff`` on a clean checkout of that
+commit (run ``release-1.0``). Measured figures are
 collected in the table of measured figures at the end, each with its run and
 commit, and the text refers to them by name.
 
@@ -534,93 +535,73 @@ the top's power and IR drop.
 Measured figures
 ----------------
 
-SS is 0.63 V and 100 C with 5% derates and 3% setup uncertainty. The runs are
-those of the run table (``runs/README.rst``), the project's make targets, or
-the run record named. ``top-route-6`` is the layout that the committed flow
-builds (d374467); ``top-route-5`` is the layout of 285aebf, whose whole
-sign-off ran.
+SS is 0.63 V and 100 C with 5% derates and 3% setup uncertainty. Every figure
+comes from the run ``release-1.0`` of commit 6f7fdca (``runs/release-1.0.rst``)
+unless another run is named. Flat timing reads the sign-off's netlists and
+parasitics.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 38 20 12
+   :widths: 30 46 24
 
    * - figure
      - value
-     - run
-     - commit
+     - source
    * - partition sign-off
-     - PASS, 26 checks passed; worst setup +39.2 ps (func, SS), worst hold
-       +9.7 ps (func, FF)
-     - ``port-closure-1``
-     - a8f2391
+     - PASS, 27 checks passed; worst setup +39.2 ps (func, SS), worst hold
+       +9.7 ps (func, FF); also PASS with the release bars
+     - sign-off
    * - top sign-off
-     - FAIL, 27 checks passed; ir failed in the north rows (fixed in
-       ``top-route-6``) and sdc reads the partitions' budgets from their
-       clock pins (a fault of the command); worst setup +151.5 ps, worst
-       hold +15.7 ps
-     - ``top-route-5``
-     - 285aebf
+     - OPEN, 28 checks passed; sdc reads the partitions' budgets from their
+       clock pins (a fault of the command); worst setup +51.6 ps (func, SS),
+       worst hold +14.2 ps (shift, FF)
+     - sign-off
    * - flat setup and hold, both modes, SS and FF
-     - worst setup +30.0 ps (func, SS), worst hold +7.5 ps (shift, FF)
-     - ``flat-timing-routed``
-     - d374467
+     - worst setup +38.1 ps (func, SS), worst hold +4.9 ps (shift, FF)
+     - ``flat-timing``
    * - flat insertion delay, SS
-     - clk_x 557.6 ps, clk_s 536.4 ps, clk_f 554.2 ps
-     - ``flat-timing-routed``
-     - d374467
+     - clk_x 578.9 ps, clk_s 557.1 ps, clk_f 576.0 ps
+     - ``flat-timing``
    * - flat skew within each domain, SS
-     - clk_x 71.1 ps, clk_s 35.8 ps, clk_f 36.8 ps
-     - ``flat-timing-routed``
-     - d374467
-   * - a partition's three clock pins, SS and FF
-     - within 8.7 ps (limit 10 ps)
-     - ``flat-timing-routed``
-     - d374467
+     - clk_x 65.7 ps, clk_s 31.5 ps, clk_f 34.8 ps
+     - ``flat-timing``
+   * - a partition's three clock pins
+     - within 8.7 ps at SS and 5.1 ps at FF (limit 10 ps)
+     - ``flat-timing``
    * - crossing registers
-     - 10,920, worst skew to clk_x 25.9 ps, no untimed crossing
-     - ``flat-timing-routed``
-     - d374467
+     - 10,920, worst skew to clk_x 24.3 ps, no untimed crossing
+     - ``flat-timing``
    * - SRAM clock minus its writers, SS
-     - -124.0 to -57.8 ps (about -60 planned)
-     - ``flat-timing-routed``
-     - d374467
+     - -123.8 to -57.7 ps (about -60 planned)
+     - ``flat-timing``
    * - partition inner latency (mean register clock arrival from its pin)
-     - slow 218.0 / 200.9 / 219.5 ps, fast 125.1 / 116.7 / 125.9 ps (clk_x /
-       clk_s / clk_f)
-     - partition views of ``port-closure-1``
-     - a8f2391
+     - slow 218.0 / 200.9 / 219.5 ps (clk_x / clk_s / clk_f)
+     - partition views
    * - clk_x pin to the partitions' clock pins, SS
      - 298 to 316 ps
-     - ``top-trunk-3``
-     - 285aebf
-   * - partition workload power, TT
-     - 8.73 mW
-     - ``port-closure-1``
-     - a8f2391
+     - ``top-trunk-3`` (285aebf, the same trunk)
+   * - power, TT, workload
+     - partition 8.73 mW; top 264.8 mW, of which 222.1 mW in the SRAMs
+     - sign-off
    * - IR drop
      - partition 0.284%; top 0.686% on VDD and 0.514% on VSS; summed 0.970%
        and 0.798% (limits 1%, 2%, 3%)
-     - ``port-closure-1``, ir check alone on ``top-route-6``, ``check-ir``
-     - d374467
+     - sign-off, ``check-ir``
    * - scan chains, top
      - 49,512, 2,480 and 8,472 flops, intact
-     - ``sim-scan-top`` on ``top-route-6``
-     - d374467
+     - ``sim-scan-top``
    * - channels between partitions
      - 11.772 um (limit 12 um)
      - ``check-channels``
-     - d374467
    * - abstract against the routed partition
-     - size, GDS outline, 1,207 pin names, directions and layers, and 1,231
-       pin shapes agree
+     - size, GDS outline, 1,207 pin names, directions and layers, and 1,231 pin shapes agree
      - ``make handoff``
-     - 710fda9
 
 Open items
 ----------
 
 The block is not signed off. The items below stand in ``signoff/pending``
-or in the README's list of known weaknesses, and each is recorded with its
+or in the README's list of open items, and each is recorded with its
 figures in the run records.
 
 .. list-table::
@@ -630,10 +611,10 @@ figures in the run records.
    * - item
      - state
    * - top sign-off
-     - The layout that the committed flow builds (``top-route-6``) has not had
-       a whole sign-off; its ir check passed alone. The sign-off reads the
-       hit, fill and scan budgets from the partitions' clock pins, which it
-       fails as a fault of the command (``rxb_top:sdc:*_delay/*``).
+     - OPEN on one check. The sign-off reads the hit, fill and scan budgets
+       from the partitions' clock pins, which it fails as a fault of the
+       command (``rxb_top:sdc:*_delay/*``). Flat timing stands in and
+       passes.
    * - hold buffers at the top
      - 34,094, nine in ten on the partitions' ingress pins
    * - SRAM clocks
@@ -643,6 +624,7 @@ figures in the run records.
    * - size
      - the partition is about a quarter larger than the 22,000 instances
        estimated
-   * - mutants
-     - one survivor at each level, proved equal at its unit's pins with proofs
-       that are not kept in the repository
+   * - reset synchronizer proof
+     - assumes that a reset pin holds each level for at least three edges;
+       that nothing outside the block reads ``scan_out`` in functional mode
+       is not checked

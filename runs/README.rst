@@ -206,6 +206,28 @@ markers.
      - none
      - 0
      -
+   * - ``release-1.0``
+     - 6f7fdca, clean checkout
+     - ``rxb_port``
+     - sign-off PASS, 27 passed; own checks PASS; also PASS with
+       ``--release`` (28 passed) on the same layout
+     - 0 (+39.2)
+     - 0
+     - +9.7 (FF)
+     - none
+     - 0
+     - 5,709
+   * - ``release-1.0``
+     - 6f7fdca, clean checkout
+     - ``rxb_top``
+     - sign-off OPEN, 28 passed, sdc open (tool: row); flat timing, clock
+       report, own checks and hand-off PASS
+     - 0 (+51.6; +38.1 flat)
+     - 0
+     - +14.2 (shift FF; +4.9 flat)
+     - none
+     - 0
+     - 9,936
 
 Records
 -------
@@ -231,5 +253,8 @@ Records
   the IR miss in the north rows and its fix, and the port budgets that the
   sign-off reads from the partitions' pins (``top-route-5``,
   ``top-route-6``).
+- ``release-1.0.rst``: release 1.0, ``make signoff`` and ``make handoff``
+  on a clean checkout of 6f7fdca, with both levels' verdicts, worst paths,
+  time and memory, and the hand-off files (``release-1.0``).
 - The protocol models and the replay rule that they called for are recorded
   in the specification, section Protocol models.

@@ -22,16 +22,16 @@ rxb_top,bench_cycles,829
 rxb_top,bench_hit_latency_cycles,12
 rxb_top,bench_random_throughput_gbps,58.57
 rxb_top,bench_throughput_gbps,108.84
-rxb_top,cell_area_um2,9911.47
-rxb_top,core_area_um2,240218
+rxb_top,cell_area_um2,9935.72
+rxb_top,core_area_um2,239225
 rxb_top,die_area_um2,240218
 rxb_top,excepted_endpoints,79
 rxb_top,exceptions,13
-rxb_top,hold_slack_ns,0.015689
+rxb_top,hold_slack_ns,0.014191
 rxb_top,max_delays_ns,1.176
 rxb_top,period_ns,1.176
-rxb_top,power_mw,265.533
-rxb_top,setup_slack_ns,0.151466
+rxb_top,power_mw,264.77
+rxb_top,setup_slack_ns,0.051635
 rxb_top,synth_cells,17603
-rxb_top,timed_endpoints,49243
-rxb_top,wire_length_um,1.18244e+06
+rxb_top,timed_endpoints,49245
+rxb_top,wire_length_um,1.19305e+06
