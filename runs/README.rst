@@ -199,7 +199,8 @@ markers.
      - d374467
      - ``rxb_top``
      - GDS; ir check alone PASS, flat timing, clock report and own checks
-       PASS; whole sign-off not run
+       PASS; its whole sign-off is that of ``release-1.0``, whose layout is
+       the same
      - 0 (+30.0 flat)
      - 0
      - +7.5 (flat, shift FF)

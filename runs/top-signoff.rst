@@ -157,7 +157,8 @@ Not run
 -------
 
 - The whole sign-off of ``top-route-6``; only its ir check and the flat
-  checks above ran on it.
+  checks above ran on it. The release run later built the same layout from
+  a clean checkout and signed it off whole (``release-1.0.rst``).
 - ``check-ir`` read the partition's report of ``port-closure-1`` and the
   report of that ir run on ``top-route-6``, which is a partial run: 0.284% +
   0.686% = 0.970% on VDD and 0.284% + 0.514% = 0.798% on VSS, against 3%.
