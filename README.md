@@ -106,9 +106,9 @@ is the test command that CI runs through `.ci/run`: the testbench, coverage
 and the mutants at both levels beside the partition's placement, its
 equivalence proof and floorplan check, and the early sign-off of both
 levels. With its function runs beside the layout and early runs it passed
-in 45 minutes on a clean clone of d374467 (65 minutes one after another at
-710fda9); the top's early run, whose constraint audit searches the paths of
-every port twice, takes 37 of them.
+in 37 minutes on a clean clone of b3fff7a (65 minutes one after another at
+710fda9), against an aim of 20. The top's early run, whose constraint audit
+searches the paths of every port twice, takes most of it.
 
     make signoff
 
