@@ -73,10 +73,18 @@ check-layout-cases:
 	$(call expect_layout_failure,ir_port_no_rails,ir rxb_port,check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port_no_rails.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top.json)
 	$(call expect_layout_failure,ir_top_not_run,ir rxb_top,check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top_not_run.json)
 	$(LAYOUT_CASE_MAKE) check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top.json
+	$(call expect_layout_failure,hold_none,hold rxb_port,hold-buffers-port CHECK_PORT_DEF=$(LAYOUT_CASES)/slvt_heavy.def)
+	$(call expect_layout_failure,hold_no_def,hold rxb_port,hold-buffers-port CHECK_PORT_DEF=$(LAYOUT_CASES)/missing.def)
 
-# the top's hold buffers by the class of path that they pad (figures only)
-.PHONY: hold-buffers
-hold-buffers:
-	mkdir -p $(LAYOUT_CHECKS_OUT)
-	LEVEL_LEFS="$(TOP_LEFS)" ROUTED_DEF=$(CHECK_TOP_DEF) REPORT=$(LAYOUT_CHECKS_OUT)/hold_buffers.txt \
-	    $(call layout,$(TOP_CONFIG),$(LAYOUT_CHECKS_OUT),checks/hold_buffers.tcl,$(LAYOUT_CHECKS_OUT)/hold_buffers.log)
+# hold cells of each level by the class of chain and by cell, against the
+# level's own cells (figures only)
+.PHONY: hold-buffers hold-buffers-port hold-buffers-top
+hold-buffers: hold-buffers-port hold-buffers-top
+
+hold-buffers-port:
+	$(call layout_check,$(PORT_CONFIG),hold_buffers,hold_buffers_rxb_port,LEVEL_DEF=$(CHECK_PORT_DEF) \
+	    REPORT=$(LAYOUT_CHECKS_OUT)/hold_buffers_rxb_port.txt)
+
+hold-buffers-top:
+	$(call layout_check,$(TOP_CONFIG),hold_buffers,hold_buffers_rxb_top,LEVEL_DEF=$(CHECK_TOP_DEF) LEVEL_LEFS="$(TOP_LEFS)" \
+	    REPORT=$(LAYOUT_CHECKS_OUT)/hold_buffers_rxb_top.txt)
