@@ -15,6 +15,8 @@ proc setting {name} {
 # inputs
 set def_file [setting LEVEL_DEF]
 set report_file [setting REPORT]
+set power_file [setting POWER_TABLE]
+file delete -force $report_file
 set lef_files [list $tech_lef {*}[cell_lefs]]
 if {[info exists env(LEVEL_LEFS)]} { lappend lef_files {*}$env(LEVEL_LEFS) }
 set lib_files [corner_libs typical]
@@ -34,6 +36,68 @@ foreach file $lib_files { read_liberty $file }
 set buffer_masters {}
 foreach cell [get_lib_cells */*] {
     if {[$cell is_buffer]} { dict set buffer_masters [get_name $cell] 1 }
+}
+
+# power at TT, read from the level's sign-off table when it is there
+# The table drops the escapes of bus names, so the layout's names are
+# matched without them.
+proc plain {inst} { string map {\\ {}} [$inst getName] }
+
+set power {}
+set power_read [file exists $power_file]
+if {$power_read} {
+    if {![file isfile $power_file] || ![file readable $power_file]} { fail "cannot read $power_file" }
+    set channel [open $power_file]
+    set lines [split [read -nonewline $channel] \n]
+    close $channel
+    if {[lindex $lines 0] ne [join {instance cell internal_w switching_w leakage_w total_w} \t]} {
+        fail "bad header in $power_file"
+    }
+    set number 1
+    foreach line [lrange $lines 1 end] {
+        incr number
+        set fields [split $line \t]
+        lassign $fields name cell
+        set parsed [expr {[llength $fields] == 6 && $name ne "" && $cell ne ""}]
+        foreach field [lrange $fields 2 end] {
+            if {![string is double -strict $field]} { set parsed 0 }
+        }
+        if {!$parsed} { fail "line $number of $power_file not parsed" }
+        if {[dict exists $power $name]} { fail "$name twice in $power_file" }
+        dict set power $name [list $cell [lindex $fields 5]]
+    }
+
+    # the table must be of this layout, or its total is not the level's
+    set layout {}
+    foreach inst [$block getInsts] { dict set layout [plain $inst] [[$inst getMaster] getName] }
+    set checks [list \
+        "hold cells in $power_file not in $def_file" [dict keys $power hold*] $layout \
+        "hold cells of $def_file not in $power_file" [dict keys $layout hold*] $power \
+        "instances in $power_file not in $def_file" [dict keys $power] $layout \
+        "instances of $def_file not in $power_file" [dict keys $layout] $power]
+    foreach {text names other} $checks {
+        set missing [lmap name $names { if {[dict exists $other $name]} continue; set name }]
+        if {[llength $missing]} { fail "$text: [llength $missing] ([lindex [lsort $missing] 0] first)" }
+    }
+    set changed [lmap name [dict keys $layout] {
+        if {[lindex [dict get $power $name] 0] eq [dict get $layout $name]} continue
+        set name
+    }]
+    if {[llength $changed]} {
+        fail "instances with another cell in $power_file: [llength $changed] ([lindex [lsort $changed] 0] first)"
+    }
+}
+set level_power [::tcl::mathop::+ 0.0 {*}[lmap entry [dict values $power] { lindex $entry 1 }]]
+if {$power_read && $level_power <= 0} { fail "no power in $power_file" }
+
+proc watts {inst} {
+    if {!$::power_read} { return 0.0 }
+    lindex [dict get $::power [plain $inst]] 1
+}
+proc figure {figures key} { expr {[dict exists $figures $key] ? [dict get $figures $key] : 0} }
+proc add {name key value} {
+    upvar $name figures
+    dict set figures $key [expr {[figure $figures $key] + $value}]
 }
 
 proc is_hold {inst} { string match hold* [$inst getName] }
@@ -115,6 +179,7 @@ foreach inst [$block getInsts] {
     }
     dict incr totals $kind,count
     dict incr totals $kind,area [cell_area $inst]
+    add totals $kind,power [watts $inst]
 }
 
 # hold cells by master
@@ -122,9 +187,11 @@ set holds {}
 set masters {}
 foreach inst [$block getInsts] {
     if {![is_hold $inst]} continue
-    dict set holds [$inst getName] [cell_area $inst]
-    dict incr masters [[$inst getMaster] getName],count
-    dict incr masters [[$inst getMaster] getName],area [cell_area $inst]
+    set master [[$inst getMaster] getName]
+    dict set holds [$inst getName] [list [cell_area $inst] [watts $inst]]
+    dict incr masters $master,count
+    dict incr masters $master,area [cell_area $inst]
+    add masters $master,power [watts $inst]
 }
 
 # hold cells by chain
@@ -175,28 +242,38 @@ foreach name [dict keys $holds] {
         set class [list [source_class $inst] $feeds]
     }
     foreach member $chain {
+        lassign [dict get $holds $member] area watts
         dict incr classes $class,count
-        dict incr classes $class,area [dict get $holds $member]
+        dict incr classes $class,area $area
+        add classes $class,power $watts
         dict set counted $member 1
     }
 }
 
 # report
 proc um2 {area} { format %.2f [expr {$area / double($::dbu) / $::dbu}] }
-proc figure {figures key} { expr {[dict exists $figures $key] ? [dict get $figures $key] : 0} }
+proc mw {watts} { format %.4f [expr {1000.0 * $watts}] }
+proc share {part whole} { format %.1f%% [expr {100.0 * $part / $whole}] }
 
-# rows of figures kept as NAME,count and NAME,area, largest area first
+# a row of NAME's figures, kept as NAME,count, NAME,area and NAME,power
+proc row {name figures} {
+    set row [list $name [figure $figures $name,count] [um2 [figure $figures $name,area]]]
+    if {$::power_read} { lappend row [mw [figure $figures $name,power]] }
+    return $row
+}
 proc rows {figures} {
-    set rows {}
-    foreach key [dict keys $figures *,count] {
-        set name [string range $key 0 end-6]
-        lappend rows [list $name [dict get $figures $name,count] [dict get $figures $name,area]]
-    }
-    lmap row [lsort -real -decreasing -index 2 $rows] { lreplace $row 2 2 [um2 [lindex $row 2]] }
+    set names [lmap key [dict keys $figures *,count] { string range $key 0 end-6 }]
+    set order [lsort -real -decreasing -index 1 [lmap name $names { list $name [dict get $figures $name,area] }]]
+    lmap entry $order { row [lindex $entry 0] $figures }
 }
 
 set hold_count [dict size $holds]
-set hold_area [::tcl::mathop::+ 0 {*}[dict values $holds]]
+set hold_figures [dict create total,count $hold_count]
+foreach entry [dict values $holds] {
+    lassign $entry area watts
+    dict incr hold_figures total,area $area
+    add hold_figures total,power $watts
+}
 set cell_count [figure $totals cells,count]
 set cell_area [figure $totals cells,area]
 
@@ -210,36 +287,50 @@ if {$design ne "rxb_top"} {
     set class_rows [lmap row $class_rows { lreplace $row 0 0 [lindex $row 0 0] }]
     set class_header feeds
 }
-set total_row [list total $hold_count [um2 $hold_area]]
+set total_row [row total $hold_figures]
 set class_total [list $total_row]
 if {$design ne "rxb_top"} {
     set ingress {}
-    foreach key [dict keys $classes "\{port *"] { dict incr ingress [lindex [split $key ,] end] [dict get $classes $key] }
-    set class_total [list [list "ingress total" [figure $ingress count] [um2 [figure $ingress area]]] $total_row]
+    foreach key [dict keys $classes "\{port *"] {
+        add ingress "ingress total,[lindex [split $key ,] end]" [dict get $classes $key]
+    }
+    set class_total [list [row "ingress total" $ingress] $total_row]
 }
-set level_rows [list [list "standard cells" $cell_count [um2 $cell_area]] [list "hold cells" $hold_count [um2 $hold_area]]]
+
+# the share of power is of the whole level, taps and blocks included
+set level_rows [list [lreplace [row cells $totals] 0 0 "standard cells"] [lreplace $total_row 0 0 "hold cells"]]
 if {$cell_count} {
-    lappend level_rows [list "hold share" [format %.1f%% [expr {100.0 * $hold_count / $cell_count}]] \
-        [format %.1f%% [expr {100.0 * $hold_area / $cell_area}]]]
+    set share_row [list "hold share" [share $hold_count $cell_count] [share [figure $hold_figures total,area] $cell_area]]
+    if {$power_read} { lappend share_row [share [figure $hold_figures total,power] $level_power] }
+    lappend level_rows $share_row
 }
 foreach kind {taps decaps fillers blocks} {
-    if {[dict exists $totals $kind,count]} {
-        lappend level_rows [list $kind [dict get $totals $kind,count] [um2 [dict get $totals $kind,area]]]
-    }
+    if {[dict exists $totals $kind,count]} { lappend level_rows [row $kind $totals] }
+}
+set header [list cells "area um2"]
+set columns "%-*s  %9s  %10s"
+if {$power_read} {
+    lappend header "power mW"
+    append columns "  %9s"
 }
 set tables [list \
-    [concat [list [list $class_header cells "area um2"]] $class_rows $class_total] \
-    [concat [list [list cell cells "area um2"]] [rows $masters] [list $total_row]] \
-    [concat [list [list level instances "area um2"]] $level_rows]]
+    [concat [list [list $class_header {*}$header]] $class_rows $class_total] \
+    [concat [list [list cell {*}$header]] [rows $masters] [list $total_row]] \
+    [concat [list [list level instances {*}[lrange $header 1 end]]] $level_rows]]
 
 set width 0
 foreach table $tables {
     foreach row $table { set width [expr {max($width, [string length [lindex $row 0]])}] }
 }
 set lines [list "hold cells of $design in [file normalize $def_file]"]
+if {$power_read} {
+    lappend lines "power at TT from [file normalize $power_file], [mw $level_power] mW for the level"
+} else {
+    lappend lines "power not read: no table at [file normalize $power_file]"
+}
 foreach table $tables {
     lappend lines ""
-    foreach row $table { lappend lines [format "%-*s  %9s  %10s" $width {*}$row] }
+    foreach row $table { lappend lines [format $columns $width {*}$row] }
 }
 
 set channel [open $report_file w]

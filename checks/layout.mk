@@ -9,6 +9,8 @@ CHECK_PORT_START_DEF ?= $(PORT_BUILD)/3_scan.def
 CHECK_TOP_DEF ?= $(TOP_BUILD)/11_finish.def
 CHECK_PORT_REPORT ?= $(BUILD)/signoff/rxb_port/report.json
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/rxb_top/report.json
+HOLD_PORT_POWER ?= $(BUILD)/signoff/rxb_port/power/instances.tsv
+HOLD_TOP_POWER ?= $(BUILD)/signoff/rxb_top/power/instances.tsv
 
 # targets
 SLVT_LIMIT_PCT := 35
@@ -73,18 +75,28 @@ check-layout-cases:
 	$(call expect_layout_failure,ir_port_no_rails,ir rxb_port,check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port_no_rails.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top.json)
 	$(call expect_layout_failure,ir_top_not_run,ir rxb_top,check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top_not_run.json)
 	$(LAYOUT_CASE_MAKE) check-ir CHECK_PORT_REPORT=$(LAYOUT_CASES)/ir_port.json CHECK_TOP_REPORT=$(LAYOUT_CASES)/ir_top.json
-	$(call expect_layout_failure,hold_none,hold rxb_port,hold-buffers-port CHECK_PORT_DEF=$(LAYOUT_CASES)/slvt_heavy.def)
-	$(call expect_layout_failure,hold_no_def,hold rxb_port,hold-buffers-port CHECK_PORT_DEF=$(LAYOUT_CASES)/missing.def)
+	$(call expect_layout_failure,hold_none,hold rxb_port,hold-buffers-port CHECK_PORT_DEF=$(LAYOUT_CASES)/slvt_heavy.def \
+	    HOLD_PORT_POWER=$(LAYOUT_CASES)/missing.tsv)
+	grep -E "^power not read" $(LAYOUT_CASES_BUILD)/hold_none.out
+	$(call expect_layout_failure,hold_no_def,hold rxb_port,hold-buffers-port CHECK_PORT_DEF=$(LAYOUT_CASES)/missing.def \
+	    HOLD_PORT_POWER=$(LAYOUT_CASES)/missing.tsv)
+	$(call expect_layout_failure,hold_power_header,hold rxb_port,hold-buffers-port CHECK_PORT_DEF=$(LAYOUT_CASES)/slvt_heavy.def \
+	    HOLD_PORT_POWER=$(LAYOUT_CASES)/hold_power_header.tsv)
+	grep -E "^FAIL +hold rxb_port +bad header" $(LAYOUT_CASES_BUILD)/hold_power_header.out
+	$(call expect_layout_failure,hold_power_cut,hold rxb_port,hold-buffers-port CHECK_PORT_DEF=$(LAYOUT_CASES)/slvt_heavy.def \
+	    HOLD_PORT_POWER=$(LAYOUT_CASES)/hold_power_cut.tsv)
+	grep -E "^FAIL +hold rxb_port +line 4 of .* not parsed" $(LAYOUT_CASES_BUILD)/hold_power_cut.out
 
 # hold cells of each level by the class of chain and by cell, against the
-# level's own cells (figures only)
+# level's own cells, with their power when the level's sign-off table is there
+# (figures only, but a table that does not match the layout fails)
 .PHONY: hold-buffers hold-buffers-port hold-buffers-top
 hold-buffers: hold-buffers-port hold-buffers-top
 
 hold-buffers-port:
 	$(call layout_check,$(PORT_CONFIG),hold_buffers,hold_buffers_rxb_port,LEVEL_DEF=$(CHECK_PORT_DEF) \
-	    REPORT=$(LAYOUT_CHECKS_OUT)/hold_buffers_rxb_port.txt)
+	    POWER_TABLE=$(HOLD_PORT_POWER) REPORT=$(LAYOUT_CHECKS_OUT)/hold_buffers_rxb_port.txt)
 
 hold-buffers-top:
 	$(call layout_check,$(TOP_CONFIG),hold_buffers,hold_buffers_rxb_top,LEVEL_DEF=$(CHECK_TOP_DEF) LEVEL_LEFS="$(TOP_LEFS)" \
-	    REPORT=$(LAYOUT_CHECKS_OUT)/hold_buffers_rxb_top.txt)
+	    POWER_TABLE=$(HOLD_TOP_POWER) REPORT=$(LAYOUT_CHECKS_OUT)/hold_buffers_rxb_top.txt)
