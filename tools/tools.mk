@@ -22,8 +22,13 @@ synthesize = DESIGN_CONFIG=$(1) SYNTH_DIR=$(2) THREADS=$(THREADS) \
 synthesize_unit = DESIGN_CONFIG=$(1) SYNTH_DIR=$(2) THREADS=$(THREADS) SYNTH_MEMORY_BITS=$(3) \
     $(SYNTH) $(TOOLS_DIR)synth_unit.tcl 2>&1 | tee $(2)/synth.log
 
+# Options that the stage scripts add to hold repair. laypnr otherwise pads
+# ends that already meet the margin against crosstalk and variation, up to
+# 0.6% of the area a round (RSZ-9495), and -hold_missed_only leaves them.
+LAYOUT_HOLD_OPTIONS := -hold_missed_only
+
 # a layout script with the level's settings: $(call layout,CONFIG,BUILD_DIR,SCRIPT,LOG)
-layout = DESIGN_CONFIG=$(1) BUILD_DIR=$(2) $(LAYOUT) $(3) 2>&1 | tee $(4)
+layout = DESIGN_CONFIG=$(1) BUILD_DIR=$(2) HOLD_REPAIR_OPTIONS="$(LAYOUT_HOLD_OPTIONS)" $(LAYOUT) $(3) 2>&1 | tee $(4)
 
 # equivalence of a layout netlist with the RTL, in a fresh WORK folder, with
 # TOP, RTL, NETLIST, HINTS, CLOCKS, RESETS, CONSTANTS and REMOVED set in front:
