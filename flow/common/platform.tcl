@@ -78,5 +78,11 @@ foreach flavour $flavours {
         lappend fill_cells ${name}_ASAP7_75t_$flavour
     }
 }
-set hold_buffer BUFx2_ASAP7_75t_R
+
+# hold cells
+# The delay cells are barred with the other xp cells above, and hold repair
+# alone takes them back (repair_hold). Their pins are single M1 columns, as
+# on BUFx2, and a routed trial of both levels left no violation on them. At
+# FF, HB4xp67 gives about 2.6 times a BUFx2's delay for 1.4 times its area.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 

@@ -42,6 +42,17 @@ proc read_flow_constraints {} {
     unset_case_analysis [get_ports $free_test_ports]
 }
 
+# the delay cells are free for hold repair and barred again after it
+proc repair_hold {margin} {
+    global hold_cells
+    set options {}
+    if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} { set options $::env(HOLD_REPAIR_OPTIONS) }
+    set cells [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin {*}$options
+    set_dont_use $cells
+}
+
 proc save_stage {name} {
     global build_dir
     write_db $build_dir/$name.odb

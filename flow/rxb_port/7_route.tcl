@@ -6,10 +6,13 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # setup and hold against the built tree
+# Hold is repaired at both corners in one session. At SS the input ports'
+# ends need more delay than at FF (fill_data -45.1 against -31.5 ps after
+# the tree), so a repair at FF alone would leave them all to an SS round.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -20,7 +23,7 @@ global_route -congestion_iterations $route_iterations -congestion_report_file $b
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -12,7 +12,7 @@ report_stage_timing $build_dir/8_eco_before.timing.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin_routed
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -78,8 +78,15 @@ set clock_root_delay {
     clk_s after BUFx24_ASAP7_75t_R
     clk_f before BUFx24_ASAP7_75t_R
 }
-# hold at the fast corner is read alone at sign-off, a few ps worse than here
+# hold margins
+# Extraction moves the hold slack of the input ports' ends by no more than
+# -3.3 ps at 95 in 100 of them at FF (median -0.3 ps, make hold-drift on the
+# layout of fb07352), so the repair before routing aims 10 ps and the round
+# on extracted wires mends the tail. That round aims 8 ps: sign-off read the
+# worst end 0.3 ps under the flow in release 1.0, and flat timing reads the
+# partition 0.9 ps under the flow's last figure.
 set hold_margin 10
+set hold_margin_routed 8
 
 # routing
 # M2 and M3 carry the pins' access and most of the local wiring, so their

@@ -4,7 +4,7 @@ PORT_SYNTH := $(BUILD)/synth/rxb_port
 
 PORT_RTL ?= $(strip $(shell tclsh <<< 'source $(PORT_CONFIG); puts $$rtl_files'))
 PORT_SDC := constraints/rxb_port.func.sdc constraints/rxb_port.shift.sdc
-PORT_COMMON := $(wildcard flow/common/*.tcl) $(PORT_CONFIG)
+PORT_COMMON := $(wildcard flow/common/*.tcl) $(PORT_CONFIG) tools/tools.mk
 PORT_STAGES := 1_floorplan 2_grid 3_scan 4_global_place 5_detail_place 6_cts 7_route 8_eco 9_finish
 
 # a scratch RTL list may stand in: make port-synth PORT_RTL="..."

@@ -1,7 +1,8 @@
 # hold of the shift paths, which the functional rounds do not see
-set eco_from 10_eco_fast
+set eco_from 10_eco_slow
 set eco_to 10_eco_shift
 set eco_corner fast
 set eco_setup 0
 set eco_sdc constraints/rxb_top.shift.sdc
+set eco_margin hold_margin_shift
 source flow/rxb_top/eco.tcl

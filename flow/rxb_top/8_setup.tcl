@@ -8,14 +8,13 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 # setup at the slow corner alone: with both corners in one session the
-# divided clocks would take the slow latency into the fast corner
+# divided clocks would take the slow latency into the fast corner. Hold is
+# repaired at FF first (9_hold), and at SS only on the routed top where it
+# still fails there.
 # the electrical repair takes the test pins' nets too, on the placement
 # that the tree left
 free_test_pins_for_repair
 repair_timing -setup -setup_margin $setup_margin
-# hold at the slow corner too, where the derates on the long tree cost the
-# most; the fast corner has a session of its own
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -11,7 +11,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 
 # hold at the fast corner alone
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+hold_outputs_at_partitions clk_x
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -143,7 +143,35 @@ set top_clock_gate u_clkgen.u_gate_top.u_icg
 set tie_high_cell TIEHIx1_ASAP7_75t_R
 set partition_pattern {^u_port\d$}
 set setup_margin 0
-set hold_margin 10
+
+# hold margins
+# Extraction moves the partitions' ingress ends by no more than -1.7 ps at
+# 99 in 100 of them at FF (make hold-drift on the layout of fb07352), so the
+# repair on placement estimates aims 8 ps and the routed rounds 6 ps. In
+# shift mode flat timing reads the ingress registers 9.1 ps under the
+# views' figure (+7.5 against +16.6 ps on the same layout), and its sign-off
+# parasitics another 2.6 ps lower, so the shift round aims 16 ps.
+set hold_margin 8
+set hold_margin_routed 6
+set hold_margin_shift 16
+
+# Flat timing takes the outputs' hold budget at the mean clock arrival over
+# every register, most of them inside the partitions and some 25 ps after
+# the top's own, which are all that the views leave here. The hold repair
+# adds that later reference: the clock pin of the partition nearest the
+# partitions' mean arrival, moved by the partition's mean tree latency and
+# by what the tree takes more behind the top's pin drivers (at FF, 137.3 ps
+# from u_port7/clk_x to the register that flat timing chose, against 125.9).
+set flat_latency_gap 12
+proc hold_outputs_at_partitions {clock} {
+    global flat_latency_gap
+    set arrivals {}
+    foreach pin [get_pins u_port*/clk_x] { dict set arrivals $pin [get_property $pin arrival_max_rise] }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set nearest [lindex [lsort -real -index 1 [lmap {pin time} $arrivals { list $pin [expr {abs($time - $mean)}] }]] 0 0]
+    set outputs [get_ports {cl_data[*] cl_side[*] scan_out[0]}]
+    set_output_delay -clock $clock -reference_pin $nearest -min [expr {-[inner_latency clk_x] - $flat_latency_gap}] -add_delay $outputs
+}
 
 # routing
 set route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

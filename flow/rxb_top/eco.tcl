@@ -1,6 +1,7 @@
 # a repair round on the routed top with extracted wires, in one corner and
 # one mode; only the nets that the repair touches are routed again
 source flow/common/stage.tcl
+set eco_hold_margin [set $eco_margin]
 read_libraries $eco_corner
 read_db $build_dir/$eco_from.odb
 source $rc_script
@@ -13,11 +14,15 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 read_extracted ${eco_to}_before
+hold_outputs_at_partitions [expr {$eco_sdc eq $func_sdc ? "clk_x" : "scan_clk"}]
 report_stage_timing $build_dir/${eco_to}_before.timing.rpt
+report_to $build_dir/${eco_to}_hold_misses.rpt {
+    report_checks -path_delay min -slack_max $eco_hold_margin -group_path_count 100000 -endpoint_path_count 1 -format end
+}
 
 global_route -start_incremental
 if {$eco_setup} { repair_timing -setup -setup_margin $setup_margin }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -6,8 +6,8 @@ TOP_SYNTH := $(BUILD)/synth/rxb_top
 
 TOP_RTL ?= $(wildcard rtl/*.sv)
 TOP_SDC := constraints/rxb_top.func.sdc constraints/rxb_top.shift.sdc
-TOP_COMMON := $(wildcard flow/common/*.tcl) $(TOP_CONFIG) flow/rxb_top/plan.tcl flow/rxb_top/checks.tcl
-TOP_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_global_place 6_detail_place 7_cts 8_setup 9_hold 10_route 10_eco_slow 10_eco_fast 10_eco_shift 11_finish
+TOP_COMMON := $(wildcard flow/common/*.tcl) $(TOP_CONFIG) flow/rxb_top/plan.tcl flow/rxb_top/checks.tcl tools/tools.mk
+TOP_STAGES := 1_floorplan 2_macros 3_pins 4_power 5_global_place 6_detail_place 7_cts 8_setup 9_hold 10_route 10_eco_fast 10_eco_slow 10_eco_shift 11_finish
 
 # the routed partition's abstract and timing views
 TOP_PORT_LEF ?= $(BUILD)/rxb_port/rxb_port.lef
@@ -52,9 +52,9 @@ $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_detail_place.odb
 $(TOP_BUILD)/8_setup.odb: $(TOP_BUILD)/7_cts.odb
 $(TOP_BUILD)/9_hold.odb: $(TOP_BUILD)/8_setup.odb
 $(TOP_BUILD)/10_route.odb: $(TOP_BUILD)/9_hold.odb
-$(TOP_BUILD)/10_eco_slow.odb: $(TOP_BUILD)/10_route.odb
-$(TOP_BUILD)/10_eco_fast.odb: $(TOP_BUILD)/10_eco_slow.odb
-$(TOP_BUILD)/10_eco_shift.odb: $(TOP_BUILD)/10_eco_fast.odb
+$(TOP_BUILD)/10_eco_fast.odb: $(TOP_BUILD)/10_route.odb
+$(TOP_BUILD)/10_eco_slow.odb: $(TOP_BUILD)/10_eco_fast.odb
+$(TOP_BUILD)/10_eco_shift.odb: $(TOP_BUILD)/10_eco_slow.odb
 $(TOP_BUILD)/11_finish.odb: $(TOP_BUILD)/10_eco_shift.odb
 
 $(foreach stage,$(TOP_STAGES),$(eval $(TOP_BUILD)/$(stage).odb: $(call content,top_$(stage),flow/rxb_top/$(stage).tcl flow/rxb_top/eco.tcl $(TOP_COMMON) $(TOP_SDC))))
