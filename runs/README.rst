@@ -230,6 +230,32 @@ markers.
      - 0
      - 9,936
 
+Releases
+--------
+
+A release is named by its commit. Its figures come from ``make signoff`` and
+``make handoff`` on a clean checkout of that commit, without ``--record``:
+the commit already carries, in ``runs/signoff.csv``, the records of the
+layout that it builds, and the sign-off's record check compares the two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 46 30
+
+   * - release
+     - commit
+     - verdicts
+     - record
+   * - 1.0
+     - 6f7fdca
+     - built with ``--record``: partition PASS (27 passed), top OPEN (28
+       passed, sdc open as a ``tool:`` row). Built from the commit without
+       ``--record``, the top is FAIL on record, because the commit's
+       ``runs/signoff.csv`` holds the figures of ``top-route-5`` (setup
+       0.1515 ns against the release's 0.0516 ns); the release's records
+       were committed after it, in b3fff7a
+     - ``release-1.0.rst``
+
 Records
 -------
 

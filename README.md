@@ -17,7 +17,7 @@ shows its clock nets and `doc/images/rxb_port_routed.png` the partition.
 
 ## Release 1.0
 
-Release 1.0 is 6f7fdca (tag `v1.0`). Every figure below comes from one
+Release 1.0 is commit 6f7fdca. Every figure below comes from one
 `make signoff` and `make handoff` on a clean checkout of that commit
 (`release-1.0`, `runs/release-1.0.rst`), unless its row names another run.
 
