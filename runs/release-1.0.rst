@@ -200,12 +200,12 @@ Building the release again
 --------------------------
 
 The release is its commit, 6f7fdca; a tag made in the build's own checkout
-is not part of the repository. A clean checkout of 6f7fdca built with a
-plain ``make signoff THREADS=8`` repeats every figure above, but the top's
-verdict is FAIL and the target exits with 2: the record check compares the
-figures with that commit's ``runs/signoff.csv``, which still holds those of
-``top-route-5`` (``setup_slack_ns`` 0.1515 against 0.0516), because this
-run renewed the records with ``--record`` and they were committed after it
-(b3fff7a). Built with ``SIGNOFF_FLAGS=--record``, as above, the commit gives
-the verdicts of this record. Later releases commit their records first and
-are built from that commit without ``--record``.
+is not part of the repository. That commit's ``runs/signoff.csv`` still
+holds the figures of ``top-route-5`` (``setup_slack_ns`` 0.1515 against this
+run's 0.0516), because this run renewed the records with ``--record`` and
+they were committed after it (b3fff7a). A clean checkout of 6f7fdca built
+with a plain ``make signoff THREADS=8`` therefore fails the top's record
+check, so its verdict is FAIL and the target exits with 2, although the
+figures are those above. Built with ``SIGNOFF_FLAGS=--record``, as above,
+the commit gives the verdicts of this record. Later releases commit their
+records first and are built from that commit without ``--record``.
