@@ -84,5 +84,7 @@ foreach flavour $flavours {
 # alone takes them back (repair_hold). Their pins are single M1 columns, as
 # on BUFx2, and a routed trial of both levels left no violation on them. At
 # FF, HB4xp67 gives about 2.6 times a BUFx2's delay for 1.4 times its area.
+# The LVT and SLVT delay cells are left out: they give less delay for the
+# same area, and SLVT counts against its limit.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
