@@ -16,6 +16,12 @@ commit (run ``release-1.0``). Measured figures are
 collected in the table of measured figures at the end, each with its run and
 commit, and the text refers to them by name.
 
+Release 1.1 changes only how hold is padded: the layout of dbf407f has
+13,541 hold cells at the top and 1,731 in each partition, against 34,094
+and 3,678, and its figures from ``hold-record`` are in the README and in
+``runs/hold-repair.rst``. Its hand-off views have not been built yet, so
+the views and figures below are still those of release 1.0.
+
 Hand-off views
 --------------
 
@@ -615,8 +621,10 @@ figures in the run records.
        from the partitions' clock pins, which it fails as a fault of the
        command (``rxb_top:sdc:*_delay/*``). Flat timing stands in and
        passes.
-   * - hold buffers at the top
-     - 34,094, nine in ten on the partitions' ingress pins
+   * - hold cells at the top
+     - 34,094 in release 1.0, nine in ten on the partitions' ingress pins;
+       13,541 in release 1.1 (``hold-record``), most of them from the shift
+       round on the same pins
    * - SRAM clocks
      - up to 124 ps ahead of their writers, against about 60 ps planned
    * - header bank abstract

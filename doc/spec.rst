@@ -413,6 +413,20 @@ and ``test_mode`` at the partition) for its own repair steps, so that the
 scan enable gets a buffer tree and the shift paths get hold repair. The
 constraints that sign-off reads and the hand-off carries keep it.
 
+Hold is padded with the kit's RVT delay cells (HB1xp67 to HB4xp67), which
+no other step may take, and only at ends that miss the margin. The margins
+cover how far hold moves from the estimates that a repair works on to the
+routed layout, and what sign-off and flat timing read below the flow: 10 ps
+before routing and 8 ps on the routed partition, 8 ps and 6 ps at the top,
+and 16 ps for the top's shift round, where flat timing reads the ingress
+registers 9.1 ps under the partition's view. The top repairs at FF first and
+at SS only where hold still fails on the routed layout. The partition
+repairs both corners together, because its input ports need more delay at
+SS than at FF. For its cluster outputs the top's hold rounds add the
+partitions' mean clock arrival as a second reference, since flat timing
+takes their budget there and not at the top's own registers
+(``runs/hold-repair.rst``).
+
 Sizes and floorplan
 -------------------
 

@@ -229,6 +229,71 @@ markers.
      - none
      - 0
      - 9,936
+   * - ``hold-base``
+     - fb07352
+     - both
+     - GDS; hold cells 3,678 in the partition and 34,094 at the top, as in
+       ``release-1.0``; the base of ``hold-drift`` and ``hold-buffers``
+     - 0 (+30.0 / +50.1)
+     - 0
+     - +10.0 / +47.1 (SS)
+     - none
+     - 0
+     - 5,709 / 9,936
+   * - ``hold-trial-1``
+     - fb07352 with the delay cells free for hold repair
+     - both
+     - GDS, no router violation on any stage; hold cells 2,880 (195.4 um2)
+       and 32,517 (1,996.0 um2)
+     -
+     -
+     -
+     - none
+     - 0
+     -
+   * - ``hold-trial-2``
+     - as ``hold-trial-3`` without the outputs' second reference
+     - both
+     - GDS; hold cells 1,731 and 13,349; flat hold failed on ``cl_data``
+       (-17.5 ps func FF, -1.3 ps shift FF)
+     -
+     -
+     - -17.5 (flat)
+     - none
+     - 0
+     -
+   * - ``hold-trial-3``
+     - dbf407f
+     - both
+     - GDS; hold cells 1,731 (129.0 um2) and 13,541 (1,038.2 um2); flat
+       timing on the flow's extraction PASS
+     - 0 (+16.3 flat)
+     - 0
+     - +6.7 (flat, FF)
+     - none
+     - 0
+     - 5,515 / 8,093
+   * - ``hold-record``
+     - dbf407f
+     - ``rxb_port``
+     - sign-off PASS, 27 passed, with ``--record``; own checks PASS
+     - 0 (+27.6)
+     - 0
+     - +4.0 (FF)
+     - none
+     - 0
+     - 5,515
+   * - ``hold-record``
+     - dbf407f
+     - ``rxb_top``
+     - sign-off OPEN, 28 passed, sdc open (tool: row), with ``--record``;
+       flat timing, clock report and own checks PASS
+     - 0 (+38.1; +25.6 flat)
+     - 0
+     - +1.4 (FF; +1.4 flat)
+     - none
+     - 0
+     - 8,093
 
 Releases
 --------
@@ -255,6 +320,13 @@ layout that it builds, and the sign-off's record check compares the two.
        0.1515 ns against the release's 0.0516 ns); the release's records
        were committed after it, in b3fff7a
      - ``release-1.0.rst``
+   * - 1.1
+     - the commit that renews ``runs/signoff.csv`` from ``hold-record``
+     - from ``hold-record`` on the same layout: partition PASS (27 passed),
+       top OPEN (28 passed, sdc open as a ``tool:`` row). The release build
+       from a clean checkout without ``--record``, and ``make handoff``,
+       have not been run yet
+     - ``hold-repair.rst``
 
 Records
 -------
@@ -280,6 +352,10 @@ Records
   the IR miss in the north rows and its fix, and the port budgets that the
   sign-off reads from the partitions' pins (``top-route-5``,
   ``top-route-6``).
+- ``hold-repair.rst``: hold repair with the kit's delay cells, the margins
+  from the measured drift, the corners, the cluster outputs' reference, and
+  the hold cells by class and cell before and after (``hold-base`` to
+  ``hold-record``).
 - ``release-1.0.rst``: release 1.0, ``make signoff`` and ``make handoff``
   on a clean checkout of 6f7fdca, with both levels' verdicts, worst paths,
   time and memory, and the hand-off files (``release-1.0``).

@@ -15,11 +15,22 @@ each port's SRAM column above its partition, and the beats running to the
 crossbar in the middle of the north strip. `doc/images/rxb_top_clock.png`
 shows its clock nets and `doc/images/rxb_port_routed.png` the partition.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 6f7fdca. Every figure below comes from one
-`make signoff` and `make handoff` on a clean checkout of that commit
-(`release-1.0`, `runs/release-1.0.rst`), unless its row names another run.
+Release 1.1 is the commit that renews `runs/signoff.csv` with the records of
+`hold-record` (`runs/hold-repair.rst`): `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on dbf407f, whose layout this commit builds
+unchanged. Every figure below comes from that run. The release build itself,
+`make signoff` and `make handoff` on a clean checkout of the release commit
+without `--record`, has not been run yet (`runs/README.rst`, Releases).
+Release 1.0 (6f7fdca, `runs/release-1.0.rst`) stands in brackets beside each
+figure that moved.
+
+Release 1.1 pads hold with the kit's delay cells, only where an end misses
+its margin, with margins taken from the measured drift between the repair's
+estimates and the routed layout. The top's hold cells fell from 34,094 to
+13,541 and their area from 2,737.7 to 1,038.2 um2, the partition's from
+3,678 to 1,731 and from 303.8 to 129.0 um2.
 
 The design is **not signed off**. The partition signs off; the top passes 28
 checks, among them drc, lvs, slack, ir, equiv, gatesim, mutants, levels and
@@ -37,30 +48,34 @@ budgets from the partitions' clock pins, 200 to 220 ps early. The project's
 flat timing, which refers each budget to the partition's registers, stands
 in for that check and passes. The project's own checks all pass.
 
-| target | limit | measured | run, commit |
+| target | limit | measured (release 1.0) | run, commit |
 |---|---|---|---|
-| sustained return throughput | at least 108.5 GB/s | 108.84 GB/s | bench `workload`, `release-1.0` |
-| full-sector hit to last beat | at most 15 cycles | 12 | bench `latency`, `release-1.0` |
-| returned credit to pick | at most 5 cycles | 4 | bench `latency`, `release-1.0` |
-| random-destination throughput | reported only | 58.57 GB/s | bench `random`, `release-1.0` |
-| partition sign-off, both modes, SS/TT/FF | PASS | PASS, 27 passed (setup +39.2 ps, hold +9.7 ps); also PASS with `--release` | sign-off, `release-1.0` |
-| top sign-off, both modes, SS/TT/FF | PASS | **OPEN**, 28 passed (setup +51.6 ps, hold +14.2 ps); sdc open as a fault of the command | sign-off, `release-1.0` |
-| flat setup and hold, both modes, SS and FF | met | worst setup +38.1 ps (func SS), worst hold +4.9 ps (shift FF) | `flat-timing`, `release-1.0` |
-| insertion delay, clk_x (flat, SS) | at most 595 ps | 578.9 ps (780.7 at 710fda9) | `flat-timing`, `release-1.0` |
-| insertion delay, clk_s and clk_f (flat, SS) | at most 714 ps | 557.1 and 576.0 ps | `flat-timing`, `release-1.0` |
-| skew within each domain (flat, SS) | at most 100 ps | 65.7 / 31.5 / 34.8 ps (clk_x / clk_s / clk_f) | `flat-timing`, `release-1.0` |
-| skew at crossing registers | at most 100 ps | worst 24.3 ps over 10,920 registers, no untimed crossing | `flat-timing`, `release-1.0` |
-| a partition's three clock pins (flat) | within 10 ps | 8.7 ps at SS, 5.1 ps at FF | `flat-timing`, `release-1.0` |
-| SRAM clocks ahead of their writers | about 60 ps | 57.7 to 123.8 ps | `flat-timing`, `release-1.0` |
-| partition starting utilization, outline | 52%, 139.86 x 69.93 um | 52.06%, 139.86 x 69.93 um | `check-outline`, `release-1.0` |
-| channels between partitions | at most 12 um | 11.772 um | `check-channels`, `release-1.0` |
-| SLVT share | at most 35% | 0.62% partition, 0.52% top, 0.59% flat | `check-slvt`, `release-1.0` |
-| static IR drop | 1% partition, 2% top, 3% summed | 0.284% partition; top 0.686% VDD, 0.514% VSS; 0.970% and 0.798% summed | sign-off, `check-ir`, `release-1.0` |
-| coverage (both benches) | 90% lines and branches | 100% / 100% | sign-off, `release-1.0` |
-| mutants, each level | 85% all, 70% control | 96.7% all (29 of 30), 100% control (20 of 20); each survivor proved equal at its unit's pins | sign-off, `mutant-proofs`, `release-1.0` |
-| scan shift through every chain | all chains intact | 3 chains of 49,512, 2,480 and 8,472 flops intact | `sim-scan-top`, `release-1.0` |
-| four-state, no unknown control output after reset | none | none (56 control outputs at the top, 6 at the partition) | `sim-xstate-top`, `sim-xstate-port`, `release-1.0` |
-| false paths inside one clock | a proof or assertion each | reset hold paths and functional `scan_out` covered | `check-exceptions`, `release-1.0` |
+| sustained return throughput | at least 108.5 GB/s | 108.84 GB/s | bench `workload`, `hold-record` |
+| full-sector hit to last beat | at most 15 cycles | 12 | bench `latency`, `hold-record` |
+| returned credit to pick | at most 5 cycles | 4 | bench `latency`, `hold-record` |
+| random-destination throughput | reported only | 58.57 GB/s | bench `random`, `hold-record` |
+| partition sign-off, both modes, SS/TT/FF | PASS | PASS, 27 passed (setup +27.6 ps, hold +4.0 ps) (+39.2, +9.7) | sign-off, `hold-record` |
+| top sign-off, both modes, SS/TT/FF | PASS | **OPEN**, 28 passed (setup +38.1 ps, hold +1.4 ps) (+51.6, +14.2); sdc open as a fault of the command | sign-off, `hold-record` |
+| flat setup and hold, both modes, SS and FF | met | worst setup +25.6 ps (func SS) (+38.1), worst hold +1.4 ps (FF) (+4.9) | `flat-timing`, `hold-record` |
+| insertion delay, clk_x (flat, SS) | at most 595 ps | 576.2 ps (578.9) | `flat-timing`, `hold-record` |
+| insertion delay, clk_s and clk_f (flat, SS) | at most 714 ps | 551.0 and 570.5 ps (557.1, 576.0) | `flat-timing`, `hold-record` |
+| skew within each domain (flat, SS) | at most 100 ps | 56.1 / 26.8 / 28.1 ps (65.7 / 31.5 / 34.8) | `flat-timing`, `hold-record` |
+| skew at crossing registers | at most 100 ps | worst 25.8 ps (24.3) over 10,920 registers, no untimed crossing | `flat-timing`, `hold-record` |
+| a partition's three clock pins (flat) | within 10 ps | 8.7 ps at SS, 5.0 ps at FF (5.1) | `flat-timing`, `hold-record` |
+| SRAM clocks ahead of their writers | about 60 ps | 57.7 to 124.1 ps (123.8) | `flat-timing`, `hold-record` |
+| hold cells, partition | reported | 1,731, 129.0 um2, 0.051 mW (3,678, 303.8 um2, 0.203 mW) | `hold-buffers`, `hold-record` |
+| hold cells, top | reported | 13,541, 1,038.2 um2, 0.490 mW (34,094, 2,737.7 um2, 2.377 mW) | `hold-buffers`, `hold-record` |
+| standard cells, partition and top | reported | 32,860 and 66,455 (35,113, 86,756) | `hold-buffers`, `hold-record` |
+| power at TT on the workload | reported | partition 8.55 mW (8.73); top 261.2 mW (264.8), 220.7 mW of it in the SRAMs (222.1) | sign-off, `hold-record` |
+| partition starting utilization, outline | 52%, 139.86 x 69.93 um | 52.06%, 139.86 x 69.93 um | `check-outline`, `hold-record` |
+| channels between partitions | at most 12 um | 11.772 um | `check-channels`, `hold-record` |
+| SLVT share | at most 35% | 0.62% partition, 1.77% top (0.52%), 0.85% flat (0.59%) | `check-slvt`, `hold-record` |
+| static IR drop | 1% partition, 2% top, 3% summed | 0.285% partition; top 0.725% VDD (0.686%), 0.664% VSS (0.514%); 1.007% and 0.949% summed | sign-off, `check-ir`, `hold-record` |
+| coverage (both benches) | 90% lines and branches | 100% / 100% | sign-off, `hold-record` |
+| mutants, each level | 85% all, 70% control | partition 96.7% all (29 of 30) and 100% control (20 of 20); top 96.7% all (29 of 30) and 95% control (19 of 20); each survivor proved equal at its unit's pins | sign-off, `mutant-proofs`, `hold-record` |
+| scan shift through every chain | all chains intact | 3 chains of 49,512, 2,480 and 8,472 flops intact | `sim-scan-top`, `hold-record` |
+| four-state, no unknown control output after reset | none | none (56 control outputs at the top, 6 at the partition) | `sim-xstate-top`, `sim-xstate-port`, `hold-record` |
+| false paths inside one clock | a proof or assertion each | reset hold paths and functional `scan_out` covered | `check-exceptions`, `hold-record` |
 
 Timing is at SS 0.63 V 100 C with 5% derates and 3% setup uncertainty, and
 hold also at FF. The SRAM views are typical-only, so every figure that
@@ -69,12 +84,21 @@ behind each row.
 
 ### Open
 
+- Release 1.1 has not been built from a clean checkout of its commit
+  without `--record`, and `make handoff` has not been run for it.
 - `rxb_top:sdc:*_delay/*` in `signoff/pending`: the fault of the sign-off
   command described above. The top's sign-off was not run with `--release`,
   whose bars allow nothing open.
-- The top needs 34,094 hold buffers, nine in ten of them on the partitions'
-  ingress pins, whose budgets lose the trunk's derate without credit
-  (`runs/top-clock-trunk.rst`). The constraint is right as it stands.
+- Hold is met with less in hand than in release 1.0: +1.4 ps at the top's
+  worst end (4.6 ps under the flow's routed margin of 6 ps) and +4.0 ps in
+  the partition (`runs/hold-repair.rst`).
+- The top still has 13,541 hold cells, nine in ten of them from the shift
+  round on the partitions' ingress pins, whose 16 ps margin covers the
+  9.1 ps by which flat timing reads those registers under the partition's
+  view in shift mode (`runs/hold-repair.rst`). The constraints are right as
+  they stand.
+- The top's sign-off needs about 46 GB; on a 48 GB machine it was stopped
+  twice for lack of memory until swap was added.
 - The SRAM clocks lead their writers by up to 124 ps, more than the 60 ps
   planned, because the trunk's balancing reads placement estimates
   (specification, section Clock trees).
@@ -83,7 +107,8 @@ behind each row.
 - The partition is about a quarter larger than the 22,000 instances
   estimated (`runs/trial-netlist.rst`), and the locked planned sizes
   (44,000 and 36,000 cells) are twice the requirements' estimates.
-- One mutant in each level's draw survives the testbench. Each is proved
+- One mutant in the partition's draw and two in the top's survive the
+  testbench. Each is proved
   equal to the RTL at its unit's pins by `make mutant-proofs`, whose
   controls with a real fault at the same place differ.
 - The proof of the reset synchronizer in `check-exceptions` assumes that a
@@ -115,10 +140,13 @@ searches the paths of every port twice, takes most of it.
 builds the partition to GDS and signs it off beside the top's layout, then
 signs off the top, and then runs the project's own checks
 (`checks/README.rst`) on what the sign-off left. It runs outside CI, at 8
-threads (`make signoff THREADS=8`), and needs the machine's memory to itself
-(45 GB used at its peak). From a clean checkout of 6f7fdca it took 3 h 39 min,
-of which the top's sign-off took 2 h 43 min, most of it in the constraint
-audit and the DRC deck's 492 windows, and the partition's 37 min.
+threads (`make signoff THREADS=8`), and needs the machine's memory to itself:
+the top's sign-off used 46 GB at its peak, and on a machine with 48 GB it
+was stopped twice for lack of memory until 24 GB of swap was added. In
+`hold-record` the layouts, the partition's sign-off and the own checks took
+42 min, and the top's sign-off 1 h 18 min, most of it in the DRC deck's
+windows and the constraint audit. For release 1.0 the whole run took 3 h 39
+min, the top's sign-off 2 h 43 min of it.
 
     make handoff
 
