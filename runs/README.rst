@@ -321,7 +321,7 @@ layout that it builds, and the sign-off's record check compares the two.
        were committed after it, in b3fff7a
      - ``release-1.0.rst``
    * - 1.1
-     - the commit that renews ``runs/signoff.csv`` from ``hold-record``
+     - 70fb3ed
      - from ``hold-record`` on the same layout: partition PASS (27 passed),
        top OPEN (28 passed, sdc open as a ``tool:`` row). The release build
        from a clean checkout without ``--record``, and ``make handoff``,

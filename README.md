@@ -17,12 +17,12 @@ shows its clock nets and `doc/images/rxb_port_routed.png` the partition.
 
 ## Release 1.1
 
-Release 1.1 is the commit that renews `runs/signoff.csv` with the records of
-`hold-record` (`runs/hold-repair.rst`): `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on dbf407f, whose layout this commit builds
-unchanged. Every figure below comes from that run. The release build itself,
-`make signoff` and `make handoff` on a clean checkout of the release commit
-without `--record`, has not been run yet (`runs/README.rst`, Releases).
+Release 1.1 is commit 70fb3ed, which carries in `runs/signoff.csv` the
+records of `hold-record` (`runs/hold-repair.rst`): `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on dbf407f, whose layout 70fb3ed builds unchanged.
+Every figure below comes from that run. The release build itself, `make
+signoff` and `make handoff` on a clean checkout of 70fb3ed without
+`--record`, has not been run yet (`runs/README.rst`, Releases).
 Release 1.0 (6f7fdca, `runs/release-1.0.rst`) stands in brackets beside each
 figure that moved.
 
