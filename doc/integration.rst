@@ -10,17 +10,16 @@ inside it. The ports and their protocol are given in the interface document
 specification (Pintail-RXB specification). These notes give what the chip
 needs to place, clock, reset, supply, time and test the block.
 
-The views described here are those of release 1.0 (commit 6f7fdca), which
+The views described here are those of release 1.1 (commit 70fb3ed), which
 ``make handoff`` built after ``make signoff`` on a clean checkout of that
-commit (run ``release-1.0``). Measured figures are
+commit (run ``release-1.1``). Measured figures are
 collected in the table of measured figures at the end, each with its run and
 commit, and the text refers to them by name.
 
-Release 1.1 changes only how hold is padded: the layout of dbf407f has
-13,541 hold cells at the top and 1,731 in each partition, against 34,094
-and 3,678, and its figures from ``hold-record`` are in the README and in
-``runs/hold-repair.rst``. Its hand-off views have not been built yet, so
-the views and figures below are still those of release 1.0.
+Release 1.1 changes only how hold is padded, with 13,541 hold cells at the
+top and 1,731 in each partition against release 1.0's 34,094 and 3,678
+(``runs/hold-repair.rst``). The ports, pins, outline and constraints are
+those of release 1.0.
 
 Hand-off views
 --------------
@@ -542,7 +541,7 @@ Measured figures
 ----------------
 
 SS is 0.63 V and 100 C with 5% derates and 3% setup uncertainty. Every figure
-comes from the run ``release-1.0`` of commit 6f7fdca (``runs/release-1.0.rst``)
+comes from the run ``release-1.1`` of commit 70fb3ed (``runs/release-1.1.rst``)
 unless another run is named. Flat timing reads the sign-off's netlists and
 parasitics.
 
@@ -554,44 +553,44 @@ parasitics.
      - value
      - source
    * - partition sign-off
-     - PASS, 27 checks passed; worst setup +39.2 ps (func, SS), worst hold
-       +9.7 ps (func, FF); also PASS with the release bars
+     - PASS, 27 checks passed; worst setup +27.6 ps (func, SS), worst hold
+       +4.0 ps (func, FF)
      - sign-off
    * - top sign-off
      - OPEN, 28 checks passed; sdc reads the partitions' budgets from their
-       clock pins (a fault of the command); worst setup +51.6 ps (func, SS),
-       worst hold +14.2 ps (shift, FF)
+       clock pins (a fault of the command); worst setup +38.1 ps (func, SS),
+       worst hold +1.4 ps (func and shift, FF)
      - sign-off
    * - flat setup and hold, both modes, SS and FF
-     - worst setup +38.1 ps (func, SS), worst hold +4.9 ps (shift, FF)
+     - worst setup +25.6 ps (func, SS), worst hold +1.4 ps (func and shift, FF)
      - ``flat-timing``
    * - flat insertion delay, SS
-     - clk_x 578.9 ps, clk_s 557.1 ps, clk_f 576.0 ps
+     - clk_x 576.2 ps, clk_s 551.0 ps, clk_f 570.5 ps
      - ``flat-timing``
    * - flat skew within each domain, SS
-     - clk_x 65.7 ps, clk_s 31.5 ps, clk_f 34.8 ps
+     - clk_x 56.1 ps, clk_s 26.8 ps, clk_f 28.1 ps
      - ``flat-timing``
    * - a partition's three clock pins
-     - within 8.7 ps at SS and 5.1 ps at FF (limit 10 ps)
+     - within 8.7 ps at SS and 5.0 ps at FF (limit 10 ps)
      - ``flat-timing``
    * - crossing registers
-     - 10,920, worst skew to clk_x 24.3 ps, no untimed crossing
+     - 10,920, worst skew to clk_x 25.8 ps, no untimed crossing
      - ``flat-timing``
    * - SRAM clock minus its writers, SS
-     - -123.8 to -57.7 ps (about -60 planned)
+     - -124.1 to -57.7 ps (about -60 planned)
      - ``flat-timing``
    * - partition inner latency (mean register clock arrival from its pin)
-     - slow 218.0 / 200.9 / 219.5 ps (clk_x / clk_s / clk_f)
+     - slow 219.0 / 198.3 / 219.1 ps (clk_x / clk_s / clk_f)
      - partition views
    * - clk_x pin to the partitions' clock pins, SS
      - 298 to 316 ps
      - ``top-trunk-3`` (285aebf, the same trunk)
    * - power, TT, workload
-     - partition 8.73 mW; top 264.8 mW, of which 222.1 mW in the SRAMs
+     - partition 8.55 mW; top 261.2 mW, of which 220.7 mW in the SRAMs
      - sign-off
    * - IR drop
-     - partition 0.284%; top 0.686% on VDD and 0.514% on VSS; summed 0.970%
-       and 0.798% (limits 1%, 2%, 3%)
+     - partition 0.285%; top 0.725% on VDD and 0.664% on VSS; summed 1.007%
+       and 0.949% (limits 1%, 2%, 3%)
      - sign-off, ``check-ir``
    * - scan chains, top
      - 49,512, 2,480 and 8,472 flops, intact
@@ -622,9 +621,9 @@ figures in the run records.
        command (``rxb_top:sdc:*_delay/*``). Flat timing stands in and
        passes.
    * - hold cells at the top
-     - 34,094 in release 1.0, nine in ten on the partitions' ingress pins;
-       13,541 in release 1.1 (``hold-record``), most of them from the shift
-       round on the same pins
+     - 13,541 (34,094 in release 1.0), nine in ten from the shift round on
+       the partitions' ingress pins; hold is met by +1.4 ps at the top's
+       worst end
    * - SRAM clocks
      - up to 124 ps ahead of their writers, against about 60 ps planned
    * - header bank abstract

@@ -294,6 +294,28 @@ markers.
      - none
      - 0
      - 8,093
+   * - ``release-1.1``
+     - 70fb3ed, clean checkout
+     - ``rxb_port``
+     - sign-off PASS, 28 passed, record passed; own checks PASS; the layout
+       of ``hold-record`` (same MD5)
+     - 0 (+27.6)
+     - 0
+     - +4.0 (FF)
+     - none
+     - 0
+     - 5,515
+   * - ``release-1.1``
+     - 70fb3ed, clean checkout
+     - ``rxb_top``
+     - sign-off OPEN, 29 passed, sdc open (tool: row), record passed; flat
+       timing, clock report, own checks and hand-off PASS
+     - 0 (+38.1; +25.6 flat)
+     - 0
+     - +1.4 (FF; +1.4 flat)
+     - none
+     - 0
+     - 8,093
 
 Releases
 --------
@@ -322,11 +344,10 @@ layout that it builds, and the sign-off's record check compares the two.
      - ``release-1.0.rst``
    * - 1.1
      - 70fb3ed
-     - from ``hold-record`` on the same layout: partition PASS (27 passed),
-       top OPEN (28 passed, sdc open as a ``tool:`` row). The release build
-       from a clean checkout without ``--record``, and ``make handoff``,
-       have not been run yet
-     - ``hold-repair.rst``
+     - built without ``--record``: partition PASS (28 passed), top OPEN (29
+       passed, sdc open as a ``tool:`` row), record passed at both levels;
+       own checks and hand-off PASS
+     - ``release-1.1.rst``, ``hold-repair.rst``
 
 Records
 -------
@@ -356,6 +377,10 @@ Records
   from the measured drift, the corners, the cluster outputs' reference, and
   the hold cells by class and cell before and after (``hold-base`` to
   ``hold-record``).
+- ``release-1.1.rst``: release 1.1, ``make signoff`` without ``--record``
+  and ``make handoff`` on a clean checkout of 70fb3ed, with both levels'
+  verdicts, the changed figures beside release 1.0's, time and memory, and
+  the hand-off (``release-1.1``).
 - ``release-1.0.rst``: release 1.0, ``make signoff`` and ``make handoff``
   on a clean checkout of 6f7fdca, with both levels' verdicts, worst paths,
   time and memory, and the hand-off files (``release-1.0``).

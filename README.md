@@ -17,12 +17,12 @@ shows its clock nets and `doc/images/rxb_port_routed.png` the partition.
 
 ## Release 1.1
 
-Release 1.1 is commit 70fb3ed, which carries in `runs/signoff.csv` the
-records of `hold-record` (`runs/hold-repair.rst`): `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on dbf407f, whose layout 70fb3ed builds unchanged.
-Every figure below comes from that run. The release build itself, `make
-signoff` and `make handoff` on a clean checkout of 70fb3ed without
-`--record`, has not been run yet (`runs/README.rst`, Releases).
+Release 1.1 is commit 70fb3ed. Every figure below comes from one `make
+signoff` and `make handoff` on a clean checkout of that commit, without
+`--record` (`release-1.1`, `runs/release-1.1.rst`): the commit carries in
+`runs/signoff.csv` the records of `hold-record`, the same layout signed off
+with `--record` on dbf407f (`runs/hold-repair.rst`), and the record check
+passed at both levels.
 Release 1.0 (6f7fdca, `runs/release-1.0.rst`) stands in brackets beside each
 figure that moved.
 
@@ -32,14 +32,14 @@ estimates and the routed layout. The top's hold cells fell from 34,094 to
 13,541 and their area from 2,737.7 to 1,038.2 um2, the partition's from
 3,678 to 1,731 and from 303.8 to 129.0 um2.
 
-The design is **not signed off**. The partition signs off; the top passes 28
+The design is **not signed off**. The partition signs off; the top passes 29
 checks, among them drc, lvs, slack, ir, equiv, gatesim, mutants, levels and
 the constraint audit's exceptions, clocks and constrained, and its verdict
 is OPEN on one check, sdc, which `signoff/pending` lists as a fault of the
 sign-off command:
 
-    SIGNOFF PASS rxb_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN rxb_top (not signed off): 28 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rxb_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
 
 The top has no clk_s or clk_f register of its own, so its hit, fill and scan
 budgets count from the partitions' registers, as the specification requires.
@@ -50,32 +50,32 @@ in for that check and passes. The project's own checks all pass.
 
 | target | limit | measured (release 1.0) | run, commit |
 |---|---|---|---|
-| sustained return throughput | at least 108.5 GB/s | 108.84 GB/s | bench `workload`, `hold-record` |
-| full-sector hit to last beat | at most 15 cycles | 12 | bench `latency`, `hold-record` |
-| returned credit to pick | at most 5 cycles | 4 | bench `latency`, `hold-record` |
-| random-destination throughput | reported only | 58.57 GB/s | bench `random`, `hold-record` |
-| partition sign-off, both modes, SS/TT/FF | PASS | PASS, 27 passed (setup +27.6 ps, hold +4.0 ps) (+39.2, +9.7) | sign-off, `hold-record` |
-| top sign-off, both modes, SS/TT/FF | PASS | **OPEN**, 28 passed (setup +38.1 ps, hold +1.4 ps) (+51.6, +14.2); sdc open as a fault of the command | sign-off, `hold-record` |
-| flat setup and hold, both modes, SS and FF | met | worst setup +25.6 ps (func SS) (+38.1), worst hold +1.4 ps (FF) (+4.9) | `flat-timing`, `hold-record` |
-| insertion delay, clk_x (flat, SS) | at most 595 ps | 576.2 ps (578.9) | `flat-timing`, `hold-record` |
-| insertion delay, clk_s and clk_f (flat, SS) | at most 714 ps | 551.0 and 570.5 ps (557.1, 576.0) | `flat-timing`, `hold-record` |
-| skew within each domain (flat, SS) | at most 100 ps | 56.1 / 26.8 / 28.1 ps (65.7 / 31.5 / 34.8) | `flat-timing`, `hold-record` |
-| skew at crossing registers | at most 100 ps | worst 25.8 ps (24.3) over 10,920 registers, no untimed crossing | `flat-timing`, `hold-record` |
-| a partition's three clock pins (flat) | within 10 ps | 8.7 ps at SS, 5.0 ps at FF (5.1) | `flat-timing`, `hold-record` |
-| SRAM clocks ahead of their writers | about 60 ps | 57.7 to 124.1 ps (123.8) | `flat-timing`, `hold-record` |
-| hold cells, partition | reported | 1,731, 129.0 um2, 0.051 mW (3,678, 303.8 um2, 0.203 mW) | `hold-buffers`, `hold-record` |
-| hold cells, top | reported | 13,541, 1,038.2 um2, 0.490 mW (34,094, 2,737.7 um2, 2.377 mW) | `hold-buffers`, `hold-record` |
-| standard cells, partition and top | reported | 32,860 and 66,455 (35,113, 86,756) | `hold-buffers`, `hold-record` |
-| power at TT on the workload | reported | partition 8.55 mW (8.73); top 261.2 mW (264.8), 220.7 mW of it in the SRAMs (222.1) | sign-off, `hold-record` |
-| partition starting utilization, outline | 52%, 139.86 x 69.93 um | 52.06%, 139.86 x 69.93 um | `check-outline`, `hold-record` |
-| channels between partitions | at most 12 um | 11.772 um | `check-channels`, `hold-record` |
-| SLVT share | at most 35% | 0.62% partition, 1.77% top (0.52%), 0.85% flat (0.59%) | `check-slvt`, `hold-record` |
-| static IR drop | 1% partition, 2% top, 3% summed | 0.285% partition; top 0.725% VDD (0.686%), 0.664% VSS (0.514%); 1.007% and 0.949% summed | sign-off, `check-ir`, `hold-record` |
-| coverage (both benches) | 90% lines and branches | 100% / 100% | sign-off, `hold-record` |
-| mutants, each level | 85% all, 70% control | partition 96.7% all (29 of 30) and 100% control (20 of 20); top 96.7% all (29 of 30) and 95% control (19 of 20); each survivor proved equal at its unit's pins | sign-off, `mutant-proofs`, `hold-record` |
-| scan shift through every chain | all chains intact | 3 chains of 49,512, 2,480 and 8,472 flops intact | `sim-scan-top`, `hold-record` |
-| four-state, no unknown control output after reset | none | none (56 control outputs at the top, 6 at the partition) | `sim-xstate-top`, `sim-xstate-port`, `hold-record` |
-| false paths inside one clock | a proof or assertion each | reset hold paths and functional `scan_out` covered | `check-exceptions`, `hold-record` |
+| sustained return throughput | at least 108.5 GB/s | 108.84 GB/s | bench `workload`, `release-1.1` |
+| full-sector hit to last beat | at most 15 cycles | 12 | bench `latency`, `release-1.1` |
+| returned credit to pick | at most 5 cycles | 4 | bench `latency`, `release-1.1` |
+| random-destination throughput | reported only | 58.57 GB/s | bench `random`, `release-1.1` |
+| partition sign-off, both modes, SS/TT/FF | PASS | PASS, 28 passed (setup +27.6 ps, hold +4.0 ps) (+39.2, +9.7) | sign-off, `release-1.1` |
+| top sign-off, both modes, SS/TT/FF | PASS | **OPEN**, 29 passed (setup +38.1 ps, hold +1.4 ps) (+51.6, +14.2); sdc open as a fault of the command | sign-off, `release-1.1` |
+| flat setup and hold, both modes, SS and FF | met | worst setup +25.6 ps (func SS) (+38.1), worst hold +1.4 ps (FF) (+4.9) | `flat-timing`, `release-1.1` |
+| insertion delay, clk_x (flat, SS) | at most 595 ps | 576.2 ps (578.9) | `flat-timing`, `release-1.1` |
+| insertion delay, clk_s and clk_f (flat, SS) | at most 714 ps | 551.0 and 570.5 ps (557.1, 576.0) | `flat-timing`, `release-1.1` |
+| skew within each domain (flat, SS) | at most 100 ps | 56.1 / 26.8 / 28.1 ps (65.7 / 31.5 / 34.8) | `flat-timing`, `release-1.1` |
+| skew at crossing registers | at most 100 ps | worst 25.8 ps (24.3) over 10,920 registers, no untimed crossing | `flat-timing`, `release-1.1` |
+| a partition's three clock pins (flat) | within 10 ps | 8.7 ps at SS, 5.0 ps at FF (5.1) | `flat-timing`, `release-1.1` |
+| SRAM clocks ahead of their writers | about 60 ps | 57.7 to 124.1 ps (123.8) | `flat-timing`, `release-1.1` |
+| hold cells, partition | reported | 1,731, 129.0 um2, 0.051 mW (3,678, 303.8 um2, 0.203 mW) | `hold-buffers`, `release-1.1` |
+| hold cells, top | reported | 13,541, 1,038.2 um2, 0.490 mW (34,094, 2,737.7 um2, 2.377 mW) | `hold-buffers`, `release-1.1` |
+| standard cells, partition and top | reported | 32,860 and 66,455 (35,113, 86,756) | `hold-buffers`, `release-1.1` |
+| power at TT on the workload | reported | partition 8.55 mW (8.73); top 261.2 mW (264.8), 220.7 mW of it in the SRAMs (222.1) | sign-off, `release-1.1` |
+| partition starting utilization, outline | 52%, 139.86 x 69.93 um | 52.06%, 139.86 x 69.93 um | `check-outline`, `release-1.1` |
+| channels between partitions | at most 12 um | 11.772 um | `check-channels`, `release-1.1` |
+| SLVT share | at most 35% | 0.62% partition, 1.77% top (0.52%), 0.85% flat (0.59%) | `check-slvt`, `release-1.1` |
+| static IR drop | 1% partition, 2% top, 3% summed | 0.285% partition; top 0.725% VDD (0.686%), 0.664% VSS (0.514%); 1.007% and 0.949% summed | sign-off, `check-ir`, `release-1.1` |
+| coverage (both benches) | 90% lines and branches | 100% / 100% | sign-off, `release-1.1` |
+| mutants, each level | 85% all, 70% control | partition 96.7% all (29 of 30) and 100% control (20 of 20); top 96.7% all (29 of 30) and 95% control (19 of 20); each survivor proved equal at its unit's pins | sign-off, `mutant-proofs`, `release-1.1` |
+| scan shift through every chain | all chains intact | 3 chains of 49,512, 2,480 and 8,472 flops intact | `sim-scan-top`, `release-1.1` |
+| four-state, no unknown control output after reset | none | none (56 control outputs at the top, 6 at the partition) | `sim-xstate-top`, `sim-xstate-port`, `release-1.1` |
+| false paths inside one clock | a proof or assertion each | reset hold paths and functional `scan_out` covered | `check-exceptions`, `release-1.1` |
 
 Timing is at SS 0.63 V 100 C with 5% derates and 3% setup uncertainty, and
 hold also at FF. The SRAM views are typical-only, so every figure that
@@ -84,8 +84,6 @@ behind each row.
 
 ### Open
 
-- Release 1.1 has not been built from a clean checkout of its commit
-  without `--record`, and `make handoff` has not been run for it.
 - `rxb_top:sdc:*_delay/*` in `signoff/pending`: the fault of the sign-off
   command described above. The top's sign-off was not run with `--release`,
   whose bars allow nothing open.
@@ -142,11 +140,9 @@ signs off the top, and then runs the project's own checks
 (`checks/README.rst`) on what the sign-off left. It runs outside CI, at 8
 threads (`make signoff THREADS=8`), and needs the machine's memory to itself:
 the top's sign-off used 46 GB at its peak, and on a machine with 48 GB it
-was stopped twice for lack of memory until 24 GB of swap was added. In
-`hold-record` the layouts, the partition's sign-off and the own checks took
-42 min, and the top's sign-off 1 h 18 min, most of it in the DRC deck's
-windows and the constraint audit. For release 1.0 the whole run took 3 h 39
-min, the top's sign-off 2 h 43 min of it.
+was stopped twice for lack of memory until 24 GB of swap was added. From a
+clean checkout of 70fb3ed it took 1 h 43 min (release 1.0: 3 h 39 min),
+most of it in the top's DRC deck and constraint audit.
 
     make handoff
 
