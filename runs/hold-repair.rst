@@ -193,7 +193,7 @@ dbf407f):
    * - partition, logic and registers to D
      - 575
      - 358
-     - 45.3 / 21.6
+     - 45.4 / 21.7
    * - **partition, total**
      - **3,678**
      - **1,731 (-52.9%)**

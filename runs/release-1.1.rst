@@ -84,8 +84,50 @@ Each figure beside release 1.0's, in brackets where it moved.
      - 108.84 GB/s, hit 12 cycles, credit 4 cycles, random 58.57 GB/s
      - the same
 
-The hold cells by class and cell are in ``runs/hold-repair.rst``, section
-Results; ``make hold-buffers`` on this build gives the same tables.
+Hold cells by class (``make hold-buffers`` on this build; the same layout
+as ``hold-record``, so the tables equal those of ``runs/hold-repair.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - class
+     - cells (release 1.0)
+     - area um2 (release 1.0)
+   * - top, partition ``fill_data`` pins
+     - 7,545 (17,802)
+     - 589.6 (1,449.2)
+   * - top, partition ``hit_data`` pins
+     - 3,461 (10,093)
+     - 275.3 (800.9)
+   * - top, other partition pins
+     - 834 (2,327)
+     - 68.3 (189.0)
+   * - top, registers and logic
+     - 1,561 (3,226)
+     - 96.5 (250.0)
+   * - top, output ports and SRAM inputs
+     - 140 (646)
+     - 8.5 (48.5)
+   * - partition, from ``fill_data``
+     - 521 (1,349)
+     - 46.1 (119.2)
+   * - partition, from ``hit_data``
+     - 256 (719)
+     - 25.0 (59.9)
+   * - partition, from other input ports
+     - 55 (136)
+     - 4.5 (11.9)
+   * - partition, register to scan input
+     - 541 (899)
+     - 31.8 (67.5)
+   * - partition, logic and registers to D
+     - 358 (575)
+     - 21.7 (45.4)
+
+By cell, the top has 5,620 HB1xp67, 1,172 HB2xp67, 4,379 HB3xp67 and 2,370
+HB4xp67 (25,444 BUFx2 and 8,650 BUFx4), and the partition 846, 101, 482
+and 267, with 24 BUFx2 and 11 BUFx4 (2,454 and 1,224).
 
 Own checks
 ----------
