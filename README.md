@@ -95,8 +95,8 @@ behind each row.
   9.1 ps by which flat timing reads those registers under the partition's
   view in shift mode (`runs/hold-repair.rst`). The constraints are right as
   they stand.
-- The top's sign-off needs about 46 GB; on a 48 GB machine it was stopped
-  twice for lack of memory until swap was added.
+- The top's sign-off needs more than the machine's 48 GB at its peak; it
+  was stopped twice for lack of memory until 24 GB of swap was added.
 - The SRAM clocks lead their writers by up to 124 ps, more than the 60 ps
   planned, because the trunk's balancing reads placement estimates
   (specification, section Clock trees).
@@ -139,8 +139,9 @@ builds the partition to GDS and signs it off beside the top's layout, then
 signs off the top, and then runs the project's own checks
 (`checks/README.rst`) on what the sign-off left. It runs outside CI, at 8
 threads (`make signoff THREADS=8`), and needs the machine's memory to itself:
-the top's sign-off used 46 GB at its peak, and on a machine with 48 GB it
-was stopped twice for lack of memory until 24 GB of swap was added. From a
+the top's sign-off filled the machine's 48 GB and up to 3.7 GB of swap at
+its peak in `release-1.1`, and without swap it was stopped twice for lack of
+memory. From a
 clean checkout of 70fb3ed it took 1 h 43 min (release 1.0: 3 h 39 min),
 most of it in the top's DRC deck and constraint audit.
 
