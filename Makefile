@@ -35,6 +35,7 @@ include tools/tools.mk
 include flow/rxb_port/rxb_port.mk
 -include flow/rxb_top/rxb_top.mk
 -include checks/*.mk
+include checks/hold_kinds.mk
 
 # continuous integration: the testbench and mutants at both levels, the
 # partition placed, proved equal to its RTL and held to its floorplan and
