@@ -25,9 +25,9 @@ TOP_PARTITION_SELECTS := $(foreach slice,0 1 2 3 4 5 6 7,u_port$(slice)/scan_en)
 
 .PHONY: check-exceptions check-reset-exception check-scan-out-exception \
     check-reset-paths-port check-reset-paths-top check-reset-sync-proof check-exceptions-cases \
-    check-deselected-exception check-deselected-port check-deselected-top
+    check-scan-select-exception check-scan-select-port check-scan-select-top
 
-check-exceptions: check-reset-exception check-scan-out-exception check-deselected-exception
+check-exceptions: check-reset-exception check-scan-out-exception check-scan-select-exception
 
 check-reset-exception: check-reset-paths-port check-reset-paths-top check-reset-sync-proof
 
@@ -40,8 +40,8 @@ EXCEPTIONS_PORT_RUN ?= reset_port
 EXCEPTIONS_TOP_RUN ?= reset_top
 EXCEPTIONS_SCAN_RUN ?= scan_out
 EXCEPTIONS_PROOF_RUN ?= reset_sync
-EXCEPTIONS_DESELECTED_PORT_RUN ?= deselected_port
-EXCEPTIONS_DESELECTED_TOP_RUN ?= deselected_top
+EXCEPTIONS_SELECT_PORT_RUN ?= scan_select_port
+EXCEPTIONS_SELECT_TOP_RUN ?= scan_select_top
 
 check-reset-paths-port:
 	$(call exception_paths,$(EXCEPTIONS_PORT_RUN),rxb_port,$(EXCEPTIONS_PORT_NETLIST),,RESET_SYNCS="$(PORT_RESET_SYNCS)")
@@ -56,15 +56,15 @@ check-scan-out-exception:
 # the scan flop inputs that each mode cuts: SE from scan_en through buffers
 # on every scan flop, and at the top on every partition's scan_en pin; in
 # the partition, the pins that the top cuts reach only the cut inputs
-check-deselected-exception: check-deselected-port check-deselected-top
+check-scan-select-exception: check-scan-select-port check-scan-select-top
 
-check-deselected-port:
-	$(call exception_paths,$(EXCEPTIONS_DESELECTED_PORT_RUN),rxb_port,$(EXCEPTIONS_PORT_NETLIST),, \
+check-scan-select-port:
+	$(call exception_paths,$(EXCEPTIONS_SELECT_PORT_RUN),rxb_port,$(EXCEPTIONS_PORT_NETLIST),, \
 	    SCAN_FLOPS="$(SCAN_FLOPS)" DATA_PORTS="$(PORT_DATA_PORTS)" CHAIN_PORTS="$(PORT_CHAIN_PORTS)" \
 	    FIRST_STAGE_PORTS="$(PORT_RESET_PORTS)")
 
-check-deselected-top:
-	$(call exception_paths,$(EXCEPTIONS_DESELECTED_TOP_RUN),rxb_top,$(EXCEPTIONS_TOP_NETLIST),$(TOP_LEFS), \
+check-scan-select-top:
+	$(call exception_paths,$(EXCEPTIONS_SELECT_TOP_RUN),rxb_top,$(EXCEPTIONS_TOP_NETLIST),$(TOP_LEFS), \
 	    SCAN_FLOPS="$(SCAN_FLOPS)" SELECT_PINS="$(TOP_PARTITION_SELECTS)")
 
 # the synchronizer's output with its first stage taking either level at the
@@ -124,21 +124,21 @@ check-exceptions-cases:
 	    'failed assertion reset_sync_proof\.one_change')
 	sed -E -f tests/cases/scan_select_inverted.sed $(EXCEPTIONS_PORT_NETLIST) > $(EXCEPTIONS_CASES)/rxb_port_inverted.v
 	! cmp -s $(EXCEPTIONS_PORT_NETLIST) $(EXCEPTIONS_CASES)/rxb_port_inverted.v
-	$(call exceptions_expect_failure,scan_select_inverted,check-deselected-port \
-	    EXCEPTIONS_DESELECTED_PORT_RUN=cases/scan_select_inverted EXCEPTIONS_PORT_NETLIST=$(EXCEPTIONS_CASES)/rxb_port_inverted.v, \
+	$(call exceptions_expect_failure,scan_select_inverted,check-scan-select-port \
+	    EXCEPTIONS_SELECT_PORT_RUN=cases/scan_select_inverted EXCEPTIONS_PORT_NETLIST=$(EXCEPTIONS_CASES)/rxb_port_inverted.v, \
 	    '^FAIL +scan flop u_hit_in\.config_valid\\\[1\\\].* SE from port:scan_en through 1 repeaters.* 1 of them inverting: case_select_inverter$$')
 
 	sed -E -f tests/cases/scan_select_tied.sed $(EXCEPTIONS_PORT_NETLIST) > $(EXCEPTIONS_CASES)/rxb_port_tied.v
 	! cmp -s $(EXCEPTIONS_PORT_NETLIST) $(EXCEPTIONS_CASES)/rxb_port_tied.v
-	$(call exceptions_expect_failure,scan_select_tied,check-deselected-port \
-	    EXCEPTIONS_DESELECTED_PORT_RUN=cases/scan_select_tied EXCEPTIONS_PORT_NETLIST=$(EXCEPTIONS_CASES)/rxb_port_tied.v, \
+	$(call exceptions_expect_failure,scan_select_tied,check-scan-select-port \
+	    EXCEPTIONS_SELECT_PORT_RUN=cases/scan_select_tied EXCEPTIONS_PORT_NETLIST=$(EXCEPTIONS_CASES)/rxb_port_tied.v, \
 	    '^FAIL +scan flop u_hit_in\.x_request.* SE from case_select_tie/L \(TIELOx1_ASAP7_75t_R\) through 0 repeaters$$' \
 	    '^FAIL +scan flop u_hit_in\.config_valid\\\[1\\\].* SE from 2 drivers on case_select_shared ')
 
 	sed -E -f tests/cases/scan_select_top.sed $(EXCEPTIONS_TOP_NETLIST) > $(EXCEPTIONS_CASES)/rxb_top_selects.v
 	! cmp -s $(EXCEPTIONS_TOP_NETLIST) $(EXCEPTIONS_CASES)/rxb_top_selects.v
-	$(call exceptions_expect_failure,scan_select_top,check-deselected-top \
-	    EXCEPTIONS_DESELECTED_TOP_RUN=cases/scan_select_top EXCEPTIONS_TOP_NETLIST=$(EXCEPTIONS_CASES)/rxb_top_selects.v \
+	$(call exceptions_expect_failure,scan_select_top,check-scan-select-top \
+	    EXCEPTIONS_SELECT_TOP_RUN=cases/scan_select_top EXCEPTIONS_TOP_NETLIST=$(EXCEPTIONS_CASES)/rxb_top_selects.v \
 	    TOP_PARTITION_SELECTS="$(filter-out u_port7/%,$(TOP_PARTITION_SELECTS))", \
 	    '^FAIL +scan flop u_reset_sync\.rst_sync.* SE from 0 drivers on ' \
 	    '^FAIL +scan flops +5463 of 5464 ' \
@@ -147,8 +147,8 @@ check-exceptions-cases:
 
 	sed -E -f tests/cases/partition_inputs.sed $(EXCEPTIONS_PORT_NETLIST) > $(EXCEPTIONS_CASES)/rxb_port_inputs.v
 	! cmp -s $(EXCEPTIONS_PORT_NETLIST) $(EXCEPTIONS_CASES)/rxb_port_inputs.v
-	$(call exceptions_expect_failure,partition_inputs,check-deselected-port \
-	    EXCEPTIONS_DESELECTED_PORT_RUN=cases/partition_inputs EXCEPTIONS_PORT_NETLIST=$(EXCEPTIONS_CASES)/rxb_port_inputs.v, \
+	$(call exceptions_expect_failure,partition_inputs,check-scan-select-port \
+	    EXCEPTIONS_SELECT_PORT_RUN=cases/partition_inputs EXCEPTIONS_PORT_NETLIST=$(EXCEPTIONS_CASES)/rxb_port_inputs.v, \
 	    '^FAIL +input crd_in\* .*crd_in\[0\] to u_hit_in\.config_value\[0\]\[1\].*/SI \(SDFHx1_ASAP7_75t_R\)' \
 	    '^FAIL +input scan_in\* .*scan_in\[1\] to u_hit_in\.config_value\[0\]\[2\].*/D \(SDFHx1_ASAP7_75t_R\)' \
 	    '^FAIL +input xb_grant .*xb_grant to u_fill_in\.u_f_sync\.stage1.*/D \(a first stage\)')
