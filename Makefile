@@ -76,7 +76,10 @@ ci-early: ci-layout
 # checks on what they leave. Every step runs, and the target fails at the end if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the sign-off holds
 # the figures to
-PROJECT_CHECKS := flat-timing check-layout sim-checks check-exceptions mutant-proofs
+# the top's sign-off runs alone, with as many jobs as leave a tenth of the
+# machine's 48 GB free at its peak (runs/release-1.2.rst)
+SIGNOFF_TOP_JOBS ?= 6
+PROJECT_CHECKS := flat-timing check-layout sim-checks check-exceptions check-deselected mutant-proofs
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
@@ -85,7 +88,7 @@ signoff:
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/rxb_port.toml & port=$$!; \
 	$(MAKE) top-gds || failed="$$failed top-layout"; \
 	wait $$port || failed="$$failed rxb_port"; \
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) signoff/rxb_top.toml || failed="$$failed rxb_top"; \
+	signoff run -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) signoff/rxb_top.toml || failed="$$failed rxb_top"; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) -k $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

@@ -40,7 +40,10 @@ sdc/rxb_port_latency_fast.tcl|$(handoff_port)/rxb_port_latency_fast.tcl|partitio
 endef
 export handoff_files
 
-HANDOFF_SDC := rxb_port.func.sdc rxb_port.shift.sdc rxb_top.func.sdc rxb_top.shift.sdc
+# each mode's constraints come in two files, the second taking out the scan
+# flop inputs that the mode deselects; capture is timed flat only
+HANDOFF_SDC := $(foreach level,rxb_port rxb_top,$(foreach mode,func shift,$(level).$(mode).sdc $(level).$(mode).deselected.sdc)) \
+    rxb_top.capture.sdc rxb_top.capture.deselected.sdc
 HANDOFF_ROUTED_PORT_DEF := $(handoff_port)/9_finish.def
 
 # a level's verdict, and whether its report judged the files handed over and

@@ -1,6 +1,8 @@
 TIMING_OUT := $(BUILD)/flat_timing
 TIMING_CORNERS := SS FF
-TIMING_MODES := func shift
+# the capture cycle of a scan test is timed flat at the top only
+TIMING_MODES_rxb_top := func shift capture
+TIMING_MODES_rxb_port := func shift
 
 # routed levels as the sign-off command leaves them, one SPEF per corner
 TIMING_TOP_NETLIST ?= $(BUILD)/signoff/rxb_top/layout/final.v
@@ -27,7 +29,7 @@ timing_runs = failed=""; for run in $(1); do \
 .PHONY: flat-timing flat-timing-estimate timing-cases
 
 # sign-off data
-TIMING_SIGNOFF_RUNS := $(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),timing-$(level)-$(mode)-$(corner)))) \
+TIMING_SIGNOFF_RUNS := $(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES_$(level)),$(foreach corner,$(TIMING_CORNERS),timing-$(level)-$(mode)-$(corner)))) \
     $(foreach level,rxb_top rxb_port,$(foreach corner,$(TIMING_CORNERS),clocks-$(level)-$(corner)))
 
 flat-timing:
@@ -44,7 +46,7 @@ define clock_signoff_rules
 clocks-$(1)-$(2):
 	$$(call timing_session,clock_report,$(1),func,$(2),$(TIMING_RESULTS)/$(1)/func/$(2),$$(call timing_signoff_inputs,$(2)))
 endef
-$(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_signoff_rules,$(level),$(mode),$(corner))))))
+$(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES_$(level)),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_signoff_rules,$(level),$(mode),$(corner))))))
 $(foreach level,rxb_top rxb_port,$(foreach corner,$(TIMING_CORNERS),$(eval $(call clock_signoff_rules,$(level),$(corner)))))
 
 # routed levels extracted here, before the sign-off command has run on them
@@ -87,7 +89,7 @@ TIMING_ESTIMATE_TOP_CLOCKS ?= ideal
 TIMING_ESTIMATE_SETTINGS_rxb_top := $(timing_estimate_inputs) CLOCKS=$(TIMING_ESTIMATE_TOP_CLOCKS)
 TIMING_ESTIMATE_SETTINGS_rxb_port := $(timing_estimate_inputs) CLOCKS=propagated
 
-TIMING_ESTIMATE_RUNS := $(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),estimate-timing-$(level)-$(mode)-$(corner)))) \
+TIMING_ESTIMATE_RUNS := $(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES_$(level)),$(foreach corner,$(TIMING_CORNERS),estimate-timing-$(level)-$(mode)-$(corner)))) \
     $(foreach level,rxb_top rxb_port,$(foreach corner,$(TIMING_CORNERS),estimate-clocks-$(level)-$(corner)))
 
 flat-timing-estimate: timing-estimate-inputs
@@ -116,7 +118,7 @@ define timing_estimate_clock_rules
 estimate-clocks-$(1)-$(2):
 	$$(call timing_session,clock_report,$(1),func,$(2),$(TIMING_ESTIMATE_OUT)/$(1)/func/$(2),$$(TIMING_ESTIMATE_SETTINGS_$(1)))
 endef
-$(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_estimate_rules,$(level),$(mode),$(corner))))))
+$(foreach level,rxb_top rxb_port,$(foreach mode,$(TIMING_MODES_$(level)),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_estimate_rules,$(level),$(mode),$(corner))))))
 $(foreach level,rxb_top rxb_port,$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_estimate_clock_rules,$(level),$(corner)))))
 
 # failing inputs

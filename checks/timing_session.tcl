@@ -93,7 +93,8 @@ proc write_lines {name lines} {
 
 # inputs
 if {$level ni {rxb_top rxb_port}} { stop "LEVEL must be rxb_top or rxb_port, not '$level'" }
-if {$mode ni {func shift}} { stop "MODE must be func or shift, not '$mode'" }
+if {$mode ni {func shift capture}} { stop "MODE must be func, shift or capture, not '$mode'" }
+if {$mode eq "capture" && $level ne "rxb_top"} { stop "capture mode is timed at rxb_top only" }
 array set corner_libraries {SS slow TT typical FF fast}
 if {![info exists corner_libraries($corner)]} { stop "CORNER must be SS, TT or FF, not '$corner'" }
 if {$parasitics ni {extracted estimated}} { stop "PARASITICS must be extracted or estimated, not '$parasitics'" }
@@ -118,7 +119,8 @@ foreach {name design} {PORT_SPEF rxb_port TOP_SPEF rxb_top} {
     }
 }
 
-set sdc_files [setting SDC constraints/$level.$mode.sdc]
+# each mode's constraints, with the scan flop inputs that it deselects
+set sdc_files [setting SDC [list constraints/$level.$mode.sdc constraints/$level.$mode.deselected.sdc]]
 foreach file [concat $sdc_files [setting SDC_EXTRA]] {
     if {![file readable $file]} { stop "constraint file $file cannot be read" }
 }

@@ -8,11 +8,11 @@ gds = "build/rxb_port/rxb_port.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rxb_port.func.sdc"]
+sdc = ["constraints/rxb_port.func.sdc", "constraints/rxb_port.func.deselected.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rxb_port.shift.sdc"]
+sdc = ["constraints/rxb_port.shift.sdc", "constraints/rxb_port.shift.deselected.sdc"]
 
 # scan
 [[inserted]]

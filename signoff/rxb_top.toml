@@ -21,12 +21,12 @@ gds = "build/rxb_top/rxb_top.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rxb_top.func.sdc"]
+sdc = ["constraints/rxb_top.func.sdc", "constraints/rxb_top.func.deselected.sdc"]
 vars = { PORT_VIEWS = "$port_views" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rxb_top.shift.sdc"]
+sdc = ["constraints/rxb_top.shift.sdc", "constraints/rxb_top.shift.deselected.sdc"]
 vars = { PORT_VIEWS = "$port_views" }
 
 # macros
