@@ -252,3 +252,22 @@ proc stitch_chain_after {inst_name pin async_ports} {
     if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
     puts "scan: [llength $flops] flops stitched behind $inst_name/$pin"
 }
+
+# the nets of the scan enable's buffer tree, from the port down
+proc scan_enable_nets {} {
+    set pending [list [port_net scan_en]]
+    set nets {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    return $nets
+}

@@ -4,6 +4,14 @@ open_stage 3_scan
 read_flow_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# scan_en is a constant in both timed modes, and the constraints rest on its
+# reaching every SE pin through buffers alone. The placer's own repair would
+# split it with inverter pairs, so it is left whole until the electrical
+# repair below builds its tree of buffers, and the tree is then frozen, so
+# that no later repair inverts it or pads it for hold.
+set scan_enable [port_net scan_en]
+$scan_enable setDoNotTouch 1
+
 # a first placement gives the flops the places by which the chains are
 # stitched, and the second takes the chain wires into account
 global_placement -timing_driven -routability_driven -density $place_density
@@ -12,8 +20,10 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 
 # port buffers and electrical repair, which also builds the scan enable's tree
 estimate_parasitics -placement
+$scan_enable setDoNotTouch 0
 buffer_ports -buffer_cell $port_buffer
 repair_design
+foreach net [scan_enable_nets] { $net setDoNotTouch 1 }
 
 # setup repair under ideal clocks, with the uncertainty of the constraints
 repair_timing -setup -setup_margin $setup_margin

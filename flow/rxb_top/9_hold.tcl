@@ -12,6 +12,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 # hold at the fast corner alone
 estimate_parasitics -placement
 hold_outputs_at_partitions clk_x
+hold_inputs_at_partitions
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose

@@ -147,10 +147,19 @@ set setup_margin 0
 # hold margins
 # Extraction moves the partitions' ingress ends by no more than -1.7 ps at
 # 99 in 100 of them at FF (make hold-drift on the layout of fb07352), so the
-# repair on placement estimates aims 8 ps and the routed rounds 6 ps. In
-# shift mode flat timing reads the ingress registers 9.1 ps under the
-# views' figure (+7.5 against +16.6 ps on the same layout), and its sign-off
-# parasitics another 2.6 ps lower, so the shift round aims 16 ps.
+# repair on placement estimates aims 8 ps and the routed rounds 6 ps. The
+# sign-off's own extraction reads hold 0.6 ps under the routed rounds at the
+# median end and 3.2 ps under at 1 in 100 (release 1.1, FF). It keeps each
+# long trunk wire as one resistor with its coupling at the load end, so
+# between the trunk's branches it reads up to 16 ps more skew: the worst end,
+# u_xbar.first_beat[24] to second_beat[24], is +17.1 ps here and +1.4 ps
+# there. Every end that drifts so far sits at 16 ps or more in the routed
+# rounds, and an 18 ps margin would pad about 8,300 ends for it, so the
+# routed margin stays 6 ps and that end is watched at sign-off.
+# The shift round pads the chains, the partitions' scan_in pins and the
+# ingress valid pins, which also reach clock gate enables. In shift mode
+# flat timing read the ingress registers 9.1 ps under the views' figure,
+# and its sign-off parasitics another 2.6 ps lower, so it aims 16 ps.
 set hold_margin 8
 set hold_margin_routed 6
 set hold_margin_shift 16
@@ -171,6 +180,20 @@ proc hold_outputs_at_partitions {clock} {
     set nearest [lindex [lsort -real -index 1 [lmap {pin time} $arrivals { list $pin [expr {abs($time - $mean)}] }]] 0 0]
     set outputs [get_ports {cl_data[*] cl_side[*] scan_out[0]}]
     set_output_delay -clock $clock -reference_pin $nearest -min [expr {-[inner_latency clk_x] - $flat_latency_gap}] -add_delay $outputs
+}
+
+# In functional mode flat timing reads the slice ingress 19.6 to 28.7 ps
+# under the views at FF (median 24.8 ps on fill_data and 21.8 ps on
+# hit_data, with no shift round padding them). It takes each budget from a
+# register inside the partition, whose clock it derates early along the whole
+# trunk with no pessimism removed, where the views start it at the
+# partition's clock pin. The functional hold rounds add that much hold
+# uncertainty at the partitions' clk_s and clk_f pins, against which the
+# ingress pins are checked.
+set flat_ingress_gap 24
+proc hold_inputs_at_partitions {} {
+    global flat_ingress_gap
+    set_clock_uncertainty -hold [expr {8 + $flat_ingress_gap}] [get_pins {u_port*/clk_s u_port*/clk_f}]
 }
 
 # routing

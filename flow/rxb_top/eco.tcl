@@ -8,6 +8,7 @@ source $rc_script
 foreach file [top_macro_libs $eco_corner] { read_liberty $file }
 set ::clock_tree_built 1
 read_constraints $eco_sdc
+if {[info exists eco_extra_sdc]} { read_constraints $eco_extra_sdc }
 if {$eco_sdc eq $func_sdc} { unset_case_analysis [get_ports $free_test_ports] }
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
@@ -15,6 +16,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 
 read_extracted ${eco_to}_before
 hold_outputs_at_partitions [expr {$eco_sdc eq $func_sdc ? "clk_x" : "scan_clk"}]
+if {$eco_sdc eq $func_sdc} { hold_inputs_at_partitions }
 report_stage_timing $build_dir/${eco_to}_before.timing.rpt
 report_to $build_dir/${eco_to}_hold_misses.rpt {
     report_checks -path_delay min -slack_max $eco_hold_margin -group_path_count 100000 -endpoint_path_count 1 -format end
