@@ -135,7 +135,7 @@ TIMING_CASE_PORT_SETTINGS ?= $(TIMING_ESTIMATE_SETTINGS_rxb_port)
 timing_expect_miss = if ( $(1) ); then echo "the check passed a bad input: $(2)"; exit 1; fi; \
     grep -E '^$(3) .*FAIL' $(2) || { echo "the check failed, but not on $(3): $(2)"; exit 1; }
 
-TIMING_CASES := crossing-false-path late-clk-s wrong-spef missing-netlist tight-setup gate-set-apart
+TIMING_CASES := crossing-false-path late-clk-s wrong-spef missing-netlist tight-setup gate-set-apart capture-inputs-at-edge
 timing-cases: timing-estimate-inputs
 	$(call timing_runs,$(foreach case,$(TIMING_CASES),timing-case-$(case)))
 
@@ -164,6 +164,12 @@ timing-case-wrong-spef:
 timing-case-gate-set-apart:
 	$(call timing_expect_miss,$(call timing_session,clock_report,rxb_top,func,SS,$(TIMING_CASES_OUT)/gate_set_apart,$(call timing_signoff_inputs,SS) SDC_EXTRA=tests/cases/gate_set_apart.sdc), \
 	    $(TIMING_CASES_OUT)/gate_set_apart/clock_report.txt,gate_set_alignment_ps)
+
+# the capture cycle with the slices' inputs changing at the edge, on the
+# sign-off's outputs
+timing-case-capture-inputs-at-edge:
+	$(call timing_expect_miss,$(call timing_session,flat_timing,rxb_top,capture,FF,$(TIMING_CASES_OUT)/capture_inputs_at_edge,$(call timing_signoff_inputs,FF) SDC_EXTRA=tests/cases/capture_inputs_at_edge.sdc), \
+	    $(TIMING_CASES_OUT)/capture_inputs_at_edge/flat_timing.txt,hold_wns_ps)
 
 timing-case-missing-netlist:
 	$(call timing_expect_miss,$(call timing_session,flat_timing,rxb_top,func,SS,$(TIMING_CASES_OUT)/missing_netlist,$(TIMING_ESTIMATE_SETTINGS_rxb_top) TOP_NETLIST=$(TIMING_CASES_OUT)/missing_netlist/rxb_top.v), \
