@@ -107,6 +107,13 @@ set min_routing_layer M2
 set max_routing_layer M7
 set port_buffer BUFx2_ASAP7_75t_R
 set slvt_limit 0.35
+# The placement repairs trade larger RVT cells for smaller SLVT ones on paths
+# that meet (799 of release 1.1's 1,177 SLVT cells came from the setup repair
+# of 8_setup, every one on a path with 176 ps or more after routing), so the
+# routed top returns each SLVT cell to RVT where setup at SS keeps this much.
+# The sign-off reads these paths up to 43 ps under the flow's extraction, and
+# the fill placed after the swap takes up to 5 ps more.
+set slvt_return_margin 100
 # the flow times shift paths in functional mode too, so that the chain gets
 # hold repair; test_mode stays held, since it selects the clock
 set free_test_ports {scan_en}
