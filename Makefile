@@ -76,9 +76,10 @@ ci-early: ci-layout
 # checks on what they leave. Every step runs, and the target fails at the end if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the sign-off holds
 # the figures to
-# the top's sign-off runs alone, with as many jobs as leave a tenth of the
-# machine's 48 GB free at its peak (runs/release-1.2.rst)
-SIGNOFF_TOP_JOBS ?= 6
+# the top's sign-off runs alone, at 4 jobs: at 6 its peak used 46,139 of
+# the machine's 48,330 MiB (two mutant proofs of 12 GiB each beside the
+# sign-off's own 15 GiB), and a tenth should stay free (runs/release-1.2.rst)
+SIGNOFF_TOP_JOBS ?= 4
 PROJECT_CHECKS := flat-timing check-layout sim-checks check-exceptions check-deselected mutant-proofs
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
