@@ -191,9 +191,18 @@ foreach flop $scan_flops {
     }
 }
 
-# partition pins behind which only deselected flop inputs lie
-set partition_patterns [expr {$mode eq "func" ? {scan_in*} :
+# partition pins behind which only deselected flop inputs lie; a pattern
+# without '*' is a whole pin name. In functional mode the top keeps
+# scan_in[1] and scan_in[2] timed (rxb_top.func.deselected.sdc), though they
+# too reach only SI pins.
+set partition_patterns [expr {$mode eq "func" ? {scan_in[0]} :
     {hit_data* hit_mask* hit_header* fill_header* fill_data* xb_valid xb_grant xb_entry* crd_in* rst_x_req}}]
+set kept_on_purpose [expr {$mode eq "func" ? {scan_in[1] scan_in[2]} : {}}]
+
+proc listed {pattern name} {
+    if {[string first * $pattern] < 0} { return [expr {$pattern eq $name}] }
+    string match $pattern $name
+}
 
 set partition_pins {}
 foreach partition $partitions {
@@ -273,6 +282,7 @@ if {$mode eq "shift"} {
 if {$level eq "rxb_port"} {
     set wrong {}
     set listed 0
+    set kept 0
     foreach port [get_ports -quiet * -filter "direction == input"] {
         set name [get_full_name $port]
         if {$name in {clk_x clk_s clk_f}} continue
@@ -283,13 +293,20 @@ if {$level eq "rxb_port"} {
         if {![llength $ends]} continue
         set only_deselected [expr {[llength [lmap pin $ends { expr {[dict exists $kept_pins $pin] ? $pin : [continue]} }]] == 0}]
         set is_listed 0
-        foreach pattern $partition_patterns { if {[string match $pattern $name]} { set is_listed 1 } }
+        foreach pattern $partition_patterns { if {[listed $pattern $name]} { set is_listed 1 } }
         incr listed $is_listed
+        if {$name in $kept_on_purpose} {
+            # kept timed at the top, and still reaching only deselected inputs
+            incr kept
+            if {!$only_deselected} { lappend wrong $name }
+            continue
+        }
         if {$is_listed != $only_deselected} { lappend wrong $name }
     }
     set text "$listed inputs $partition_patterns reach only deselected flop inputs"
+    if {[llength $kept_on_purpose]} { append text ", as do $kept of $kept_on_purpose, which the top keeps timed" }
     append text [expr {[llength $wrong] ? ", wrongly listed or left out: [some $wrong]" : ", and no other input does"}]
-    verdict "top's partition pins" [expr {$listed && ![llength $wrong]}] $text
+    verdict "top's partition pins" [expr {$listed && $kept == [llength $kept_on_purpose] && ![llength $wrong]}] $text
 }
 
 write_lines [file join $out_dir summary.txt] [list [format "%-9s %-6s %-6s %8d %8d %9d %9d  %s" $level $mode $corner \

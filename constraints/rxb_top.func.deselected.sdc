@@ -14,9 +14,15 @@ if {[llength $scan_flops]} {
 }
 
 # A hardened partition's scan_in pins reach only the SI pins of its chains'
-# first flops, so they carry nothing here either.
+# first flops, so they carry nothing here either. Only scan_in[0], the clk_x
+# chain, is cut. scan_in[1] and scan_in[2] link the partitions' clk_s and
+# clk_f chains, and those links are the only paths inside clk_s and clk_f
+# that the sign-off sees at this level, since the top has no register of
+# either clock and reads the partitions as views; the sign-off's exception
+# audit takes a clock with every such path cut for an idle one. They stay
+# timed, which asks more than the design needs and no less.
 set partitions [get_cells -quiet -filter "ref_name == rxb_port && is_hierarchical == 0"]
 if {[llength $partitions]} {
-    # scan_in of every partition
-    set_false_path -to [get_pins -of_objects $partitions -filter "name =~ scan_in*"]
+    # scan_in[0] of every partition
+    set_false_path -to [get_pins -of_objects $partitions -filter {name == scan_in[0]}]
 }
