@@ -45,7 +45,8 @@ check-deselected:
 	cat $(DESELECTED_OUT)/summary.txt; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# a functional output port and a memory input cut with the deselected pins
+# a functional output port and a memory input cut with the deselected pins,
+# and a partition whose scan_in[1], which the top keeps timed, reaches a D pin
 DESELECTED_CASES := $(DESELECTED_OUT)/cases
 
 # $(call deselected_expect_failure,CASE,TARGET AND VARIABLES,PATTERN)
@@ -60,4 +61,7 @@ check-deselected-cases:
 	    DESELECTED_EXTRA=tests/cases/deselected_extra.sdc,^FAIL +removed checks .*[0-9]+ not on a deselected .*hit_ready (setup|hold))
 	$(call deselected_expect_failure,sram_pin,deselected-rxb_top-func-SS DESELECTED_OUT=$(DESELECTED_CASES) \
 	    DESELECTED_EXTRA=tests/cases/deselected_extra.sdc,^FAIL +removed checks .*u_ram/we_in (setup|hold))
-	echo "the deselection check failed on both extra cuts, as it must"
+	sed -E -f tests/cases/partition_inputs.sed $(DESELECTED_PORT_NETLIST) > $(DESELECTED_CASES)/rxb_port_inputs.v
+	$(call deselected_expect_failure,kept_scan_in,deselected-rxb_port-func-SS DESELECTED_OUT=$(DESELECTED_CASES) \
+	    DESELECTED_PORT_NETLIST=$(DESELECTED_CASES)/rxb_port_inputs.v,^FAIL .*partition pins .*left out: .*scan_in\[1\])
+	echo "the deselection check failed on both extra cuts and on scan_in[1] at a D pin, as it must"

@@ -297,8 +297,7 @@ if {$level eq "rxb_port"} {
         incr listed $is_listed
         if {$name in $kept_on_purpose} {
             # kept timed at the top, and still reaching only deselected inputs
-            incr kept
-            if {!$only_deselected} { lappend wrong $name }
+            if {$only_deselected} { incr kept } else { lappend wrong $name }
             continue
         }
         if {$is_listed != $only_deselected} { lappend wrong $name }
