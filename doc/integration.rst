@@ -511,10 +511,62 @@ chain lengths are in the rows of scan chains.
      - chains of the clk_x, clk_s and clk_f registers
 
 A load of the longest chain takes as many scan_clk cycles as it has flops.
-Only shift is timed. A capture cycle would need a mode of its own, which the
-design does not define. Every register that is scanned has a synchronous
-reset, because the kit's scan flops have none, so a reset asserted in test
-acts only on a clock edge.
+Every register that is scanned has a synchronous reset, because the kit's
+scan flops have none, so a reset asserted in test acts only on a clock edge.
+
+A scan test repeats three steps with ``test_mode`` at 1 throughout. The
+tester must keep to the following at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - step
+     - ``scan_en``
+     - tester
+   * - shift
+     - 1
+     - Pulses scan_clk once per flop of the longest chain. ``scan_in``
+       changes 0 to 3.9 ns after the clock's mean arrival at the
+       registers, and ``scan_out`` is strobed within the last 3.9 ns before
+       the next arrival, as for every port in shift mode.
+   * - switch
+     - 1 to 0, 0 to 1
+     - ``scan_en`` changes at least 5 ns away from every rising edge of
+       scan_clk. It is a constant in each timed mode, so the time that its
+       buffer tree takes is not timed.
+   * - capture
+     - 0
+     - Forces the functional inputs 5 ns before the capture edge at the
+       scan_clk pin and holds them until 5 ns after it, strobes the outputs
+       1 ns before that edge, and pulses scan_clk once. The resets stay
+       inactive.
+
+Sign-off times shift, in which every scan flop takes SI, and functional
+mode, in which it takes D. Each mode's constraints take out the check on
+the flop input that the mode deselects, since the kit's scan flop also
+carries one without a condition that the timer would otherwise keep
+(``LEVEL.MODE.deselected.sdc``, read after each mode's own file). At the
+top, functional mode keeps the partitions' ``scan_in[1]`` and
+``scan_in[2]`` pins timed: the links of the clk_s and clk_f chains between
+partitions are the only paths inside those clocks that the top's timing
+sees through the partitions' views.
+
+The capture cycle takes D on scan_clk. It is covered as follows:
+
+- Register to register, by functional hold. In capture, scan_clk reaches
+  every register through the same clock mux, the same matched gates (open
+  by their test enables) and the same trees as clk_x does in functional
+  mode. The launching and capturing clock paths part behind the mux in both
+  modes, and the data paths are the same, so the hold check of each path
+  compares the same delays. Every crossing between clk_x, clk_s and clk_f
+  is checked on one edge in functional mode, as every path is in capture.
+- What does not carry over: the mux's two inputs, whose delays are common
+  to both ends of every path and drop out, and the ports, which capture
+  times to the tester's protocol above.
+- Flat timing times the capture cycle as a mode of its own (``capture``),
+  at SS and FF across both levels, from ``constraints/rxb_top.capture.sdc``
+  with the tester's protocol at the ports.
 
 SRAM views
 ----------

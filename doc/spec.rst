@@ -403,10 +403,60 @@ none. The make targets named there read the routed netlists, and
        each pin reaches only the first stage of its top synchronizer and the
        same pin of all eight partitions, behind which the partition's run
        looks.
+   * - ``rxb_port``
+     - func
+     - ``set_false_path -to`` the SI pin of every scan flop
+       (``rxb_port.func.deselected.sdc``)
+     - ``scan_en`` is 0, so every scan flop takes D. The kit's scan flop
+       gives SI a setup and a hold check without a condition beside those
+       under SE, and the timer keeps them under any case analysis, so the
+       chains would be timed, and padded, as functional paths.
+     - ``check-scan-select-port`` proves on the routed netlist that every scan
+       flop's SE is driven from ``scan_en`` through buffers only, so SI
+       cannot reach Q in this mode. ``check-deselected`` lists every check
+       that the cut removes, at SS and FF, and finds only these SI pins.
+       Shift mode times the chains.
+   * - ``rxb_port``
+     - shift
+     - ``set_false_path -to`` the D pin of every scan flop but the first
+       stages of the reset synchronizers (``rxb_port.shift.deselected.sdc``)
+     - ``scan_en`` is 1, so every scan flop takes SI, and the check on D
+       without a condition would time the functional paths on scan_clk. The
+       first stages keep the reset pins' length bound.
+     - As above, with the D pins. The capture cycle, which takes D on
+       scan_clk, is covered as the integration notes say (section Scan).
+   * - ``rxb_top``
+     - func
+     - ``set_false_path -to`` the SI pin of every scan flop of the top and
+       the partitions' ``scan_in[0]`` pins (``rxb_top.func.deselected.sdc``)
+     - As for the partition. Behind each partition's ``scan_in`` pins lie
+       only the SI pins of its chains' first flops. ``scan_in[1]`` and
+       ``scan_in[2]`` stay timed: they link the partitions' clk_s and clk_f
+       chains, the only paths inside those clocks that the top's sign-off
+       sees, and its exception audit takes a clock with all of them cut for
+       an idle clock.
+     - ``check-scan-select-top`` on the routed top, for the top's flops and
+       the partitions' ``scan_en`` pins, and ``check-scan-select-port`` on
+       the partition for what its ``scan_in`` pins reach. ``check-deselected``, as for the partition.
+   * - ``rxb_top``
+     - shift
+     - ``set_false_path -to`` the D pin of every scan flop of the top but
+       the reset synchronizers' first stages, and the partitions'
+       data-only input pins (``hit_data``, ``hit_mask``, ``hit_header``,
+       ``fill_header``, ``fill_data``, ``xb_valid``, ``xb_grant``,
+       ``xb_entry``, ``crd_in``, ``rst_x_req``) (``rxb_top.shift.deselected.sdc``)
+     - As for the partition. The partition pins listed reach only D pins of
+       its scan flops. ``hit_valid`` and ``fill_valid`` also reach the
+       enables of clock gates and stay timed.
+     - As above, with the D pins and the data-only pins.
 
-The sign-off's exception check passed on both levels in ``release-1.0``:
-8 exceptions on the partition and 13 on the top, each with its reason and
-each matching a path.
+The sign-off's exception check passed on both levels in ``scan-record``
+and ``scan-record-2``: 10 exceptions on the partition and 17 on the top,
+each with its reason and each matching a path (8 and 13 in ``release-1.0``
+and ``release-1.1``, before the deselection files). It leaves the false
+paths inside one clock of the deselection files to the project's proofs
+(``check-scan-select-port``, ``check-scan-select-top``,
+``check-deselected``).
 
 The layout flow lifts the case analysis on the free test pins (``scan_en``,
 and ``test_mode`` at the partition) for its own repair steps, so that the

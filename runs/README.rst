@@ -316,6 +316,62 @@ markers.
      - none
      - 0
      - 8,093
+   * - ``scan-trial-1``
+     - before 86d8b1e, without the ingress hold uncertainty
+     - ``rxb_top``
+     - GDS; hold cells 1,662; flat hold failed at FF in functional mode
+       (-3.9 ps on 2,773 ``fill_data`` ends)
+     -
+     -
+     - -3.9 (flat, FF)
+     - none
+     - 0
+     -
+   * - ``scan-trial-2``
+     - 86d8b1e
+     - both
+     - GDS; hold cells 2,082 and 8,218 (flow's counts); flat timing on the
+       flow's extraction PASS in func, shift and capture
+     - 0 (+43.6 flat)
+     - 0
+     - +6.6 (flat, shift FF)
+     - none
+     - 0
+     -
+   * - ``scan-record``
+     - 3eac1aa, empty build tree, no swap
+     - ``rxb_port``
+     - sign-off PASS, 27 passed, with ``--record``
+     - 0 (+56.0)
+     - 0
+     - +7.8 (FF)
+     - none
+     - 0
+     - 5,517
+   * - ``scan-record``
+     - 3eac1aa, empty build tree, no swap
+     - ``rxb_top``
+     - sign-off FAIL, 27 passed, with ``--record``: exceptions failed its
+       blanket item on clk_s and clk_f, sdc open (tool: row); peak memory
+       46,139 of 48,330 MiB at 6 jobs
+     - 0 (+80.2)
+     - 0
+     - +3.9 (FF)
+     - none
+     - 0
+     - 7,743
+   * - ``scan-record-2``
+     - 19e0d30, the layout of ``scan-record``
+     - ``rxb_top``
+     - sign-off OPEN, 28 passed, sdc open (tool: row), with ``--record``;
+       flat timing on the flow's extraction PASS in every mode; peak memory
+       44,718 MiB at 6 jobs
+     - 0 (+80.2; +43.6 flat)
+     - 0
+     - +3.9 (FF; +6.6 flat)
+     - none
+     - 0
+     - 7,743
 
 Releases
 --------
@@ -377,6 +433,10 @@ Records
   from the measured drift, the corners, the cluster outputs' reference, and
   the hold cells by class and cell before and after (``hold-base`` to
   ``hold-record``).
+- ``scan-modes.rst``: each scan flop input timed only in the mode that
+  selects it, the scan select proofs, the capture cycle, the ingress hold
+  gap in flat timing, the margins, the SLVT cells and the hold cells by
+  round and kind (``scan-trial-1`` to ``scan-record-2``).
 - ``release-1.1.rst``: release 1.1, ``make signoff`` without ``--record``
   and ``make handoff`` on a clean checkout of 70fb3ed, with both levels'
   verdicts, the changed figures beside release 1.0's, time and memory, and

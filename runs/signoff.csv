@@ -4,34 +4,34 @@ rxb_port,bench_cycles,829
 rxb_port,bench_hit_latency_cycles,12
 rxb_port,bench_random_throughput_gbps,58.57
 rxb_port,bench_throughput_gbps,108.84
-rxb_port,cell_area_um2,5514.64
+rxb_port,cell_area_um2,5517.39
 rxb_port,core_area_um2,9331.93
 rxb_port,die_area_um2,9780.41
-rxb_port,excepted_endpoints,12
-rxb_port,exceptions,8
-rxb_port,hold_slack_ns,0.004015
+rxb_port,excepted_endpoints,13759
+rxb_port,exceptions,10
+rxb_port,hold_slack_ns,0.007761
 rxb_port,max_delays_ns,0.6
 rxb_port,period_ns,1.176
-rxb_port,power_mw,8.55158
-rxb_port,setup_slack_ns,0.027578
+rxb_port,power_mw,8.45762
+rxb_port,setup_slack_ns,0.055982
 rxb_port,synth_cells,27381
-rxb_port,timed_endpoints,30112
-rxb_port,wire_length_um,216386
+rxb_port,timed_endpoints,16365
+rxb_port,wire_length_um,211913
 rxb_top,bench_credit_latency_cycles,4
 rxb_top,bench_cycles,829
 rxb_top,bench_hit_latency_cycles,12
 rxb_top,bench_random_throughput_gbps,58.57
 rxb_top,bench_throughput_gbps,108.84
-rxb_top,cell_area_um2,8092.89
+rxb_top,cell_area_um2,7742.8
 rxb_top,core_area_um2,239225
 rxb_top,die_area_um2,240218
-rxb_top,excepted_endpoints,79
-rxb_top,exceptions,13
-rxb_top,hold_slack_ns,0.001369
+rxb_top,excepted_endpoints,17788
+rxb_top,exceptions,17
+rxb_top,hold_slack_ns,0.003876
 rxb_top,max_delays_ns,1.176
 rxb_top,period_ns,1.176
-rxb_top,power_mw,261.186
-rxb_top,setup_slack_ns,0.038065
+rxb_top,power_mw,260.442
+rxb_top,setup_slack_ns,0.080157
 rxb_top,synth_cells,17603
-rxb_top,timed_endpoints,49247
-rxb_top,wire_length_um,1.1518e+06
+rxb_top,timed_endpoints,31534
+rxb_top,wire_length_um,1.15935e+06
