@@ -12,6 +12,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set scan_enable [port_net scan_en]
 $scan_enable setDoNotTouch 1
 
+# Left free and unbuffered, scan_en reaches 6,875 SE pins through one net,
+# and the timing-driven placement then reads a worst slack of about -9 ns on
+# it and weights the nets by that. PLACE_SCAN_EN_HELD=1 holds scan_en at 0
+# while the placer runs, as functional mode does; it is off by default, so
+# that the layout stays that of release 1.2 (trial port-scan-en-held).
+set scan_en_held [expr {[info exists ::env(PLACE_SCAN_EN_HELD)] && $::env(PLACE_SCAN_EN_HELD) eq "1"}]
+if {$scan_en_held} { set_case_analysis 0 [get_ports scan_en] }
+
 # a first placement gives the flops the places by which the chains are
 # stitched, and the second takes the chain wires into account
 global_placement -timing_driven -routability_driven -density $place_density
@@ -19,6 +27,7 @@ stitch_scan_chains $scan_clocks $raw_reset_ports
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # port buffers and electrical repair, which also builds the scan enable's tree
+if {$scan_en_held} { unset_case_analysis [get_ports scan_en] }
 estimate_parasitics -placement
 $scan_enable setDoNotTouch 0
 buffer_ports -buffer_cell $port_buffer
