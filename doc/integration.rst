@@ -10,16 +10,18 @@ inside it. The ports and their protocol are given in the interface document
 specification (Pintail-RXB specification). These notes give what the chip
 needs to place, clock, reset, supply, time and test the block.
 
-The views described here are those of release 1.1 (commit 70fb3ed), which
+The views described here are those of release 1.2 (commit 7fbf12a), which
 ``make handoff`` built after ``make signoff`` on a clean checkout of that
-commit (run ``release-1.1``). Measured figures are
+commit (run ``release-1.2``). Measured figures are
 collected in the table of measured figures at the end, each with its run and
 commit, and the text refers to them by name.
 
-Release 1.1 changes only how hold is padded, with 13,541 hold cells at the
-top and 1,731 in each partition against release 1.0's 34,094 and 3,678
-(``runs/hold-repair.rst``). The ports, pins, outline and constraints are
-those of release 1.0.
+Release 1.2 times each scan flop input only in the mode that selects it,
+times the capture cycle of a scan test (section Scan), and pads hold on what
+is then timed, with 8,226 hold cells at the top and 2,082 in each partition
+against release 1.1's 13,541 and 1,731 (``runs/scan-modes.rst``). The
+ports, pins and outline are those of release 1.1; the constraints of each
+level and mode gain a deselection file, and the top a capture mode.
 
 Hand-off views
 --------------
@@ -53,8 +55,11 @@ runs of the run table that they belong to.
      - the sign-off's parasitics of both levels for the slow, typical and
        fast corners
    * - ``sdc/``
-     - the constraints of both levels for each mode, and the partition's
-       latency files that the top's constraints read
+     - the constraints of both levels for each mode, each with its
+       deselection file (``LEVEL.MODE.deselected.sdc``, to be read after
+       the mode's own file; section Scan), the top's capture mode with its
+       own, and the partition's latency files that the top's constraints
+       read
    * - ``MANIFEST``, ``SHA256SUMS``
      - commit, each level's sign-off verdict, and each file's size, date,
        checksum, source and the step that wrote it
@@ -593,7 +598,7 @@ Measured figures
 ----------------
 
 SS is 0.63 V and 100 C with 5% derates and 3% setup uncertainty. Every figure
-comes from the run ``release-1.1`` of commit 70fb3ed (``runs/release-1.1.rst``)
+comes from the run ``release-1.2`` of commit 7fbf12a (``runs/release-1.2.rst``)
 unless another run is named. Flat timing reads the sign-off's netlists and
 parasitics.
 
@@ -605,44 +610,49 @@ parasitics.
      - value
      - source
    * - partition sign-off
-     - PASS, 27 checks passed; worst setup +27.6 ps (func, SS), worst hold
-       +4.0 ps (func, FF)
+     - PASS, 28 checks passed; worst setup +56.0 ps (func, SS), worst hold
+       +7.8 ps (func, FF)
      - sign-off
    * - top sign-off
-     - OPEN, 28 checks passed; sdc reads the partitions' budgets from their
-       clock pins (a fault of the command); worst setup +38.1 ps (func, SS),
-       worst hold +1.4 ps (func and shift, FF)
+     - OPEN, 29 checks passed; sdc reads the partitions' budgets from their
+       clock pins (a fault of the command); worst setup +80.2 ps (func, SS),
+       worst hold +3.9 ps (func, FF)
      - sign-off
-   * - flat setup and hold, both modes, SS and FF
-     - worst setup +25.6 ps (func, SS), worst hold +1.4 ps (func and shift, FF)
+   * - flat setup and hold, functional, shift and capture mode, SS and FF
+     - worst setup +54.1 ps (func, SS), worst hold +3.8 ps (func and
+       capture, FF), +5.0 ps in shift (FF)
      - ``flat-timing``
    * - flat insertion delay, SS
-     - clk_x 576.2 ps, clk_s 551.0 ps, clk_f 570.5 ps
+     - clk_x 594.1 ps (limit 595), clk_s 589.4 ps, clk_f 594.1 ps (limit 714)
      - ``flat-timing``
    * - flat skew within each domain, SS
-     - clk_x 56.1 ps, clk_s 26.8 ps, clk_f 28.1 ps
+     - clk_x 63.7 ps, clk_s 30.3 ps, clk_f 26.3 ps
      - ``flat-timing``
    * - a partition's three clock pins
-     - within 8.7 ps at SS and 5.0 ps at FF (limit 10 ps)
+     - within 9.0 ps at SS and 5.0 ps at FF (limit 10 ps)
      - ``flat-timing``
    * - crossing registers
-     - 10,920, worst skew to clk_x 25.8 ps, no untimed crossing
+     - 10,920, worst skew to clk_x -12.9 ps, no untimed crossing
      - ``flat-timing``
    * - SRAM clock minus its writers, SS
-     - -124.1 to -57.7 ps (about -60 planned)
+     - -144.5 to -79.6 ps (about -60 planned)
      - ``flat-timing``
    * - partition inner latency (mean register clock arrival from its pin)
-     - slow 219.0 / 198.3 / 219.1 ps (clk_x / clk_s / clk_f)
+     - slow 239.9 / 235.9 / 250.8 ps (clk_x / clk_s / clk_f)
      - partition views
    * - clk_x pin to the partitions' clock pins, SS
      - 298 to 316 ps
      - ``top-trunk-3`` (285aebf, the same trunk)
+   * - checks that each mode's deselection file removes
+     - partition 6,875 SI (func) and 6,872 D (shift); top 5,472 (func) and
+       12,237 (shift), at SS and FF alike
+     - ``check-deselected``
    * - power, TT, workload
-     - partition 8.55 mW; top 261.2 mW, of which 220.7 mW in the SRAMs
+     - partition 8.46 mW; top 260.4 mW, of which 219.9 mW in the SRAMs
      - sign-off
    * - IR drop
-     - partition 0.285%; top 0.725% on VDD and 0.664% on VSS; summed 1.007%
-       and 0.949% (limits 1%, 2%, 3%)
+     - partition 0.300%; top 0.575% on VDD and 0.571% on VSS; summed 0.872%
+       and 0.870% (limits 1%, 2%, 3%)
      - sign-off, ``check-ir``
    * - scan chains, top
      - 49,512, 2,480 and 8,472 flops, intact
@@ -673,11 +683,17 @@ figures in the run records.
        command (``rxb_top:sdc:*_delay/*``). Flat timing stands in and
        passes.
    * - hold cells at the top
-     - 13,541 (34,094 in release 1.0), nine in ten from the shift round on
-       the partitions' ingress pins; hold is met by +1.4 ps at the top's
-       worst end
+     - 8,226 (13,541 in release 1.1), 6,571 of them on the partitions'
+       ingress pins for the 24 ps by which flat timing reads those pins
+       under the partitions' views; 39% fewer, against 70% aimed at. Hold is
+       met by +3.9 ps at the top's worst end
+   * - partition placement
+     - an unbuffered ``scan_en`` misled the timing-driven placement, which
+       raised the partition's hold cells to 2,082, its SLVT share to 2.24%
+       and its trees' latency, so that clk_x's insertion delay is 594.1 ps
+       against 595 (``runs/release-1.2.rst``, section Partition placement)
    * - SRAM clocks
-     - up to 124 ps ahead of their writers, against about 60 ps planned
+     - up to 145 ps ahead of their writers, against about 60 ps planned
    * - header bank abstract
      - laid out from a copy of the kit's abstract with its rails pulled back
    * - size

@@ -372,6 +372,40 @@ markers.
      - none
      - 0
      - 7,743
+   * - ``release-1.2``
+     - 7fbf12a, clean checkout, no swap
+     - ``rxb_port``
+     - sign-off PASS, 28 passed, record passed; own checks PASS; the layout
+       of ``scan-record`` (same MD5)
+     - 0 (+56.0)
+     - 0
+     - +7.8 (FF)
+     - none
+     - 0
+     - 5,517
+   * - ``release-1.2``
+     - 7fbf12a, clean checkout, no swap
+     - ``rxb_top``
+     - sign-off OPEN, 29 passed, sdc open (tool: row), record passed; flat
+       timing in func, shift and capture, clock report, own checks and
+       hand-off PASS; peak memory 41,468 MiB at 4 jobs
+     - 0 (+80.2; +54.1 flat)
+     - 0
+     - +3.9 (FF; +3.8 flat)
+     - none
+     - 0
+     - 7,743
+   * - ``port-scan-en-held``
+     - after 7fbf12a, ``PLACE_SCAN_EN_HELD=1``
+     - ``rxb_port``
+     - GDS and views, not signed off: 1,511 hold cells, SLVT 0.54%, inner
+       latency 228.9 / 203.9 / 249.2 ps; SE proof 6,875 of 6,875
+     - 0 (+30.6, flow)
+     - 0
+     - +5.6 (flow)
+     - none
+     - 0
+     -
 
 Releases
 --------
@@ -404,6 +438,13 @@ layout that it builds, and the sign-off's record check compares the two.
        passed, sdc open as a ``tool:`` row), record passed at both levels;
        own checks and hand-off PASS
      - ``release-1.1.rst``, ``hold-repair.rst``
+   * - 1.2
+     - 7fbf12a
+     - built without ``--record`` on a machine without swap: partition PASS
+       (28 passed), top OPEN (29 passed, sdc open as a ``tool:`` row), record
+       passed at both levels; own checks, flat timing in three modes and
+       hand-off PASS
+     - ``release-1.2.rst``, ``scan-modes.rst``
 
 Records
 -------
@@ -437,6 +478,12 @@ Records
   selects it, the scan select proofs, the capture cycle, the ingress hold
   gap in flat timing, the margins, the SLVT cells and the hold cells by
   round and kind (``scan-trial-1`` to ``scan-record-2``).
+- ``release-1.2.rst``: release 1.2, ``make signoff`` without ``--record``
+  and ``make handoff`` on a clean checkout of 7fbf12a without swap, with
+  both levels' verdicts, the changed figures beside release 1.1's, the hold
+  cells by class, mode and cell, the removed checks, the partition's
+  placement and the trial ``port-scan-en-held``, time and memory, and the
+  hand-off (``release-1.2``).
 - ``release-1.1.rst``: release 1.1, ``make signoff`` without ``--record``
   and ``make handoff`` on a clean checkout of 70fb3ed, with both levels'
   verdicts, the changed figures beside release 1.0's, time and memory, and

@@ -280,8 +280,9 @@ every shape but the implant, so no wire moves.
 The partition's SLVT cells are not returned. They rose from 0.62% in
 release 1.1 to 2.24% (738 of 32,965 cells) on ``scan-record``, by the same
 whole-design resizing (``RSZ-0051 ... 11483 VT`` at global placement,
-``16242 VT`` at routing); why this layout took more of them than release
-1.1's was not read. Flat, the share is 1.88% (0.85%), against a limit of
+``16242 VT`` at routing). This layout took more of them than release 1.1's
+because its placement was driven by a false slack on the unbuffered
+``scan_en`` net (``runs/release-1.2.rst``, section Partition placement). Flat, the share is 1.88% (0.85%), against a limit of
 35%.
 
 Hold cells
@@ -446,8 +447,10 @@ or a repair that reads flat timing; neither was tried.
 
 The partition's cells rose by 20% (1,731 to 2,082), from 358 to 600
 cells on logic and registers to D and from 541 to 617 to SI. The
-partition's flow changed only in how it builds the ``scan_en`` tree, so
-the placement moved; why it then needs more padding was not read.
+partition's flow changed only in how it builds the ``scan_en`` tree, and
+that is the cause: kept whole and unbuffered during global placement, the
+net misled the timing-driven placer (``runs/release-1.2.rst``, section
+Partition placement).
 
 Sign-off of the layout
 ----------------------
