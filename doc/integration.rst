@@ -687,11 +687,15 @@ figures in the run records.
        ingress pins for the 24 ps by which flat timing reads those pins
        under the partitions' views; 39% fewer, against 70% aimed at. Hold is
        met by +3.9 ps at the top's worst end
+   * - clock insertion delay
+     - clk_x 594.1 ps against 595; the tree moved later with the
+       partition's clk_f tree, and why that tree grew was not read
+       (``runs/release-1.2.rst``, section Partition placement)
    * - partition placement
      - an unbuffered ``scan_en`` misled the timing-driven placement, which
-       raised the partition's hold cells to 2,082, its SLVT share to 2.24%
-       and its trees' latency, so that clk_x's insertion delay is 594.1 ps
-       against 595 (``runs/release-1.2.rst``, section Partition placement)
+       raised the partition's hold cells to 2,082 and its SLVT share to
+       2.24%; a trial that holds ``scan_en`` during placement is recorded
+       there and is not in this release
    * - SRAM clocks
      - up to 145 ps ahead of their writers, against about 60 ps planned
    * - header bank abstract

@@ -395,14 +395,28 @@ markers.
      - none
      - 0
      - 7,743
+   * - ``rebuild-1.1``
+     - 70fb3ed, empty build tree
+     - both
+     - GDS of both levels rebuilt (13,541 hold cells at the top, as
+       released); flat timing on the flow's extraction: clk_x registers
+       483.9 to 553.8 ps at SS (this release's layout: 513.2 to 580.2)
+     - 0 (+16.3 flat)
+     - 0
+     - +6.7 (flat, FF)
+     - none
+     - 0
+     -
    * - ``port-scan-en-held``
      - after 7fbf12a, ``PLACE_SCAN_EN_HELD=1``
-     - ``rxb_port``
-     - GDS and views, not signed off: 1,511 hold cells, SLVT 0.54%, inner
-       latency 228.9 / 203.9 / 249.2 ps; SE proof 6,875 of 6,875
-     - 0 (+30.6, flow)
+     - both
+     - GDS, not signed off: partition 1,511 hold cells, SLVT 0.54%, inner
+       latency 228.9 / 203.9 / 249.2 ps, SE proof 6,875 of 6,875; top 7,693
+       hold cells; flat timing on the flow's extraction missed shift hold
+       at FF on 7 ``cl_data`` outputs, clk_x insertion 578.6 ps
+     - 0 (+30.6 flat)
      - 0
-     - +5.6 (flow)
+     - -1.0 (flat, shift FF)
      - none
      - 0
      -

@@ -143,12 +143,17 @@ Flat timing on the sign-off's netlists and parasitics (``flat-timing``):
      - 239.9 / 235.9 / 250.8 ps
      - 219.0 / 198.3 / 219.1 ps
 
-The insertion delay of clk_x sits 0.9 ps under its limit. It rose with the
-partition's own trees, whose mean latency at SS grew by 21 to 38 ps: the
-partition's clock trees were built on a different placement (below,
-section Partition placement), with 488, 61 and 226 buffers for clk_x,
-clk_s and clk_f against 540, 30 and 205 and a deeper clk_s tree (6 levels
-against 4).
+The insertion delay of clk_x sits 0.9 ps under its limit. Its latest
+register is a clk_f register of ``u_port4`` (``u_fill_in.buffer_data[0][312]``).
+On the flow's extraction (``make flat-timing-routed`` on this build and on
+release 1.1's layout rebuilt from 70fb3ed, run ``rebuild-1.1``) the earliest
+and latest clk_x registers read 513.2 and 580.2 ps against 483.9 and 553.8:
+the whole tree moved later by 27 to 29 ps, the top's own registers too,
+and the sign-off's extraction adds 14 ps more here. The partition's clk_f
+tree grew in the same step, its mean latency at SS from 219.1 to 250.8 ps
+(226 buffers and 5 levels against 205 and 4), and the top balances its own
+registers to the latency that the partition's views give. Why the clk_f
+tree grew was not read; the trial below did not bring it back.
 
 Hold cells
 ----------
@@ -264,8 +269,11 @@ The placer then read +121.7 ps, and the routed partition had 1,511 hold
 cells, 0.54% SLVT, 32,473 standard cells and an inner latency of 228.9 /
 203.9 / 249.2 ps, with the flow's setup +30.6 ps and hold +5.6 ps;
 ``check-scan-select-port`` proved 6,875 of 6,875 SE pins through buffers
-alone on it. It was not signed off, and the top was not built on its
-views; it is not part of this release.
+alone on it. The top built on its views had 7,693 hold cells (8,226), and
+flat timing on the flow's extraction read clk_x's insertion delay at 578.6
+ps (580.2) but missed hold in shift mode at FF by 1.0 ps on 7 ``cl_data``
+output ends. Neither level was signed off; the trial is not part of this
+release.
 
 Removed checks
 --------------

@@ -111,13 +111,17 @@ behind each row.
   lower than the flow's, which the routed margin of 6 ps does not cover
   (`runs/scan-modes.rst`, section Margins).
 - The clk_x insertion delay is 594.1 ps against its limit of 595 ps, 0.9 ps
-  in hand (576.2 in release 1.1): the partition's trees were built on a
-  placement that a false slack on the unbuffered `scan_en` net drove,
-  which also raised its hold cells by 20% and its SLVT share from 0.62% to
-  2.24% (`runs/release-1.2.rst`, section Partition placement). A trial
-  that holds `scan_en` at 0 during placement (`port-scan-en-held`) cut the
-  partition to 1,511 hold cells and 0.54% SLVT; it was not signed off and
-  is not in this release.
+  in hand (576.2 in release 1.1). The whole tree moved later by 27 to 29 ps
+  with the partition's clk_f tree, whose latency rose by 32 ps; why that
+  tree grew was not read (`runs/release-1.2.rst`, section Partition
+  placement).
+- The partition's hold cells rose by 20% and its SLVT share from 0.62% to
+  2.24% because the timing-driven placer read a false -9.3 ns on the
+  unbuffered `scan_en` net. A trial that holds `scan_en` at 0 during
+  placement (`port-scan-en-held`) cut the partition to 1,511 hold cells and
+  0.54% SLVT and the top to 7,693, but not the insertion delay, and flat
+  timing then missed shift hold at FF by 1.0 ps on 7 outputs; it was not
+  signed off and is not in this release.
 - The SRAM clocks lead their writers by up to 145 ps, more than the 60 ps
   planned, because the trunk's balancing reads placement estimates
   (specification, section Clock trees).
