@@ -395,6 +395,17 @@ markers.
      - none
      - 0
      - 7,743
+   * - ``rebuild-1.0``
+     - 6f7fdca, empty build tree
+     - both
+     - GDS of both levels rebuilt (34,094 hold cells at the top, as
+       released); not signed off again
+     -
+     -
+     -
+     -
+     -
+     -
    * - ``rebuild-1.1``
      - 70fb3ed, empty build tree
      - both

@@ -350,6 +350,15 @@ stayed free, against 10% required. Release 1.1's top sign-off at 6 jobs had
 needed 47.8 GB and swap; at 6 jobs this layout peaked at 46,139 MiB
 (``scan-record``).
 
+Earlier releases
+----------------
+
+Releases 1.0 and 1.1 still build from their commits: 6f7fdca and 70fb3ed,
+each cloned into an empty build tree, built both levels to GDS
+(``make top-gds``) with 34,094 and 13,541 hold cells at the top, as
+released (``rebuild-1.0``, ``rebuild-1.1``). They were not signed off
+again.
+
 Hand-off
 --------
 
