@@ -43,6 +43,7 @@ module rxb_entry_table (
   logic [127:0] valid;
   logic [127:0] in_flight;
   logic [127:0] aged;
+  logic [127:0] expired;
   logic [127:0] kind_ack;
   logic [2:0]   cluster [128];
   logic [6:0]   rank [128];
@@ -173,6 +174,14 @@ module rxb_entry_table (
   logic [7:0] age_base;
   logic [7:0] new_stamp;
   logic [31:0] age_reached;
+  logic [31:0] age_expired;
+  logic        aging_on;
+
+  // the tick difference wraps after 256 ticks, so an entry that has waited
+  // 255 ticks is marked expired whatever the threshold, and an expired entry
+  // ages as soon as aging is on; otherwise an entry that waits through a
+  // period with aging off can read young again
+  assign aging_on = cfg_age_threshold != 8'd0;
 
   assign new_stamp = age_base + 8'(wr_entry[1:0] <= age_phase);
 
@@ -180,7 +189,8 @@ module rxb_entry_table (
     logic [7:0] elapsed;
 
     assign elapsed = age_base - stamp[4*i + int'(age_phase)];
-    assign age_reached[i] = (cfg_age_threshold != 8'd0) & (elapsed >= cfg_age_threshold);
+    assign age_reached[i] = aging_on & (elapsed >= cfg_age_threshold);
+    assign age_expired[i] = elapsed == 8'hff;
   end
 
   always_ff @(posedge clk) begin
@@ -218,17 +228,20 @@ module rxb_entry_table (
     logic answer;
     logic send;
     logic check;
+    logic expire;
 
     assign mark = wr_valid & (wr_entry == 7'(e));
     assign answer = answer_valid & (answer_entry == 7'(e));
     assign send = rd_valid & (rd_entry == 7'(e));
     assign check = (age_phase == 2'(e)) & age_reached[e / 4];
+    assign expire = (age_phase == 2'(e)) & age_expired[e / 4];
 
     always_ff @(posedge clk) begin
       if (x_rst) begin
         valid[e] <= 1'b0;
         in_flight[e] <= 1'b0;
         aged[e] <= 1'b0;
+        expired[e] <= 1'b0;
       end else begin
         if (mark) begin
           valid[e] <= 1'b1;
@@ -242,8 +255,13 @@ module rxb_entry_table (
         end
         if (mark) begin
           aged[e] <= 1'b0;
-        end else if (valid[e] & check) begin
+        end else if (valid[e] & (check | (expired[e] & aging_on))) begin
           aged[e] <= 1'b1;
+        end
+        if (mark) begin
+          expired[e] <= 1'b0;
+        end else if (valid[e] & expire) begin
+          expired[e] <= 1'b1;
         end
       end
     end
