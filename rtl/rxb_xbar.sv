@@ -86,13 +86,18 @@ module rxb_xbar (
       xb_valid <= 8'b0;
       xb_grant <= 8'b0;
       first_beat <= '0;
-      second_beat <= '0;
     end else begin
       xb_valid <= read_valid;
       xb_grant <= granted;
       first_beat <= grant;
-      second_beat <= first_beat;
     end
+  end
+
+  // the beat 1 select is left out of the reset, so an item whose beat 0
+  // leaves at the edge that enters reset still sends beat 1 at the next;
+  // it clears one cycle after first_beat does
+  always_ff @(posedge clk) begin
+    second_beat <= first_beat;
   end
 
   // crossbar stage, one per source port
