@@ -32,6 +32,7 @@ module rxb_entry_table (
   input  logic         answer_grant,
   input  logic [6:0]   answer_entry,
 
+  output logic         entry_full,
   output logic [127:0] entry_ready,
   output logic [127:0] entry_ack,
   output logic [127:0] entry_aged,
@@ -222,6 +223,8 @@ module rxb_entry_table (
       occupied <= occupied + 8'(wr_valid) - 8'(free_now);
     end
   end
+
+  assign entry_full = occupied[7];
 
   for (genvar e = 0; e < 128; e++) begin : g_entry
     logic mark;

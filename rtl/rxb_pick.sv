@@ -2,6 +2,7 @@ module rxb_pick (
   input  logic         clk,
   input  logic         x_rst,
   input  logic [31:0]  cfg_credit_limit,
+  input  logic         entry_full,
 
   input  logic [127:0] entry_ready,
   input  logic [127:0] entry_ack,
@@ -64,7 +65,10 @@ module rxb_pick (
     logic       below_after_return;
     logic       inc;
 
-    assign limit = cfg_credit_limit[4*c +: 4];
+    // a stopped cluster takes one item at a time while every entry is
+    // taken; otherwise its items can fill the table, and the port, which
+    // takes hits in the slice's order, never sees the packet that restarts it
+    assign limit = ((cfg_credit_limit[4*c +: 4] == 4'd0) & entry_full) ? 4'd1 : cfg_credit_limit[4*c +: 4];
     assign refused = answer_valid & ~answer_grant & (answer_cluster == 3'(c));
     assign returned = 2'(credit[c]) + 2'(refused);
     assign settled = (count[c] > 4'(returned)) ? count[c] - 4'(returned) : 4'd0;

@@ -162,6 +162,7 @@ module rxb_port #(
   logic         answer_valid;
   logic         answer_grant;
   logic [6:0]   answer_entry;
+  logic         entry_full;
   logic [127:0] entry_ready;
   logic [127:0] entry_ack;
   logic [127:0] entry_aged;
@@ -197,6 +198,7 @@ module rxb_port #(
     .answer_valid      (answer_valid),
     .answer_grant      (answer_grant),
     .answer_entry      (answer_entry),
+    .entry_full        (entry_full),
     .entry_ready       (entry_ready),
     .entry_ack         (entry_ack),
     .entry_aged        (entry_aged),
@@ -212,6 +214,7 @@ module rxb_port #(
     .clk              (clk_x),
     .x_rst            (x_rst),
     .cfg_credit_limit (cfg_credit_limit),
+    .entry_full       (entry_full),
     .entry_ready      (entry_ready),
     .entry_ack        (entry_ack),
     .entry_aged       (entry_aged),
