@@ -44,7 +44,6 @@ module rxb_entry_table (
   logic [127:0] valid;
   logic [127:0] in_flight;
   logic [127:0] aged;
-  logic [127:0] expired;
   logic [127:0] kind_ack;
   logic [2:0]   cluster [128];
   logic [6:0]   rank [128];
@@ -175,13 +174,12 @@ module rxb_entry_table (
   logic [7:0] age_base;
   logic [7:0] new_stamp;
   logic [31:0] age_reached;
-  logic [31:0] age_expired;
   logic        aging_on;
 
-  // the tick difference wraps after 256 ticks, so an entry that has waited
-  // 255 ticks is marked expired whatever the threshold, and an expired entry
-  // ages as soon as aging is on; otherwise an entry that waits through a
-  // period with aging off can read young again
+  // the tick difference wraps after 256 ticks, so an entry is also marked
+  // at 255 ticks, while aging is off too, and the aged bits count only while
+  // it is on; otherwise an entry that waits through a period with aging off
+  // reads young again when it comes back on
   assign aging_on = cfg_age_threshold != 8'd0;
 
   assign new_stamp = age_base + 8'(wr_entry[1:0] <= age_phase);
@@ -190,8 +188,7 @@ module rxb_entry_table (
     logic [7:0] elapsed;
 
     assign elapsed = age_base - stamp[4*i + int'(age_phase)];
-    assign age_reached[i] = aging_on & (elapsed >= cfg_age_threshold);
-    assign age_expired[i] = elapsed == 8'hff;
+    assign age_reached[i] = (aging_on & (elapsed >= cfg_age_threshold)) | (elapsed == 8'hff);
   end
 
   always_ff @(posedge clk) begin
@@ -231,20 +228,17 @@ module rxb_entry_table (
     logic answer;
     logic send;
     logic check;
-    logic expire;
 
     assign mark = wr_valid & (wr_entry == 7'(e));
     assign answer = answer_valid & (answer_entry == 7'(e));
     assign send = rd_valid & (rd_entry == 7'(e));
     assign check = (age_phase == 2'(e)) & age_reached[e / 4];
-    assign expire = (age_phase == 2'(e)) & age_expired[e / 4];
 
     always_ff @(posedge clk) begin
       if (x_rst) begin
         valid[e] <= 1'b0;
         in_flight[e] <= 1'b0;
         aged[e] <= 1'b0;
-        expired[e] <= 1'b0;
       end else begin
         if (mark) begin
           valid[e] <= 1'b1;
@@ -258,13 +252,8 @@ module rxb_entry_table (
         end
         if (mark) begin
           aged[e] <= 1'b0;
-        end else if (valid[e] & (check | (expired[e] & aging_on))) begin
+        end else if (valid[e] & check) begin
           aged[e] <= 1'b1;
-        end
-        if (mark) begin
-          expired[e] <= 1'b0;
-        end else if (valid[e] & expire) begin
-          expired[e] <= 1'b1;
         end
       end
     end
@@ -284,7 +273,7 @@ module rxb_entry_table (
     // that loaded it
     assign entry_ready[e] = valid[e] & ~in_flight[e] & ~send;
     assign entry_ack[e] = kind_ack[e];
-    assign entry_aged[e] = aged[e];
+    assign entry_aged[e] = aged[e] & aging_on;
     assign entry_cluster[3*e +: 3] = cluster[e];
     assign entry_rank[7*e +: 7] = rank[e];
   end
