@@ -71,9 +71,9 @@ First review
      - After a clk_x reset alone the credit counts restart while items are
        still held by the clusters, and fills sent on old credits have no
        place.
-     - Each credit loop is reset from both ends, credits are granted afresh
-       after the release, and the fill buffer keeps its fills through a clk_x
-       reset.
+     - Each credit loop is reset from both ends. The fill buffer keeps its
+       fills and credits through a clk_x reset alone, and the two initial
+       fill credits follow only a reset of clk_f.
      - ``reset_x``, ``reset_f``
    * - R8
      - serious

@@ -245,13 +245,16 @@ clk_s and clk_f from the same pulse. It is a one-cycle pulse launched by a
 clk_x register of the neighbours, with the input budget of a credit (section
 Port budgets). It is taken only while ``rst_s_n`` and ``rst_f_n`` are both
 asserted, as seen through two-register clk_x synchronizers in ``u_clkgen``,
-so the pulse must come at least three clk_x cycles after both pins are
-asserted and before either is released. A pulse taken at clk_x edge ``k``
-makes ``k+2`` the first clk_s edge and ``k+4`` the first clk_f edge
-(Pintail-RXB interface, section Clocks and divider phase). Edge ``k+1``
-still follows the old phase, so clk_s and clk_f may each have one short
-period at the alignment. Both domains are held in reset then, which is why
-the pulse is refused at any other time. The testbench's ``divsync`` run
+and is refused at any other time. A pulse taken at clk_x edge ``k`` makes
+``k+2`` the first clk_s edge and ``k+4`` the first clk_f edge (Pintail-RXB
+interface, section Clocks and divider phase). Edge ``k+1`` still follows the
+old phase, so clk_s and clk_f may each have one short period at the
+alignment, and both domains must be in reset by then. A partition's clk_s
+reset is asserted at most 9 clk_x cycles after the pin: up to one cycle of
+wire, up to two to its first clk_s edge and three more clk_s edges. Its clk_f
+reset follows within the same 9 cycles. The pulse must therefore be sampled
+at least eight clk_x cycles after both pins are asserted, and before either
+is released. The testbench's ``divsync`` run
 sends three pulses off the phase in mid-traffic, outside any reset, and
 judges the traffic on the phase from before them.
 
@@ -311,7 +314,7 @@ while it is asserted. A pin is held asserted for at least 16 clk_x cycles
        its input register takes the request, and asserts its internal clk_x
        reset four clk_x cycles later.
      - ``hit_ready`` low, no new ``fill_credit``, ``cl_side`` and
-       ``cl_data`` 0. Fills already granted wait in the fill buffer and are
+       ``cl_data`` 0 once an item whose beat 0 has left is completed. Fills already granted wait in the fill buffer and are
        written after the release. The clusters clear their return buffers.
    * - ``rst_s_n``
      - synchronized in each partition on clk_s. ``hit_ready`` falls at the

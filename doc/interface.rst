@@ -164,9 +164,11 @@ If ``div_sync`` is sampled high at clk_x edge ``k`` while ``rst_s_n`` and
 the counter is aligned so that edge ``k+2`` is the first clk_s edge and edge
 ``k+4`` the first clk_f edge. After that clk_s passes edges ``k+2+2n`` and
 clk_f passes edges ``k+4+4n``, so every clk_f edge is also a clk_s edge.
-Edge ``k+1`` still follows the phase from before the pulse; this is harmless,
-because the pulse is taken only while both divided domains are in reset. A
-pulse at any other time is ignored and the running phase is kept. The
+Edge ``k+1`` still follows the phase from before the pulse, so clk_s and clk_f
+may each have one short period. The pulse must therefore be sampled at least
+eight clk_x cycles after ``rst_s_n`` and ``rst_f_n`` are both asserted, by
+which time every partition's clk_s and clk_f domains are in reset. A pulse at
+any other time is ignored and the running phase is kept. The
 neighbours derive their own clk_s and clk_f from the same pulse, and this is
 the phase that the south ports are timed to.
 
@@ -200,22 +202,24 @@ acknowledgement carries no data, and its mask and data are ignored. A
 reserved kind is taken and discarded.
 
 A configuration packet writes the register whose address is in
-``header[3:0]`` with ``hit_data[7:0]``; the cluster field, the mask and the
+``header[3:0]`` with ``hit_data[7:0]`` (a 4-bit register takes
+``hit_data[3:0]``); the cluster field, the mask and the
 rest of the data are ignored, and an unused address is ignored. It is taken
 like any hit, so it never waits behind a full port for longer than replies do.
 
 A fill's header uses the same format. Its kind is ignored and a fill is always
 read data. It yields two full sectors for the header's cluster: sector 0 with
 tag ``{tag[10:1], 1'b0}`` from ``fill_data[255:0]`` and sector 1 with tag
-``{tag[10:1], 1'b1}`` from ``fill_data[511:256]``.
+``{tag[10:1], 1'b1}`` from ``fill_data[511:256]``. Sector 0 leaves first.
 
 Configuration registers
 -----------------------
 
 Each partition has its own set, written through its own hit channel. A write
-takes effect for picks and packer decisions that begin two clk_x cycles
-after the packet is taken into clk_x. Every register returns to its reset
-value on a reset of clk_x.
+takes effect for packer decisions that begin two clk_x cycles, and for picks
+that begin three, after the packet is moved into clk_x (edge 1 of the
+pipeline, Pintail-RXB specification, section Pipeline). Every register
+returns to its reset value on a reset of clk_x.
 
 .. list-table::
    :header-rows: 1
@@ -244,8 +248,11 @@ value on a reset of clk_x.
 
 An age tick is four clk_x cycles. An entry becomes aged once the ticks since
 it was written reach ``age_threshold``, which is between ``4*age_threshold``
-and ``4*age_threshold+4`` cycles after its write. The aged bit is sticky
-until the entry is freed.
+and ``4*age_threshold+4`` cycles after its write, whatever the threshold was
+while it waited. An entry that has already waited that long when the
+threshold is written is aged within four cycles of the write taking effect.
+The aged bit is sticky until the entry is freed. While ``age_threshold`` is
+0, no entry counts as aged.
 
 Return sideband
 ---------------
@@ -299,23 +306,29 @@ Lowering ``credit_limit[c]`` below the count stops picks for cluster ``c``
 until returns bring the count under the new limit. Nothing already picked is
 recalled.
 
+While all 128 entries of a partition are taken, a cluster whose limit is 0
+is picked as under a limit of 1. Replies for a stopped cluster therefore
+never close the port for good, and the packet that restarts the cluster is
+taken after them.
+
 Fill credits
 ------------
 
 Each partition holds a fill buffer of ``FILL_DEPTH = 2`` fills in the clk_f
-domain. After the clk_f domain and the clk_x domain are both out of reset,
-the partition raises ``fill_credit`` for two clk_f cycles, granting the two
-places. After that it raises it for one clk_f cycle each time a fill leaves
-the buffer, at most once per clk_f cycle. The memory controller sends a fill
-only on a credit it holds, at most one per clk_f cycle, and clears its count
-when ``rst_f_n`` is asserted. With two places the credit loop sustains about
-two fills in three clk_f cycles (133 fills in 200 cycles were measured with
-hits at full rate); the requirements set no fill rate.
+domain. After a reset of clk_f, once the clk_f and clk_x domains are both out
+of reset, the partition raises ``fill_credit`` for two clk_f cycles, granting
+the two places. A reset of clk_x alone grants none. After that it raises it
+for one clk_f cycle each time a fill leaves the buffer, at most once per
+clk_f cycle. The memory controller sends a fill only on a credit it holds,
+at most one per clk_f cycle, and clears its count when ``rst_f_n`` is
+asserted. With two places the credit loop sustains about
+two fills in three clk_f cycles; the requirements set no fill rate.
 
 Packer: coalescing partial replies
 ----------------------------------
 
-Each partition has ``OPEN_SECTORS`` open sectors. An open sector has a key
+Each partition has ``OPEN_SECTORS`` open sectors. ``OPEN_SECTORS`` is 2 in
+``rxb_top``; ``rxb_port`` takes 2 to 6. An open sector has a key
 (cluster, tag), 32 data bytes, a mask and the cycle it opened. The packer
 decides on one reply per clk_x cycle, and that decision compares the reply
 with every open sector, including one that closes in the same cycle. At most
@@ -354,7 +367,10 @@ one sector leaves the packer per cycle. The outcomes:
    * - two open sectors time out in one cycle
      - the one in the lowest place leaves first, the other in the next cycle
 
-A sector times out when ``open_timeout`` cycles have passed since it opened.
+A sector is timed out in every cycle in which ``open_timeout`` is not 0 and
+at least that many cycles have passed since it opened. Until it leaves, it
+merges as in the cycle of its timeout. Of several, the lowest place leaves
+first.
 Fills and full replies take the packer's output in arrival order with partial
 results; when a fill sector and a hit result are ready in one cycle, the hit
 goes first. The hit channel never waits for a timeout.
@@ -404,7 +420,8 @@ launched on the cluster port at ``P+4`` and beat 1 at ``P+5``.
 
 Each cluster's allocator keeps the eight ports in least-recently-granted
 order; the first requester in that order wins, and only the winner moves to
-the end. A request for a cluster that is sending beat 1 of an earlier item
+the end. After a reset of clk_x, each allocator's order is port 0 first, then
+1 to 7. A request for a cluster that is sending beat 1 of an earlier item
 in that cycle is refused. Every request that does not win is refused.
 
 A refused item is dropped from the read register, its entry becomes eligible
@@ -414,14 +431,19 @@ items.
 
 While a partition holds a refused item for cluster ``c``, it picks for ``c``
 only refused items, in the pick's usual order, and only while none of its
-refused items for ``c`` is in flight. Items for other clusters are picked as usual. Without this
-rule the partition's own younger items for ``c`` can win at the allocator
-between two requests of the refused item, which then meets its rival first
-every time and may never leave. With it, the items picked before the refusal
-was known can move their port to the end of the order once, and each later
-loss moves one rival behind the refused item, so an item is refused at most
-eight times. The bound needs the shared slot phase: with split phases a
-request can meet a cluster that is sending beat 1 any number of times.
+refused items for ``c`` is in flight. Items for other clusters are picked
+as usual. Without this rule the partition's own younger items for ``c`` can
+win at the allocator between two requests of the refused item, which then
+meets its rival first every time and may never leave.
+
+With the rule, each loss moves one rival behind the port, and only the
+port's own grant moves it back, so a port loses at most seven times between
+two of its grants for a cluster. A partition picks at most four items for
+one cluster before its first refusal acts (the slots that end at ``P``,
+``P+2``, ``P+4`` and ``P+6``), and they replay one at a time, so an item is
+refused at most 28 times. The bound needs the shared slot phase: with split
+phases a request can meet a cluster that is sending beat 1 any number of
+times.
 
 Resets
 ------
@@ -458,7 +480,10 @@ port reopens only when every domain behind it is out of reset.
 A reset of clk_x alone keeps the fill buffer and its pointers, so fills sent
 on credits granted before the reset wait there and are written after the
 release. The clusters clear their return buffers on ``rst_x_n``, and every
-count restarts at zero.
+count restarts at zero. After ``rst_x_n`` is asserted, an item whose beat 0
+has left is completed with its beat 1, and no item starts later than 4 clk_x
+cycles after the assertion. ``cl_side`` and ``cl_data`` are 0 from at most 6
+clk_x cycles after it.
 
 A reset pin is held asserted for at least 16 clk_x cycles. ``hit_ready`` is
 low from at most 8 clk_x cycles after ``rst_x_n`` or ``rst_s_n`` is asserted
@@ -467,9 +492,15 @@ after ``rst_x_n`` or ``rst_f_n`` is asserted. A hit taken after the pin was
 asserted may be lost; every hit taken after the release is returned.
 
 After a release, ``hit_ready`` rises at the first clk_s edge after all
-domains behind it are out of reset, and a hit taken at that edge is returned
-like any other. A credit returned in the first cycle after the release of
-clk_x is counted.
+domains behind it are out of reset, within 11 clk_x cycles of the last
+release, and a hit taken at that edge is returned like any other. The first
+initial fill credit comes within 13 clk_x cycles of the later of the clk_f
+and clk_x releases. Both times include up to one clk_x cycle of wire from the
+pin. The credit inputs are live from the first cycle after the release of
+clk_x; a return while the count is zero is ignored.
+
+Outside a reset, ``hit_ready`` is low only while no entry can be written
+(every entry taken, or a sector whose only free bank is being read).
 
 Scan
 ----
@@ -478,7 +509,7 @@ With ``test_mode`` high every register is clocked by scan_clk through the same
 clock gates, whose test enables are high. Each partition has three chains,
 one per functional domain, and the top joins them in partition order into
 the three chains of ``scan_in`` and ``scan_out``; the top's own registers are
-on the clk_x chain ahead of the partitions.
+on the clk_x chain behind the last partition's.
 
 Partition ports
 ---------------
@@ -507,8 +538,8 @@ north edge.
      - 1
      - in
      - clk_x
-     - clk_x reset request, synchronized once in the top and sent through
-       equal register stages to every partition
+     - clk_x reset request, 1 requests the reset; synchronized once in the
+       top and sent through equal register stages to every partition
    * - ``rst_s_n``, ``rst_f_n``
      - 1 each
      - in
