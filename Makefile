@@ -39,7 +39,8 @@ include checks/hold_kinds.mk
 
 # continuous integration: the testbench and mutants at both levels, the
 # partition placed, proved equal to its RTL and held to its floorplan and
-# scan targets, and the early sign-off of both levels
+# scan targets, the early sign-off of both levels, and the top's port
+# budgets with their failing cases
 CI_OUT := $(BUILD)/ci
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
@@ -49,6 +50,7 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 CI_THREADS ?= 5
 ci:
 	$(MAKE) -j2 THREADS=$(CI_THREADS) ci-function ci-early
+	$(MAKE) check-port-budgets check-port-budgets-cases
 
 # the two levels' function runs go side by side, each on THREADS cores
 ci-function:
@@ -80,7 +82,7 @@ ci-early: ci-layout
 # the machine's 48,330 MiB (two mutant proofs of 12 GiB each beside the
 # sign-off's own 15 GiB), and a tenth should stay free (runs/release-1.2.rst)
 SIGNOFF_TOP_JOBS ?= 4
-PROJECT_CHECKS := flat-timing check-layout sim-checks check-exceptions check-deselected mutant-proofs
+PROJECT_CHECKS := flat-timing check-layout sim-checks check-exceptions check-deselected check-port-budgets mutant-proofs
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
