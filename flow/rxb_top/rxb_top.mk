@@ -60,6 +60,7 @@ $(TOP_BUILD)/11_finish.odb: $(TOP_BUILD)/10_eco_shift.odb
 $(foreach stage,$(TOP_STAGES),$(eval $(TOP_BUILD)/$(stage).odb: $(call content,top_$(stage),flow/rxb_top/$(stage).tcl flow/rxb_top/eco.tcl $(TOP_COMMON) $(TOP_SDC))))
 $(TOP_BUILD)/7_cts.odb: $(call content,top_clock_trunk,flow/rxb_top/clock_trunk.tcl)
 $(TOP_BUILD)/10_eco_shift.odb: $(call content,top_shift_deselected,constraints/rxb_top.shift.deselected.sdc)
+$(TOP_BUILD)/10_eco_fast.odb: $(call content,top_eco_inputs,flow/rxb_top/eco_inputs.sdc)
 
 $(TOP_BUILD)/%.odb:
 	mkdir -p $(TOP_BUILD)
