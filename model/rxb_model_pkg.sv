@@ -350,6 +350,7 @@ package rxb_model_pkg;
     int launch_of[int];
     bit full_of[int];
     int returned_items;
+    int replies_returned;
 
     function new();
       returned_items = 0;
@@ -413,6 +414,7 @@ package rxb_model_pkg;
       slot = item.port * CLUSTERS + item.cluster;
       id = key_id(item.port, item.cluster, item.tag);
       returned_items++;
+      replies_returned = 1;
       if (item.full) begin
         for (int i = 0; i < fulls[slot].size(); i++)
           if (fulls[slot][i].tag == item.tag && fulls[slot][i].data === item.data) begin
@@ -439,6 +441,7 @@ package rxb_model_pkg;
         return message;
       for (int i = first; i <= last; i++)
         note(entry.serials[i], launch, item.full);
+      replies_returned = last - first + 1;
       return "";
     endfunction
 
@@ -519,15 +522,25 @@ package rxb_model_pkg;
   // Credit accounting as the clusters see it. A cluster never holds more
   // than its port has picked, so its count after an arrival must be within
   // the limit.
+  //
+  // While all entries of a partition are taken, a cluster at a limit of 0 is
+  // picked as under a limit of 1. The entries are not visible at the pins, so
+  // they are bounded from above by the replies and fill sectors that the port
+  // took, less the replies that left PICK_WINDOW or more cycles before the
+  // item judged, which was picked four cycles before it left.
+  localparam int PICK_WINDOW = 8;
 
   class credit_model;
     int count[PORTS][CLUSTERS];
     int limit_before[PORTS][CLUSTERS];
     int limit_after[PORTS][CLUSTERS];
     int change_edge[PORTS][CLUSTERS];
+    int held[PORTS];
+    int recent[PORTS][$];
 
     function new();
       clear();
+      restart_entries(0);
     endfunction
 
     function void clear();
@@ -538,6 +551,26 @@ package rxb_model_pkg;
           limit_after[p][c] = CREDIT_LIMIT_RESET;
           change_edge[p][c] = -1000000;
         end
+    endfunction
+
+    function void restart_entries(int kept);
+      for (int p = 0; p < PORTS; p++) begin
+        held[p] = kept;
+        recent[p].delete();
+      end
+    endfunction
+
+    function void take(int port, int entries);
+      held[port] += entries;
+    endfunction
+
+    function int entries_bound(int port, int at);
+      int bound;
+      bound = held[port];
+      foreach (recent[port][i])
+        if (recent[port][i] > at - PICK_WINDOW)
+          bound++;
+      return bound;
     endfunction
 
     function int allowed(int port, int cluster, int at);
@@ -554,11 +587,21 @@ package rxb_model_pkg;
       change_edge[port][cluster] = at;
     endfunction
 
-    function string arrive(int port, int cluster, int at);
+    // an item that carries several merged replies frees one entry for each
+    function string arrive(int port, int cluster, int at, int replies);
+      int limit;
+      limit = allowed(port, cluster, at);
+      if (limit == 0 && entries_bound(port, at) >= ENTRIES)
+        limit = 1;
+      held[port] -= replies;
+      while (recent[port].size() > 0 && recent[port][0] <= at - PICK_WINDOW)
+        void'(recent[port].pop_front());
+      for (int i = 0; i < replies; i++)
+        recent[port].push_back(at);
       count[port][cluster]++;
-      if (count[port][cluster] > allowed(port, cluster, at))
+      if (count[port][cluster] > limit)
         return $sformatf("port %0d has %0d items out to cluster %0d, limit %0d",
-                         port, count[port][cluster], cluster, allowed(port, cluster, at));
+                         port, count[port][cluster], cluster, limit);
       return "";
     endfunction
 

@@ -7,6 +7,8 @@ module rxb_tb;
 
   localparam int ERROR_LIMIT = 25;
   localparam int CLOSE_CYCLES = 8;
+  localparam int LAST_START_EDGE = 3;
+  localparam int QUIET_EDGE = 5;
   localparam int REOPEN_CYCLES = 24;
   localparam int GRANT_CYCLES = 48;
   localparam int HIT_LATENCY_LIMIT = 15;
@@ -143,11 +145,16 @@ module rxb_tb;
   int crd_force[CLUSTERS];
   int crd_spurious[CLUSTERS];
   int crd_spurious_port[CLUSTERS];
+  int crd_keep_port[CLUSTERS];
+  int crd_kept[CLUSTERS];
   int arrivals[PORTS][CLUSTERS];
   int port_last_launch[PORTS];
   int port_last_kind[PORTS];
   int slot_parity = -1;
   int launches[$];
+  int reset_last_start = -1;
+  int reset_last_busy = -1;
+  int reset_tail_items = 0;
 
   // clock
   initial begin
@@ -197,6 +204,8 @@ module rxb_tb;
       crd_force[c] = -1;
       crd_spurious[c] = -1;
       crd_spurious_port[c] = 0;
+      crd_keep_port[c] = -1;
+      crd_kept[c] = 0;
     end
   endfunction
 
@@ -288,21 +297,24 @@ module rxb_tb;
       div_edge = u;
   endfunction
 
+  // Fills in the fill buffer and hits in the capture registers outlive a
+  // clk_x reset, so the entry bound restarts from what they can hold.
   function automatic void x_asserted();
     sb.all_may_be_lost();
     credits.clear();
+    credits.restart_entries(2 * FILL_DEPTH + 2);
+    reset_last_start = -1;
+    reset_last_busy = -1;
     for (int c = 0; c < CLUSTERS; c++) begin
       crd_queue_port[c].delete();
       crd_queue_due[c].delete();
-      cl_second[c] = 1'b0;
+      crd_kept[c] = 0;
     end
     for (int p = 0; p < PORTS; p++) begin
-      port_last_launch[p] = -100;
       pool_cluster[p].delete();
       pool_tag[p].delete();
       pool_uses[p].delete();
     end
-    slot_parity = -1;
   endfunction
 
   function automatic void x_released(int u);
@@ -310,6 +322,7 @@ module rxb_tb;
     for (int p = 0; p < PORTS; p++) begin
       cfg_open_timeout[p] = OPEN_TIMEOUT_RESET;
       cfg_age_threshold[p] = AGE_THRESHOLD_RESET;
+      port_last_launch[p] = -100;
     end
     slot_parity = -1;
     reopen_after(u);
@@ -346,26 +359,40 @@ module rxb_tb;
 
   // clusters
 
+  // Edge n launched the beat, and x_assert is the first edge after rst_x_n
+  // fell, which counts as edge 1 of the reset. An item whose beat 0 has left
+  // is completed in the reset.
   function automatic void watch_clusters(int n, int u);
     logic [19:0] side;
     logic [127:0] data;
+    bit resetting;
+    int into;
+    resetting = !rst_x_n && n >= x_assert;
+    into = n - x_assert + 1;
     for (int c = 0; c < CLUSTERS; c++) begin
       side = cl_side[20*c +: 20];
       data = cl_data[128*c +: 128];
       if (!judging)
         continue;
-      if (!rst_x_n) begin
+      if (resetting && (side !== '0 || data !== '0) && into > reset_last_busy)
+        reset_last_busy = into;
+      if (resetting && into >= QUIET_EDGE && (side !== '0 || data !== '0)) begin
         cl_second[c] = 1'b0;
-        if (u >= x_assert + CLOSE_CYCLES && (side !== '0 || data !== '0))
-          fail($sformatf("cluster %0d: sideband %05h during a clk_x reset", c, side));
+        fail($sformatf("cluster %0d: sideband %05h and data %032h at edge %0d of a clk_x reset", c, side, data, into));
       end else if (cl_second[c]) begin
         cl_second[c] = 1'b0;
+        if (resetting)
+          reset_tail_items++;
         item_done(c, {side, data, cl_first_side[c], cl_first_data[c]}, cl_first_edge[c]);
       end else if (side[0] === 1'b1) begin
         cl_second[c] = 1'b1;
         cl_first_side[c] = side;
         cl_first_data[c] = data;
         cl_first_edge[c] = n;
+        if (resetting && into > reset_last_start)
+          reset_last_start = into;
+        if (resetting && into > LAST_START_EDGE)
+          fail($sformatf("cluster %0d: an item starts at edge %0d of a clk_x reset", c, into));
       end else if (side !== '0 || data !== '0) begin
         fail($sformatf("cluster %0d: idle beat with sideband %05h and data %032h", c, side, data));
       end
@@ -399,13 +426,30 @@ module rxb_tb;
       fail($sformatf("%s, beat 0 at edge %0d: %s", item_text(item), first_edge, message));
     if (trace)
       $display("  edge %0d: %s", first_edge, item_text(item));
-    message = credits.arrive(port, cluster, first_edge);
-    if (message != "")
-      fail($sformatf("beat 0 at edge %0d: %s", first_edge, message));
     arrivals[port][cluster]++;
     launches.push_back(first_edge);
+    // the cluster drops what it receives while rst_x_n is asserted
+    if (!rst_x_n)
+      return;
+    message = credits.arrive(port, cluster, first_edge, sb.replies_returned);
+    if (message != "")
+      fail($sformatf("beat 0 at edge %0d: %s", first_edge, message));
+    if (crd_keep_port[cluster] == port) begin
+      crd_kept[cluster]++;
+      return;
+    end
     crd_queue_port[cluster].push_back(port);
     crd_queue_due[cluster].push_back(first_edge + 2 + crd_delay[cluster] + (crd_jitter > 0 ? rnd.below(crd_jitter + 1) : 0));
+  endfunction
+
+  // the cluster returns the credits it kept for one port
+  function automatic void give_kept(int cluster);
+    for (int i = 0; i < crd_kept[cluster]; i++) begin
+      crd_queue_port[cluster].push_back(crd_keep_port[cluster]);
+      crd_queue_due[cluster].push_back(cycle + 2);
+    end
+    crd_kept[cluster] = 0;
+    crd_keep_port[cluster] = -1;
   endfunction
 
   function automatic void drive_credits(int u);
@@ -522,6 +566,8 @@ module rxb_tb;
     last_hit_take[port] = at;
     if (first_take[port] < 0)
       first_take[port] = at;
+    if (packet.action == ACT_FULL || packet.action == ACT_ACK || packet.action == ACT_PARTIAL)
+      credits.take(port, 1);
     case (packet.action)
       ACT_FULL: begin
         sb.expect_full(packet.serial, port, cluster, tag, packet.data, at, may_be_lost, 1'b0, -1);
@@ -600,6 +646,7 @@ module rxb_tb;
     sb.expect_full(packet.serial + 1, port, cluster, fill_tag(tag, 1), packet.data[511:256], at,
                    may_be_lost, 1'b1, fills_sent[port]);
     fills_sent[port]++;
+    credits.take(port, 2);
     take_edge[packet.serial] = at;
     take_edge[packet.serial + 1] = at;
   endfunction
@@ -1527,6 +1574,121 @@ module rxb_tb;
     drain(3000);
   endtask
 
+  // An entry ages once the ticks since its write reach age_threshold,
+  // whatever the threshold was while it waited. Each port holds an older
+  // item and a younger one for a cluster at a limit of 0, sets the threshold
+  // and opens the cluster: the older one must leave first. Where aging was
+  // off, the older item has by then waited between 256 and 520 ticks and
+  // the younger one is aged.
+  task automatic age_wrap_port(int port, int waiting_threshold, int gap, int turn_on, int threshold, bit acks);
+    int cluster;
+    int older;
+    int younger;
+    cluster = (port + 5) % CLUSTERS;
+    queue_config(port, REG_AGE_THRESHOLD, waiting_threshold);
+    queue_config(port, cluster, 0);
+    wait_port_sent(port, 50);
+    wait_cycles(10);
+    older = acks ? queue_ack(port, cluster) : queue_full(port, cluster);
+    wait_taken(older, 50);
+    wait_until_edge(taken_at(older) + gap);
+    younger = acks ? queue_ack(port, cluster) : queue_full(port, cluster);
+    wait_taken(younger, 50);
+    wait_until_edge(taken_at(older) + turn_on);
+    queue_config(port, REG_AGE_THRESHOLD, threshold);
+    wait_cycles(20);
+    queue_config(port, cluster, CREDIT_LIMIT_RESET);
+    wait_returned(older, 100);
+    wait_returned(younger, 100);
+    $display("  port %0d, age threshold %0d then %0d: items taken at edges %0d and %0d left at edges %0d and %0d",
+             port, waiting_threshold, threshold, taken_at(older), taken_at(younger), launch(older), launch(younger));
+    if (launch(older) >= 0 && launch(younger) >= 0 && launch(younger) < launch(older))
+      fail($sformatf("port %0d: of two aged entries the younger left first, %0d ticks after its write",
+                     port, (launch(younger) - taken_at(younger)) / AGE_TICK_CYCLES));
+    queue_config(port, REG_AGE_THRESHOLD, AGE_THRESHOLD_RESET);
+  endtask
+
+  // An acknowledgement for a stopped cluster waits behind a stream of reads
+  // that keeps a backlog of about 60 entries, and its cluster restarts
+  // mid-stream. With aging off it must wait until no read is eligible, even
+  // after 255 ticks. Aging turned on while it waits counts from its write,
+  // so it goes next once age_threshold ticks have passed, and not before.
+  localparam int STREAM_BACKLOG = 60;
+  localparam int STREAM_THRESHOLD = 64;
+
+  task automatic age_stream_port(int port, bit aging_on);
+    int ack_cluster;
+    int read_cluster;
+    int ack;
+    int reads[$];
+    int later;
+    int cycles;
+    ack_cluster = (port + 1) % CLUSTERS;
+    read_cluster = (port + 2) % CLUSTERS;
+    queue_config(port, REG_AGE_THRESHOLD, 0);
+    queue_config(port, ack_cluster, 0);
+    queue_config(port, read_cluster, 0);
+    wait_port_sent(port, 50);
+    wait_cycles(10);
+    ack = queue_ack(port, ack_cluster);
+    wait_taken(ack, 50);
+    if (!aging_on)
+      wait_until_edge(taken_at(ack) + AGE_TICK_CYCLES * 275);
+    for (int i = 0; i < STREAM_BACKLOG; i++)
+      reads.push_back(queue_full(port, read_cluster));
+    queue_config(port, read_cluster, CREDIT_LIMIT_RESET);
+    if (aging_on)
+      queue_config(port, REG_AGE_THRESHOLD, STREAM_THRESHOLD);
+    queue_config(port, ack_cluster, CREDIT_LIMIT_RESET);
+    for (int i = 0; i < 4 * STREAM_BACKLOG; i++)
+      reads.push_back(queue_full(port, read_cluster));
+    wait_returned(ack, 1200);
+    later = 0;
+    foreach (reads[i])
+      if (launch(reads[i]) < 0 || launch(reads[i]) > launch(ack))
+        later++;
+    cycles = launch(ack) - taken_at(ack);
+    $display("  port %0d, age threshold %0d: acknowledgement left %0d cycles after it was taken, %0d reads after it",
+             port, aging_on ? STREAM_THRESHOLD : 0, cycles, later);
+    if (aging_on) begin
+      if (cycles < AGE_TICK_CYCLES * STREAM_THRESHOLD + 8 || cycles > AGE_TICK_CYCLES * STREAM_THRESHOLD + 22 ||
+          later == 0)
+        fail($sformatf("port %0d: an acknowledgement written while aging was off left %0d cycles after it was taken, age threshold %0d",
+                       port, cycles, STREAM_THRESHOLD));
+    end else begin
+      later = 0;
+      foreach (reads[i])
+        if (taken_at(reads[i]) >= 0 && taken_at(reads[i]) <= launch(ack) - 40 &&
+            (launch(reads[i]) < 0 || launch(reads[i]) > launch(ack)))
+          later++;
+      if (later > 0)
+        fail($sformatf("port %0d: with aging off an acknowledgement that waited %0d ticks went ahead of %0d reads that had waited 40 cycles",
+                       port, cycles / AGE_TICK_CYCLES, later));
+    end
+    queue_config(port, REG_AGE_THRESHOLD, AGE_THRESHOLD_RESET);
+  endtask
+
+  task automatic age_wrap_case();
+    fork
+      age_wrap_port(0, 0, 800, 1200, 64, 1'b0);
+      age_wrap_port(1, 0, 720, 1300, 128, 1'b0);
+      age_wrap_port(2, 0, 360, 1200, 200, 1'b0);
+      age_wrap_port(3, 0, 800, 1060, 32, 1'b0);
+      age_wrap_port(4, 0, 1700, 2060, 16, 1'b0);
+      age_wrap_port(5, 255, 800, 1200, 64, 1'b0);
+      age_wrap_port(6, 200, 200, 700, 64, 1'b0);
+      age_wrap_port(7, 0, 800, 1200, 64, 1'b1);
+    join
+    drain(500);
+    for (int c = 0; c < CLUSTERS; c++)
+      crd_delay[c] = 2;
+    fork
+      age_stream_port(1, 1'b0);
+      age_stream_port(4, 1'b1);
+    join
+    drain(1000);
+  endtask
+
   task automatic test_config();
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 10; i++)
@@ -1550,6 +1712,7 @@ module rxb_tb;
     ack_run_case(4);
     drain(2000);
     age_sweep_case();
+    age_wrap_case();
   endtask
 
   // Every port holds its own cluster's credits until its entries are all
@@ -1610,10 +1773,18 @@ module rxb_tb;
   // Every port ends the sweep with 127 entries for its own cluster at a
   // credit limit of 0, so one bank is full of them, then streams items
   // through the last entry, whose bank is read in every slot that sends.
+  // A full table serves a stopped cluster as under a limit of 1, so each
+  // cluster first keeps the credit of one item from its port.
   task automatic bank_full_case();
     int streams[PORTS][$];
     int arrived[PORTS];
+    int kept[PORTS];
     for (int p = 0; p < PORTS; p++) begin
+      crd_keep_port[p] = p;
+      kept[p] = queue_full(p, p);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_returned(kept[p], 100);
       arrived[p] = arrivals[p][p];
       queue_config(p, p, 0);
     end
@@ -1641,8 +1812,9 @@ module rxb_tb;
         wait_returned(streams[p][i], 800);
     for (int p = 0; p < PORTS; p++) begin
       if (arrivals[p][p] != arrived[p])
-        fail($sformatf("port %0d: an item left for a cluster whose credit limit is 0", p));
+        fail($sformatf("port %0d: an item left for a cluster whose credit limit is 0 and count 1", p));
       queue_config(p, p, CREDIT_LIMIT_RESET);
+      give_kept(p);
     end
     for (int c = 0; c < CLUSTERS; c++)
       crd_delay[c] = 2;
@@ -1724,6 +1896,60 @@ module rxb_tb;
     queue_config(6, REG_AGE_THRESHOLD, AGE_THRESHOLD_RESET);
   endtask
 
+  // Each port stops one cluster and offers it more items than there are
+  // entries, then the packet that restarts it, in the slice's order. While
+  // the table is full the stopped cluster takes one item at a time, so the
+  // port keeps taking hits until it reaches that packet. The ports differ in
+  // the kind of item: full replies, acknowledgements, full replies with
+  // fills, and partial replies that each open a sector of their own.
+  localparam int STOPPED_ITEMS = 140;
+
+  task automatic stopped_port(int port);
+    int cluster;
+    int arrived;
+    int restart;
+    int early;
+    cluster = (port + 3) % CLUSTERS;
+    queue_config(port, cluster, 0);
+    wait_port_sent(port, 50);
+    wait_cycles(10);
+    arrived = arrivals[port][cluster];
+    for (int i = 0; i < STOPPED_ITEMS; i++)
+      case (port % 4)
+        0: void'(queue_full(port, cluster));
+        1: void'(queue_ack(port, cluster));
+        2: if (i % 7 == 3)
+             void'(queue_fill(port, cluster));
+           else
+             void'(queue_full(port, cluster));
+        default: void'(queue_partial(port, cluster, next_partial_tag(port), random_mask()));
+      endcase
+    restart = next_serial;
+    queue_config(port, cluster, CREDIT_LIMIT_RESET);
+    wait_taken(restart, 2000);
+    early = arrivals[port][cluster] - arrived;
+    $display("  port %0d: %0d of %0d items for stopped cluster %0d left before the restart was taken at edge %0d",
+             port, early, STOPPED_ITEMS, cluster, taken_at(restart));
+    if (take_edge.exists(restart) && early == 0)
+      fail($sformatf("bench: port %0d: no item left for its stopped cluster, so the table never filled", port));
+  endtask
+
+  task automatic stopped_case();
+    for (int c = 0; c < CLUSTERS; c++)
+      crd_delay[c] = 6;
+    fork
+      stopped_port(0);
+      stopped_port(1);
+      stopped_port(2);
+      stopped_port(3);
+      stopped_port(4);
+      stopped_port(5);
+      stopped_port(6);
+      stopped_port(7);
+    join
+    drain(2000);
+  endtask
+
   task automatic test_starve();
     full_table_case();
     bank_full_case();
@@ -1732,6 +1958,7 @@ module rxb_tb;
       aged_order_case();
     join
     drain(2000);
+    stopped_case();
   endtask
 
   // Each of seven rivals sends one item timed to meet a request of the
@@ -1950,6 +2177,58 @@ module rxb_tb;
     drain(3000);
   endtask
 
+  // Eight clk_x resets in full sectors from every port that keep every
+  // cluster port busy, asserted at each clk_x edge of the clk_f period and
+  // against both slot phases. The release of each round sets the slot phase
+  // of the next. Every item that starts must arrive whole.
+  localparam int RESET_ROUNDS = 8;
+
+  task automatic return_reset_case();
+    int spread[PORTS];
+    int first_parity;
+    int last_start;
+    int last_busy;
+    int tail;
+    int previous;
+    for (int c = 0; c < CLUSTERS; c++)
+      crd_delay[c] = 6;
+    for (int p = 0; p < PORTS; p++)
+      spread[p] = 0;
+    first_parity = (x_release - div_edge) % 2;
+    last_start = -1;
+    last_busy = -1;
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        while (hit_queue[p].size() < 100) begin
+          void'(queue_full(p, (p + spread[p]) % CLUSTERS));
+          spread[p]++;
+        end
+      wait_cycles(60);
+      while ((cycle + 1 - div_edge) % 4 != round % 4)
+        @(posedge clk_x);
+      tail = reset_tail_items;
+      previous = x_release;
+      hold_x = 1'b1;
+      wait_cycles(16 + round % 3);
+      while ((cycle + 1 - div_edge) % 2 != (first_parity + (round + 1) / 4) % 2)
+        @(posedge clk_x);
+      hold_x = 1'b0;
+      $display("  clk_x reset at edge %0d, slot phase %0d: %0d items completed in it, last beat 0 at its edge %0d, last beat at %0d",
+               x_assert, (x_assert - previous) % 2, reset_tail_items - tail, reset_last_start, reset_last_busy);
+      if (reset_tail_items == tail)
+        fail($sformatf("bench: no item was completed in the clk_x reset at edge %0d", x_assert));
+      if (reset_last_start > last_start)
+        last_start = reset_last_start;
+      if (reset_last_busy > last_busy)
+        last_busy = reset_last_busy;
+    end
+    for (int p = 0; p < PORTS; p++)
+      hit_queue[p].delete();
+    drain(1000);
+    $display("  over %0d resets: last beat 0 at edge %0d of the reset, last non-zero beat at edge %0d",
+             RESET_ROUNDS, last_start, last_busy);
+  endtask
+
   task automatic test_reset_x();
     // settings that the reset must return to their reset values
     queue_config(0, REG_OPEN_TIMEOUT, 0);
@@ -1995,6 +2274,7 @@ module rxb_tb;
       wait_returned(serial, 100);
       check_timeout(serial, OPEN_TIMEOUT_RESET);
     end
+    return_reset_case();
   endtask
 
   // Items from port 2 to cluster 1 wait on its credits while the reset runs.
