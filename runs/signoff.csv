@@ -7,7 +7,7 @@ rxb_port,bench_throughput_gbps,108.84
 rxb_port,cell_area_um2,5536.65
 rxb_port,core_area_um2,9331.93
 rxb_port,die_area_um2,9780.41
-rxb_port,excepted_endpoints,13759
+rxb_port,excepted_endpoints,13761
 rxb_port,exceptions,10
 rxb_port,hold_slack_ns,0.00597
 rxb_port,max_delays_ns,0.6
@@ -15,7 +15,7 @@ rxb_port,period_ns,1.176
 rxb_port,power_mw,8.68637
 rxb_port,setup_slack_ns,0.044812
 rxb_port,synth_cells,27804
-rxb_port,timed_endpoints,16365
+rxb_port,timed_endpoints,16367
 rxb_port,wire_length_um,211903
 rxb_top,bench_credit_latency_cycles,4
 rxb_top,bench_cycles,829
