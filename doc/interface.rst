@@ -483,7 +483,8 @@ release. The clusters clear their return buffers on ``rst_x_n``, and every
 count restarts at zero. After ``rst_x_n`` is asserted, an item whose beat 0
 has left is completed with its beat 1, and no item starts later than 4 clk_x
 cycles after the assertion. ``cl_side`` and ``cl_data`` are 0 from at most 6
-clk_x cycles after it.
+clk_x cycles after it. Both bounds include up to one clk_x cycle of wire
+from the pin.
 
 A reset pin is held asserted for at least 16 clk_x cycles. ``hit_ready`` is
 low from at most 8 clk_x cycles after ``rst_x_n`` or ``rst_s_n`` is asserted
