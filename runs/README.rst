@@ -431,6 +431,75 @@ markers.
      - none
      - 0
      -
+   * - ``area-aging``
+     - fbf3a9a and three rewrites
+     - ``rxb_port``
+     - floorplan stopped: starting utilization 53.29% (53.55, 53.53,
+       53.54%) with an expired bit per entry, 52.01% without the aging
+       change, 52.44% in the released form (6d5c511)
+     -
+     -
+     -
+     -
+     -
+     - 4,429 synthesized
+   * - ``trial-1.3``
+     - 6d5c511
+     - both
+     - GDS; partition sign-off slack PASS (setup +44.8, hold +6.0 ps), flat
+       timing on the flow's extraction PASS in three modes, clk_x insertion
+       567.8 ps; the top's sign-off slack FAIL, hold -1.3 ps at FF on
+       ``crd_valid[7]``
+     - 0 (+34.0 flat)
+     - 0
+     - -1.3 (FF)
+     - none
+     - 0
+     - 7,687
+   * - ``top-credit-hold``
+     - 58d9505
+     - ``rxb_top``
+     - GDS from 10_eco_fast with the credit inputs padded 16 ps more (77
+       hold buffers); sign-off slack PASS
+     - 0 (+104.9)
+     - 0
+     - +3.3 (FF)
+     - none
+     - 0
+     -
+   * - ``release-1.3-first``
+     - a4d58cf, clean checkout outside the project's folder
+     - ``rxb_port``
+     - stopped after the partition's sign-off: FAIL on record
+       (``excepted_endpoints`` 13,761 against 13,759 recorded), lock N/A
+     - 0 (+44.8)
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0
+     - 5,537
+   * - ``release-1.3``
+     - 2c2692f, clean checkout, no swap
+     - ``rxb_port``
+     - sign-off PASS, 28 passed, record passed
+     - 0 (+44.8)
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0
+     - 5,537
+   * - ``release-1.3``
+     - 2c2692f, clean checkout, no swap
+     - ``rxb_top``
+     - sign-off not ended when recorded: 19 checks passed, none failed;
+       flat timing on the flow's extraction of the same DEFs PASS in three
+       modes
+     - 0 (+104.9; +34.0 flat)
+     - 0
+     - +3.3 (FF; +6.2 flat)
+     - none
+     -
+     - 7,688
 
 Releases
 --------
@@ -470,6 +539,13 @@ layout that it builds, and the sign-off's record check compares the two.
        passed at both levels; own checks, flat timing in three modes and
        hand-off PASS
      - ``release-1.2.rst``, ``scan-modes.rst``
+   * - 1.3
+     - 2c2692f
+     - built without ``--record`` on a machine without swap: partition PASS
+       (28 passed, record passed); the top's sign-off had passed 19 checks
+       with none failed when recorded, and its verdict, the own checks after
+       it and the hand-off had not ended
+     - ``release-1.3.rst``
 
 Records
 -------
@@ -503,6 +579,12 @@ Records
   selects it, the scan select proofs, the capture cycle, the ingress hold
   gap in flat timing, the margins, the SLVT cells and the hold cells by
   round and kind (``scan-trial-1`` to ``scan-record-2``).
+- ``release-1.3.rst``: release 1.3, the three RTL faults and their mends,
+  the starting utilization of the first aging mend, the testbench cases,
+  the top's credit inputs at sign-off, the records, and the figures of
+  ``make signoff`` on a clean checkout of 2c2692f as far as it had run
+  (``area-aging``, ``trial-1.3``, ``top-credit-hold``,
+  ``release-1.3-first``, ``release-1.3``).
 - ``release-1.2.rst``: release 1.2, ``make signoff`` without ``--record``
   and ``make handoff`` on a clean checkout of 7fbf12a without swap, with
   both levels' verdicts, the changed figures beside release 1.1's, the hold
