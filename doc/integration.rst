@@ -617,30 +617,31 @@ parasitics.
        +6.0 ps (func, FF)
      - sign-off
    * - top sign-off
-     - not ended in ``release-1.3`` when this was written (19 checks passed, none failed); OPEN on sdc alone in release 1.2; worst setup +104.9 ps (func, SS), worst hold
-       +3.3 ps (func, FF)
+     - OPEN on sdc alone, 29 checks passed; worst setup +104.9 ps (func,
+       SS), worst hold +3.3 ps (func, FF)
      - sign-off
    * - top port budgets
      - every budget equal to its figure in both modes, before the
        partitions' latency
      - ``check-port-budgets``
    * - flat setup and hold, functional, shift and capture mode, SS and FF
-     - on the flow's extraction: worst setup +34.0 ps (func, SS), worst hold +6.2 ps (func and capture, FF), +8.9 ps in shift (FF)
+     - worst setup +42.4 ps (func, SS), worst hold +3.3 ps (func and
+       capture, FF), +7.5 ps in shift (FF)
      - ``flat-timing``
    * - flat insertion delay, SS
-     - clk_x 567.8 ps (limit 595), clk_s 528.7 ps, clk_f 567.8 ps (limit 714), on the flow's extraction
+     - clk_x 585.0 ps (limit 595), clk_s 545.3 ps, clk_f 585.0 ps (limit 714)
      - ``flat-timing``
    * - flat skew within each domain, SS
-     - clk_x 78.7 ps, clk_s 34.2 ps, clk_f 39.2 ps, on the flow's extraction
+     - clk_x 76.5 ps, clk_s 30.0 ps, clk_f 35.3 ps
      - ``flat-timing``
    * - a partition's three clock pins
-     - within 8.9 ps at SS and 5.0 ps at FF (limit 10 ps)
+     - within 8.8 ps at SS and 4.9 ps at FF (limit 10 ps)
      - ``flat-timing``
    * - crossing registers
-     - 10,920, worst skew to clk_x -38.2 ps, no untimed crossing
+     - 10,920, worst skew to clk_x -37.4 ps, no untimed crossing
      - ``flat-timing``
    * - SRAM clock minus its writers, SS
-     - -135.5 to -69.4 ps on the flow's extraction (about -60 planned)
+     - -134.0 to -68.2 ps (about -60 planned)
      - ``flat-timing``
    * - partition inner latency (mean register clock arrival from its pin)
      - slow 228.7 / 196.7 / 237.3 ps (clk_x / clk_s / clk_f)
@@ -649,22 +650,25 @@ parasitics.
      - 298 to 316 ps
      - ``top-trunk-3`` (285aebf, the same trunk)
    * - checks that each mode's deselection file removes
-     - release 1.2: partition 6,875 SI (func) and 6,872 D (shift); top 5,472 (func) and 12,237 (shift); not run on this layout when this was written
+     - partition 6,876 SI (func) and 6,873 D (shift); top 5,472 (func)
+       and 12,237 (shift)
      - ``check-deselected``
    * - power, TT, workload
-     - partition 8.69 mW; top not read (release 1.2: 260.4 mW, of which 219.9 mW in the SRAMs)
+     - partition 8.69 mW; top 261.9 mW, of which 221.8 mW in the SRAMs
      - sign-off
    * - IR drop
-     - partition 0.270%; the top's check passed, figures not read (release 1.2: top 0.575% and 0.571%, summed 0.872% and 0.870%; limits 1%, 2%, 3%)
+     - partition 0.270% (VDD) and 0.257% (VSS); top 0.516% and 0.531%;
+       summed 0.787% and 0.788% (limits 1%, 2%, 3%)
      - sign-off, ``check-ir``
    * - scan chains, top
-     - release 1.2: 49,512, 2,480 and 8,472 flops, intact; not run on this layout
+     - 49,520, 2,480 and 8,472 flops, intact
      - ``sim-scan-top``
    * - channels between partitions
      - 11.772 um (limit 12 um)
      - ``check-channels``
    * - abstract against the routed partition
-     - release 1.2: size, GDS outline, 1,207 pin names, directions and layers, and 1,231 pin shapes agree; not run on this layout
+     - size, GDS outline, 1,207 pin names, directions and layers, and
+       1,231 pin shapes agree
      - ``make handoff``
 
 Open items
@@ -696,7 +700,7 @@ figures in the run records.
        placement (``runs/release-1.2.rst``, section Partition placement) is
        not in this release
    * - SRAM clocks
-     - up to 136 ps ahead of their writers on the flow's extraction, against about 60 ps planned
+     - up to 134 ps ahead of their writers, against about 60 ps planned
    * - header bank abstract
      - laid out from a copy of the kit's abstract with its rails pulled back
    * - size

@@ -491,12 +491,11 @@ markers.
    * - ``release-1.3``
      - 2c2692f, clean checkout, no swap
      - ``rxb_top``
-     - sign-off not ended when recorded: 19 checks passed, none failed;
-       flat timing on the flow's extraction of the same DEFs PASS in three
-       modes
-     - 0 (+104.9; +34.0 flat)
+     - sign-off OPEN on sdc alone, 29 passed, record passed; flat timing
+       PASS in three modes
+     - 0 (+104.9; +42.4 flat)
      - 0
-     - +3.3 (FF; +6.2 flat)
+     - +3.3 (FF; +3.3 flat)
      - none
      -
      - 7,688
@@ -542,9 +541,9 @@ layout that it builds, and the sign-off's record check compares the two.
    * - 1.3
      - 2c2692f
      - built without ``--record`` on a machine without swap: partition PASS
-       (28 passed, record passed); the top's sign-off had passed 19 checks
-       with none failed when recorded, and its verdict, the own checks after
-       it and the hand-off had not ended
+       (28 passed), top OPEN (29 passed, sdc open as a ``tool:`` row), record
+       passed at both levels; own checks, flat timing in three modes and
+       hand-off PASS
      - ``release-1.3.rst``
 
 Records
@@ -582,7 +581,9 @@ Records
 - ``release-1.3.rst``: release 1.3, the three RTL faults and their mends,
   the starting utilization of the first aging mend, the testbench cases,
   the top's credit inputs at sign-off, the records, and the figures of
-  ``make signoff`` on a clean checkout of 2c2692f as far as it had run
+  ``make signoff`` and ``make handoff`` on a clean checkout of 2c2692f
+  without swap: both levels' verdicts, the figures beside release 1.2's,
+  flat timing on both extractions, time and memory, and the hand-off
   (``area-aging``, ``trial-1.3``, ``top-credit-hold``,
   ``release-1.3-first``, ``release-1.3``).
 - ``release-1.2.rst``: release 1.2, ``make signoff`` without ``--record``

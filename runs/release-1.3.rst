@@ -9,7 +9,11 @@ with an empty build tree, on a machine without swap, and built with
     make signoff THREADS=8
     make handoff HANDOFF_PORT_RUN=release-1.3 HANDOFF_TOP_RUN=release-1.3
 
-without ``--record`` (``release-1.3``). Release 1.3 mends three faults of
+without ``--record`` (``release-1.3``). A first such run, started on
+2026-12-22, was ended by a stop of the machine while the top's sign-off
+ran (19 checks passed, none failed by then); the run was repeated from an
+empty build tree on 2026-12-23, and every figure below is that run's. The
+partition's figures of the two runs are equal. Release 1.3 mends three faults of
 release 1.2's RTL that were seen at the ports, adds a testbench case for
 each, and lays both levels out again. The ports, the pins, the constraints
 and the partition's outline are those of release 1.2.
@@ -168,13 +172,32 @@ project.
 Verdicts
 --------
 
-The partition signs off. The top's sign-off had passed 19 checks, none failed, when this record was written (00:05); its DRC deck, constraint audit (exceptions, constrained, clocks, sdc), mutants, gatesim, routing and record checks, the project's checks after it and ``make handoff`` had not ended, and the top's verdict is not given here. The lines so far::
+The partition signs off; the top is OPEN on the sdc check alone, whose
+items the pending row opens as a fault of the sign-off command, as in
+releases 1.0 to 1.2::
 
     SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    rxb_top: passed lock size structure design crossings placement rtl equiv lvs power grid parasitics electrical slack corners bench coverage macros ir; not ended: the rest
+    SIGNOFF OPEN rxb_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
 
-The record check passed at both levels (20 of 20 items at the partition,
-not ended at the top) against the records of 2c2692f.
+The sdc check passed 17 of its 21 items at the top. The four open ones are
+the input and output delays of each mode, read against the partitions'
+clock pins::
+
+    OPEN  sdc          17 of 21 items passed, 7766 s
+            fail input_delay/func: fill_data[0], ... and 4229 more: [0.2373, 2.137] ns against
+              the mean clock arrival at SS (min at most 0, max at least 1.9); hit_data[0], ...
+              and 2437 more: [0.1967, 1.047] ns ... (min at most 0, max at least 0.85); ...
+
+The -min read there, +0.2373 ns on ``fill_data`` and +0.1967 ns on
+``hit_data``, is the partition's mean clk_f and clk_s latency at SS that
+its views give for this layout (release 1.2: +0.2508 and +0.2359 ns). The
+pending row of the release commit still quoted release 1.2's figures in
+its reason; the row's key and the items it opens are unchanged.
+
+The record check passed at both levels (20 of 20 items each) against the
+records of 2c2692f. The top's power (261.9 mW, recorded 260.4), cell area
+(7,687.6 um2, recorded 7,742.8) and wire length, which kept release 1.2's
+records, lie within its 2%.
 
 Figures
 -------
@@ -201,13 +224,14 @@ Each figure beside release 1.2's, in brackets where it moved.
      - +13.3 ps (+12.6)
    * - timed ends, exceptions, excepted ends
      - 16,367 (16,365), 10, 13,761 (13,759)
-     - not read in this record
+     - 31,538 (31,534), 17, 17,788
    * - IR drop (static, TT)
      - 0.270% (0.300%)
-     - ir check passed; figures not read in this record
+     - 0.516% on VDD (0.575%), 0.531% on VSS (0.571%); summed with the
+       partition's 0.787% and 0.788% (0.872%, 0.870%)
    * - power (TT, workload)
      - 8.69 mW (8.46)
-     - power check passed; figure not read in this record
+     - 261.9 mW (260.4), of which 221.8 mW in the SRAMs (219.9)
    * - hold cells
      - 1,749, 133.0 um2 (2,082, 158.2 um2)
      - 7,981, 605.4 um2 (8,226, 620.6 um2)
@@ -222,62 +246,82 @@ Each figure beside release 1.2's, in brackets where it moved.
      - 
    * - DRC, LVS
      - pass
-     - lvs pass; DRC not ended
+     - pass (DRC deck on 492 of 2,460 windows, 0 markers judged)
    * - mutants caught
      - 29 of 30, 20 of 20 in control logic
-     - not ended
+     - 29 of 30 (29 of 30), 20 of 20 in control logic (19 of 20); the
+       RTL changes moved the draw, whose one survivor is release 1.2's
+       ``top_10``, and release 1.2's control survivor ``top_93`` is not
+       drawn
    * - bench
      - 108.84 GB/s, hit 12 cycles, credit 4 cycles, random 58.57 GB/s
      - the same
 
-Flat timing on the sign-off's netlists and parasitics (``flat-timing``):
-
-The run on the sign-off's extraction comes after the top's sign-off and
-had not run. On the flow's extraction (``make flat-timing-routed`` on the
-same routed DEFs, built from 58d9505 in another build tree):
+Flat timing on the sign-off's netlists and parasitics (``flat-timing``,
+run by ``make signoff``), beside ``make flat-timing-routed`` on the flow's
+extraction of the same routed DEFs (built from 58d9505 in another build
+tree, before the release) and release 1.2's figures. Every mode passes at
+both corners on both extractions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - figure
-     - this layout, flow's extraction
-     - release 1.2, sign-off's extraction
+     - sign-off's extraction
+     - flow's extraction
+     - release 1.2, sign-off's
    * - worst setup, func SS
+     - +42.4 ps
      - +34.0 ps
      - +54.1 ps
    * - worst hold, func and capture FF
+     - +3.3 ps
      - +6.2 ps
      - +3.8 ps
    * - worst hold, shift FF
+     - +7.5 ps
      - +8.9 ps
      - +5.0 ps
    * - capture mode, SS setup and hold
+     - +153.0 ps, +36.9 ps
      - +135.8 ps, +37.7 ps
      - +257.1 ps, +28.3 ps
    * - insertion delay, SS (limits 595 / 714 / 714 ps)
+     - 585.0 / 545.3 / 585.0 ps
      - 567.8 / 528.7 / 567.8 ps
      - 594.1 / 589.4 / 594.1 ps
    * - skew within each domain, SS
+     - 76.5 / 30.0 / 35.3 ps
      - 78.7 / 34.2 / 39.2 ps
      - 63.7 / 30.3 / 26.3 ps
    * - a partition's three clock pins
-     - 8.9 ps at SS, 5.0 ps at FF
+     - 8.8 ps at SS, 4.9 ps at FF
+     - 8.9 ps, 5.0 ps
      - 9.0 ps, 5.0 ps
    * - crossing registers
+     - 10,920, worst -37.4 ps, none untimed
      - 10,920, worst -38.2 ps, none untimed
      - 10,920, worst -12.9 ps, none untimed
    * - SRAM clocks from their writers, SS
+     - -134.0 to -68.2 ps
      - -135.5 to -69.4 ps
      - -144.5 to -79.6 ps
    * - partition inner latency, SS (views)
      - 228.7 / 196.7 / 237.3 ps
+     - the same views
      - 239.9 / 235.9 / 250.8 ps
 
+The sign-off's extraction reads the clk_x tree 17 ps longer than the
+flow's, and the release's 585.0 ps leaves 10 ps to the limit (release 1.2:
+0.9 ps). The worst flat hold, +3.3 ps at FF, is the end that the top's
+sign-off reads as its worst (``u_bank1.read_mask[11]`` to
+``u_xbar.stage_side[36]``).
+
 On the flow's extraction release 1.2's layout read 580.2 ps for the clk_x
-insertion delay (``runs/release-1.2.rst``), so the 594.1 ps of its
-sign-off had 0.9 ps in hand; this layout reads 12.4 ps less. The
-partition's clk_s and clk_f trees are 39 and 14 ps shorter.
+insertion delay (``runs/release-1.2.rst``); this layout reads 12.4 ps
+less there, and 9.1 ps less on the sign-off's. The partition's clk_s and
+clk_f trees are 39 and 14 ps shorter.
 
 The hold cells are counted by ``make hold-buffers`` on the layout that the
 release rebuilds (the routed DEFs have the same MD5 sums). At the top
@@ -289,23 +333,43 @@ share from 2.24% to 1.88% with the new netlist; the cause was not read.
 Own checks
 ----------
 
-Run on this layout and passed: ``check-port-budgets`` (27 port groups,
-every budget equal to its figure, and its two failing cases),
-``flat-timing-routed`` (above), ``check-slvt``, ``check-outline``,
-``check-channels``, ``hold-buffers`` and the partition's floorplan check
-and equivalence proof (``port-eqcheck``: equivalent). Not run when this
-record was written: ``flat-timing`` on the sign-off's extraction,
-``check-ir``, ``sim-checks``, ``check-exceptions``, ``check-deselected`` and
-``mutant-proofs``, which ``make signoff`` runs after the top's sign-off.
+``make signoff`` ran every project check after the sign-off, and each
+passed: ``flat-timing`` (above, ten timing and four clock runs),
+``check-layout`` (SLVT 1.88% partition, 0.21% top, 1.57% flat; outline
+139.86 x 69.93 um and starting utilization 52.44%; channels 11.772 um; IR
+summed 0.787% on VDD and 0.788% on VSS), ``sim-checks`` (scan shift
+through the partition's chains of 5,507, 310 and 1,059 flops and the top's
+of 49,520, 2,480 and 8,472; four-state with 6 and 56 control outputs known
+for 300 cycles after reset on the RTL and the netlists; each bad input
+failing as it must), ``check-exceptions`` (reset paths of both levels, the
+reset synchronizer's proof by k-induction, the functional ``scan_out``
+ends, 6,876 of 6,876 and 5,464 of 5,464 scan flops selected from
+``scan_en`` through buffers alone, 853 of 853 partition inputs reaching only
+the scan flop input that their mode cuts), ``check-deselected`` (partition
+13,752 and 13,746 checks removed in func and shift, top 10,944 and 24,474,
+none on another end), ``check-port-budgets`` (27 port groups and its failing
+cases) and ``mutant-proofs`` (``top_10``, ``top_93`` and ``port_0``: each
+survivor equal to the RTL at its unit's pins, each control different).
+``hold-buffers`` and the partition's ``port-eqcheck``, which ``make
+signoff`` does not run, were run before the release on the same routed DEFs
+(same MD5 sums) and passed.
 
 Time and memory
 ---------------
 
-``make signoff`` started at 22:16. The layout of both levels and the
-partition's sign-off ended at 22:55 (partition PASS), and the top's
-sign-off at 4 jobs was still running at 00:05. Used memory, sampled every
-15 s, peaked at 33,311 MiB up to then, with no swap (release 1.2: 41,468
-MiB, during the top's DRC deck).
+``make signoff`` took 4 h 2 min of wall time at 8 threads (01:03 to 05:06)
+and ended with exit 0, against 2 h 6 min for release 1.2. The layout of both
+levels and the partition's sign-off took 35 minutes, the top's sign-off at 4
+jobs 3 h 11 min (01:39 to 04:50; its constraint audit ended at 7,766 s and
+its DRC deck at 11,436 s, against 6,055 s in release 1.2), and the project's
+checks 16 minutes. The cause of the longer top sign-off was not read; the
+machine ran nothing else.
+
+The machine had 48,330 MiB of memory and no swap. Used memory, sampled
+every 15 s, peaked at 37,932 MiB 27 minutes into the top's sign-off, while
+two synthesis jobs (11.7 and 8.3 GiB) ran beside the DRC deck; 10,398 MiB
+(21.5%) stayed free, against 10% required (release 1.2: 41,468 MiB). The
+first run on 2026-12-22 peaked at 33,311 MiB before the stop ended it.
 
 Earlier releases
 ----------------
@@ -317,5 +381,16 @@ removed no file that they use. They were not rebuilt in this release.
 Hand-off
 --------
 
-``make handoff`` comes after ``make signoff`` and had not run when this
-record was written.
+``make handoff`` wrote 781 MB into ``build/handoff`` (791 MB for release
+1.2), the same files as release 1.2's, with this manifest head::
+
+    commit      2c2692f 2026-12-22
+    checkout    2c2692f, 0 tracked files changed
+    rxb_port    sign-off PASS, on 32 inputs that match the files and the commit; run release-1.3
+    rxb_top     sign-off OPEN, on 36 inputs that match the files and the commit; run release-1.3
+    abstract    PASS, every item met (abstract.txt)
+
+The abstract check found the LEF's size, the GDS outline and the 1,207 pin
+names, directions and layers and the 1,231 pin shapes equal to the
+routed DEF's.
+

@@ -18,15 +18,13 @@ shows its clock nets and `doc/images/rxb_port_routed.png` the partition.
 ## Release 1.3
 
 Release 1.3 is commit 2c2692f. Its figures come from one `make signoff`
-on a clean checkout of that commit, without `--record`, on a machine
-without swap (`release-1.3`, `runs/release-1.3.rst`), whose top-level
-sign-off, own checks and `make handoff` had not ended when this record was
-written. The commit carries in `runs/signoff.csv` the records of the same
-layout, renewed with `--record --only` on 6d5c511, 58d9505 and a4d58cf, and
-the record check passed at the partition. Flat timing and the layout
-checks read the same routed DEFs (same MD5 sums) built from 58d9505 in
-another build tree, with the flow's extraction. Release 1.2 (7fbf12a,
-`runs/release-1.2.rst`) stands in brackets beside each figure that moved.
+and `make handoff` on a clean checkout of that commit, from an empty build
+tree, without `--record`, on a machine without swap (`release-1.3`,
+`runs/release-1.3.rst`). The commit carries in `runs/signoff.csv` the
+records of the same layout, renewed with `--record --only` on 6d5c511,
+58d9505 and a4d58cf, and the record check passed at both levels. Release
+1.2 (7fbf12a, `runs/release-1.2.rst`) stands in brackets beside each
+figure that moved.
 
 Release 1.3 mends three faults of release 1.2's RTL seen at the ports. A
 cluster stopped with a credit limit of 0 could close its port for good; its
@@ -40,10 +38,12 @@ cases and closes fifteen gaps and errors that a reader of it alone met. The
 ports, the pins, the constraints and the partition's outline are those of
 release 1.2.
 
-The design is **not signed off**. The partition signs off. The top's sign-off in the release run had passed 19 checks, slack, lvs, power, ir, equiv, rtl, bench and coverage among them, with none failed, when this record was written; its DRC deck, constraint audit, mutants, power, sdc and record checks and the project's own checks after it had not ended, so the top's verdict of this release is not given here (`runs/release-1.3.rst`, section Verdicts). The sdc row stays listed in `signoff/pending` as a fault of the sign-off command:
+The design is **not signed off**. The partition signs off. The top is OPEN
+on one check, sdc, listed in `signoff/pending` as a fault of the sign-off
+command; its other 29 checks pass:
 
     SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    rxb_top: not ended when this record was written; no check failed before that
+    SIGNOFF OPEN rxb_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
 
 The top has no clk_s or clk_f register of its own, so its hit, fill and scan
 budgets count from the partitions' registers, as the specification requires.
@@ -56,12 +56,9 @@ holds every input and output delay of the top in both modes to the
 specification's figure, or to the configuration's where the specification
 leaves the port open, before the partitions' latency moves them, and flat
 timing, which refers each moved budget to the partition's registers, times
-the paths against them in functional, shift and capture mode. Of the
-project's own checks, `check-port-budgets`, flat timing on the flow's
-extraction, `check-slvt`, `check-outline`, `check-channels` and
-`hold-buffers` were run on this layout and pass; the rest run after the
-top's sign-off in `make signoff` and had not run when this record was
-written.
+the paths against them in functional, shift and capture mode. Every
+project check that `make signoff` runs after the sign-off passed in the
+release run.
 
 | target | limit | measured (release 1.2) | run, commit |
 |---|---|---|---|
@@ -70,31 +67,31 @@ written.
 | returned credit to pick | at most 5 cycles | 4 | bench `latency`, `release-1.3` |
 | random-destination throughput | reported only | 58.57 GB/s | bench `random`, `release-1.3` |
 | partition sign-off, both modes, SS/TT/FF | PASS | PASS, 28 passed (setup +44.8 ps, hold +6.0 ps) (+56.0, +7.8) | sign-off, `release-1.3` |
-| top sign-off, both modes, SS/TT/FF | PASS | **not ended** in this record: 19 checks passed, none failed (setup +104.9 ps, hold +3.3 ps) (+80.2, +3.9); the same layout's slack check also passed in `top-credit-hold` | sign-off, `release-1.3` |
+| top sign-off, both modes, SS/TT/FF | PASS | OPEN on sdc alone, a `tool:` row; 29 checks passed (setup +104.9 ps, hold +3.3 ps) (+80.2, +3.9) | sign-off, `release-1.3` |
 | top port budgets against their figures | every budget equal to its figure | every budget of both modes equal to its figure (hit 850 ps, fill 1,900, cluster 520, credit and `div_sync` 470, shift 3,900) | `check-port-budgets`, `release-1.3` |
-| each scan flop input timed only in the mode that selects it | every deselected check listed, nothing else removed | not run in this record (release 1.2: partition 6,875 and 6,872, top 5,472 and 12,237) | `check-deselected`, `release-1.3` |
-| scan select of every scan flop from `scan_en` | buffers only | not run in this record (release 1.2: 6,875 of 6,875 and 5,464 of 5,464) | `check-exceptions`, `release-1.3` |
-| flat setup and hold, functional, shift and capture mode, SS and FF | met | on the flow's extraction: worst setup +34.0 ps (func SS), worst hold +6.2 ps (func and capture FF), +8.9 ps in shift (FF); the run on the sign-off's extraction had not ended | `flat-timing`, `release-1.3` |
-| insertion delay, clk_x (flat, SS) | at most 595 ps | 567.8 ps on the flow's extraction (594.1) | `flat-timing`, `release-1.3` |
-| insertion delay, clk_s and clk_f (flat, SS) | at most 714 ps | 528.7 and 567.8 ps on the flow's extraction (589.4, 594.1) | `flat-timing`, `release-1.3` |
-| skew within each domain (flat, SS) | at most 100 ps | 78.7 / 34.2 / 39.2 ps on the flow's extraction (63.7 / 30.3 / 26.3) | `flat-timing`, `release-1.3` |
-| skew at crossing registers | at most 100 ps | worst -38.2 ps over 10,920 registers, no untimed crossing (flow's extraction) | `flat-timing`, `release-1.3` |
-| a partition's three clock pins (flat) | within 10 ps | 8.9 ps at SS, 5.0 ps at FF (flow's extraction) | `flat-timing`, `release-1.3` |
-| SRAM clocks ahead of their writers | about 60 ps | 69.4 to 135.5 ps (flow's extraction) (79.6 to 144.5 ps) | `flat-timing`, `release-1.3` |
+| each scan flop input timed only in the mode that selects it | every deselected check listed, nothing else removed | partition 6,876 SI (func) and 6,873 D (shift) (6,875, 6,872), top 5,472 and 12,237, nothing else removed | `check-deselected`, `release-1.3` |
+| scan select of every scan flop from `scan_en` | buffers only | 6,876 of 6,876 (6,875) and 5,464 of 5,464 | `check-exceptions`, `release-1.3` |
+| flat setup and hold, functional, shift and capture mode, SS and FF | met | worst setup +42.4 ps (func SS) (+54.1), worst hold +3.3 ps (func and capture FF) (+3.8), +7.5 ps in shift (FF) (+5.0) | `flat-timing`, `release-1.3` |
+| insertion delay, clk_x (flat, SS) | at most 595 ps | 585.0 ps (594.1) | `flat-timing`, `release-1.3` |
+| insertion delay, clk_s and clk_f (flat, SS) | at most 714 ps | 545.3 and 585.0 ps (589.4, 594.1) | `flat-timing`, `release-1.3` |
+| skew within each domain (flat, SS) | at most 100 ps | 76.5 / 30.0 / 35.3 ps (63.7 / 30.3 / 26.3) | `flat-timing`, `release-1.3` |
+| skew at crossing registers | at most 100 ps | worst -37.4 ps over 10,920 registers (-12.9), no untimed crossing | `flat-timing`, `release-1.3` |
+| a partition's three clock pins (flat) | within 10 ps | 8.8 ps at SS, 4.9 ps at FF (9.0, 5.0) | `flat-timing`, `release-1.3` |
+| SRAM clocks ahead of their writers | about 60 ps | 68.2 to 134.0 ps (79.6 to 144.5 ps) | `flat-timing`, `release-1.3` |
 | hold cells, partition | reported | 1,749, 133.0 um2 (2,082, 158.2 um2) | `hold-buffers`, `release-1.3` layout |
 | hold cells, top | at least 70% fewer than release 1.1 | 7,981, 605.4 um2 (8,226, 620.6 um2): 41.1% fewer than release 1.1's 13,541, 41.7% less area, **missed** | `hold-buffers`, `release-1.3` layout |
 | standard cells, partition and top | reported | 33,145 and 60,888 (32,965, 61,369) | `hold-buffers`, `release-1.3` layout |
-| power at TT on the workload | reported | partition 8.69 mW (8.46); top not ended in this record (release 1.2: 260.4 mW) | sign-off, `release-1.3` |
+| power at TT on the workload | reported | partition 8.69 mW (8.46), top 261.9 mW (260.4), 221.8 mW of it in the SRAMs | sign-off, `release-1.3` |
 | partition starting utilization, outline | 52%, 139.86 x 69.93 um | 52.44% (52.06%), 139.86 x 69.93 um | `check-outline`, `release-1.3` |
 | channels between partitions | at most 12 um | 11.772 um | `check-channels`, `release-1.3` |
 | SLVT share | at most 35% | 1.88% partition (2.24%), 0.21% top (0.34%), 1.57% flat (1.88%) | `check-slvt`, `release-1.3` |
-| static IR drop | 1% partition, 2% top, 3% summed | partition 0.270% (0.300%); the top's ir check passed, its figures and the summed check not read in this record | sign-off, `check-ir`, `release-1.3` |
-| top sign-off's memory at the jobs that `make signoff` gives it (4) | at least 10% of 48,330 MiB free, no swap | peak 33,311 MiB in the release run up to 00:04, before the top's DRC deck ended (release 1.2: 41,468 MiB) | memory samples, `release-1.3` |
-| coverage (both benches) | 90% lines and branches | coverage check passed at both levels | sign-off, `release-1.3` |
-| mutants, each level | 85% all, 70% control | partition 96.7% all (29 of 30) and 100% control (20 of 20); top not ended in this record | sign-off, `mutant-proofs`, `release-1.3` |
-| scan shift through every chain | all chains intact | not run in this record | `sim-scan-top`, `release-1.3` |
-| four-state, no unknown control output after reset | none | not run in this record | `sim-xstate-top`, `sim-xstate-port`, `release-1.3` |
-| false paths inside one clock | a proof or assertion each | not run in this record | `check-exceptions`, `check-deselected`, `release-1.3` |
+| static IR drop | 1% partition, 2% top, 3% summed | partition 0.270% (0.300%), top 0.531% (0.575%), summed 0.788% (0.872%) | sign-off, `check-ir`, `release-1.3` |
+| top sign-off's memory at the jobs that `make signoff` gives it (4) | at least 10% of 48,330 MiB free, no swap | peak 37,932 MiB, 21.5% free (41,468 MiB) | memory samples, `release-1.3` |
+| coverage (both benches) | 90% lines and branches | 100% lines and branches at both levels | sign-off, `release-1.3` |
+| mutants, each level | 85% all, 70% control | partition and top 96.7% all (29 of 30) and 100% control (20 of 20) (top 19 of 20); each survivor proved equal at its unit's pins | sign-off, `mutant-proofs`, `release-1.3` |
+| scan shift through every chain | all chains intact | 49,520, 2,480 and 8,472 flops (49,512), intact | `sim-scan-top`, `release-1.3` |
+| four-state, no unknown control output after reset | none | none of 56 (top) and 6 (partition), on the RTL and the netlists | `sim-xstate-top`, `sim-xstate-port`, `release-1.3` |
+| false paths inside one clock | a proof or assertion each | the reset synchronizers' cut paths proved by k-induction and traced in both netlists, functional `scan_out` traced, each removed scan flop check traced to the input that its mode deselects | `check-exceptions`, `check-deselected`, `release-1.3` |
 
 Timing is at SS 0.63 V 100 C with 5% derates and 3% setup uncertainty, and
 hold also at FF. The SRAM views are typical-only, so every figure that
@@ -133,8 +130,9 @@ behind each row.
 - The partition is about a quarter larger than the 22,000 instances
   estimated (`runs/trial-netlist.rst`), and the locked planned sizes
   (44,000 and 36,000 cells) are twice the requirements' estimates.
-- One mutant in the partition's draw and two (release 1.2's draw) in the top's survive the
-  testbench, and one hand mutant of the aging change (marking entries at
+- One mutant of each level's draw survives the testbench (`port_0` and
+  `top_10` in `tests/mutants`; `top_93`, a survivor of release 1.2's
+  draw, is not in this one and keeps its proof), and one hand mutant of the aging change (marking entries at
   254 ticks instead of 255) survives its cases. The drawn survivors are
   proved equal to the RTL at their unit's pins by `make mutant-proofs`,
   whose controls with a real fault at the same place differ.
@@ -172,12 +170,12 @@ signs off the top, and then runs the project's own checks
 (`checks/README.rst`) on what the sign-off left. It runs outside CI, at 8
 threads (`make signoff THREADS=8`), and needs the machine's memory to itself
 but no swap: the top's sign-off runs at 4 jobs (`SIGNOFF_TOP_JOBS`), at
-which its peak was 41,468 of the machine's 48,330 MiB in `release-1.2`,
-14% free; at 6 jobs it reached 46,139 MiB (`scan-record`), and release
-1.1's needed swap. Run nothing heavy beside it. From a clean checkout of
-7fbf12a it took 2 h 6 min (release 1.1: 1 h 43 min at 6 jobs), 1 h 41 min
-of it in the top's sign-off, most of that in its DRC deck and constraint
-audit.
+which its peak was 37,932 of the machine's 48,330 MiB in `release-1.3`,
+21.5% free (41,468 MiB in `release-1.2`); at 6 jobs it reached 46,139 MiB
+(`scan-record`), and release 1.1's needed swap. Run nothing heavy beside
+it. From a clean checkout of 2c2692f it took 4 h 2 min (release 1.2: 2 h 6
+min), 3 h 11 min of it in the top's sign-off, most of that in its DRC deck
+and constraint audit.
 
     make handoff
 
