@@ -140,9 +140,10 @@ behind each row.
   reset pin holds each level for at least three edges, and that nothing
   outside the block reads `scan_out` in functional mode is not checked
   (specification, section Timing exceptions).
-- The CI command was not run on the release commit before it landed; the
-  release's own `make signoff` ran the same bench, coverage and mutant
-  checks.
+- The CI command was not run on the release commit 2c2692f itself; it
+  passed in 23 minutes on a clean clone of c97ed1c, which carries the
+  release's records and no other change, and the release's own `make
+  signoff` ran the same bench, coverage and mutant checks.
 
 ## Building
 
@@ -159,8 +160,8 @@ is the test command that CI runs through `.ci/run`: the testbench, coverage
 and the mutants at both levels beside the partition's placement, its
 equivalence proof and floorplan check, and the early sign-off of both
 levels. With its function runs beside the layout and early runs it passed
-in 37 minutes on a clean clone of b3fff7a (65 minutes one after another at
-710fda9), against an aim of 20. The top's early run, whose constraint audit
+in 23 minutes on a clean clone of c97ed1c (37 minutes at b3fff7a, 65
+minutes one after another at 710fda9), against an aim of 20. The top's early run, whose constraint audit
 searches the paths of every port twice, takes most of it.
 
     make signoff
