@@ -141,8 +141,8 @@ behind each row.
   outside the block reads `scan_out` in functional mode is not checked
   (specification, section Timing exceptions).
 - The CI command was not run on the release commit 2c2692f itself; it
-  passed in 23 minutes on a clean clone of c97ed1c, which carries the
-  release's records and no other change, and the release's own `make
+  passed in 23 minutes on a clean clone of c97ed1c, which differs from it
+  only in documents, run records and the pending row's reason, and the release's own `make
   signoff` ran the same bench, coverage and mutant checks.
 
 ## Building
