@@ -217,9 +217,9 @@ Configuration registers
 
 Each partition has its own set, written through its own hit channel. A write
 takes effect for packer decisions that begin two clk_x cycles, and for picks
-that begin three, after the packet is moved into clk_x (edge 1 of the
-pipeline, Pintail-RXB specification, section Pipeline). Every register
-returns to its reset value on a reset of clk_x.
+that begin three (two for turning aging on or off), after the packet is moved
+into clk_x (edge 1 of the pipeline, Pintail-RXB specification, section
+Pipeline). Every register returns to its reset value on a reset of clk_x.
 
 .. list-table::
    :header-rows: 1

@@ -60,7 +60,7 @@ the paths against them in functional, shift and capture mode. Every
 project check that `make signoff` runs after the sign-off passed in the
 release run.
 
-| target | limit | measured (release 1.2) | run, commit |
+| target | limit | measured (release 1.3) | run, commit |
 |---|---|---|---|
 | sustained return throughput | at least 108.5 GB/s | 108.84 GB/s | bench `workload`, `release-1.3` |
 | full-sector hit to last beat | at most 15 cycles | 12 | bench `latency`, `release-1.3` |
