@@ -354,26 +354,51 @@ one sector leaves the packer per cycle. The outcomes:
      - merges first, and the merged sector closes in that cycle
    * - partial reply matches no open sector, a place is free
      - opens a new sector in the lowest free place
-   * - partial reply matches no sector, no place is free, a sector times out
-       in that cycle
-     - the timed-out sector closes and the reply opens in its place
+   * - partial reply matches no sector, no place is free, a sector is timed
+       out
+     - the first timed-out sector in arrival order closes and the reply opens
+       in its place
    * - partial reply matches no sector, no place is free, no timeout
      - the least recently merged sector (opening counts as a merge) closes
        as a partial sector and the reply opens in its place
    * - partial reply arrives after its sector closed
      - opens a new sector with the same key; both are returned
-   * - a timeout falls in a cycle in which another sector leaves
-     - the timed-out sector leaves in the next cycle
+   * - a timeout falls in a cycle in which another item leaves
+     - the timed-out sector leaves at its turn, at the earliest in the next
+       cycle
    * - two open sectors time out in one cycle
-     - the one in the lowest place leaves first, the other in the next cycle
+     - the one in the lowest place leaves first
 
 A sector is timed out in every cycle in which ``open_timeout`` is not 0 and
 at least that many cycles have passed since it opened. Until it leaves, it
-merges as in the cycle of its timeout. Of several, the lowest place leaves
-first.
-Fills and full replies take the packer's output in arrival order with partial
-results; when a fill sector and a hit result are ready in one cycle, the hit
-goes first. The hit channel never waits for a timeout.
+merges as in the cycle of its timeout.
+
+Items take the packer's output in the order in which they arrive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - arrives at
+   * - hit reply or acknowledgement, with the sector that its decision
+       closes (a merge that fills the mask, or a displaced sector)
+     - the clk_s edge that takes the hit at the pins
+   * - fill, both sectors
+     - the clk_f edge that takes the fill at the pins
+   * - timed-out sector
+     - the clk_x edge that begins the first cycle in which it is timed out
+
+Of items that arrive at one edge, the hit goes first, then the fill, then
+timed-out sectors from the lowest place. An item leaves only after every item
+that arrived before it, and a hit that waits holds the hits behind it. A
+partial reply whose decision leaves its sector open (a merge, or a new sector
+in a free place) takes no turn and does not wait for the output; its bytes
+leave with the sector, at the turn of whatever closes it. A partial reply
+that merges into a timed-out sector leaves with it at the earlier of their
+two turns. A fill's sectors are therefore written to entries before every
+hit taken after the fill, and the hit channel never waits for a timeout to
+free a place.
 
 Entries, banks and the pick
 ---------------------------
@@ -501,7 +526,9 @@ pin. The credit inputs are live from the first cycle after the release of
 clk_x; a return while the count is zero is ignored.
 
 Outside a reset, ``hit_ready`` is low only while no entry can be written
-(every entry taken, or a sector whose only free bank is being read).
+(every entry taken, or a sector whose only free bank is being read), or
+while the reply at the packer waits behind a fill sector or timed-out sector
+that arrived before it.
 
 Scan
 ----

@@ -37,7 +37,8 @@ crossbar, the credit return and the clock generator.
      - clk_f, clk_x
    * - ``rxb_packer``
      - ``OPEN_SECTORS`` open sectors, merge, close, bypass of full sectors,
-       fills and acknowledgements, tag byte of partial sectors
+       fills and acknowledgements, arrival order at the output, tag byte of
+       partial sectors
      - clk_x
    * - ``rxb_entry_table``
      - 128 entries in flops, free list per bank, ranks, age stamps,
@@ -165,6 +166,14 @@ The ingress side also gives the store side the configuration
 ``x_rst``. ``sec_ready`` is low whenever the store side cannot take an item in
 that cycle, and the packer then holds its output; the hit path backs up into
 ``hit_ready``.
+
+The packer keeps the arrival order of the items that wait for its output
+(Pintail-RXB interface, section Packer). At most two hits wait ahead of it,
+one in the reply register and one in the capture register, so each fill in
+the buffer counts in two bits the hits that arrived no later than it and have
+not yet left, and each timed-out sector counts both those hits and the fills
+ahead of it. An item goes ahead of the reply once its count of hits is zero.
+The counts cost 17 registers in ``rxb_top``'s partition.
 
 Write steering: the entry table keeps the lowest free row of each bank ready
 in registers. In a cycle in which the pick reads a data bank, a sector goes to

@@ -10,11 +10,17 @@ module rxb_fill_in (
   input  logic [511:0] fill_data,
   output logic         fill_credit,
 
+  input  logic         reply_valid,
+  input  logic         reply_taken,
+  input  logic         hit_waiting,
+
   output logic         fill_sector_valid,
   input  logic         fill_sector_ready,
   output logic [255:0] fill_sector_data,
   output logic [2:0]   fill_sector_cluster,
-  output logic [10:0]  fill_sector_tag
+  output logic [10:0]  fill_sector_tag,
+  output logic         fill_sector_first,
+  output logic [1:0]   fills_held
 );
 
   // clk_f reset
@@ -113,5 +119,51 @@ module rxb_fill_in (
         read_pointer <= read_pointer + 2'd1;
     end
   end
+
+  assign fills_held = f_rst ? 2'd0 : write_pointer - read_pointer;
+
+  // order against hits
+  // Each fill counts the hits taken at or before its clk_f edge that have
+  // not yet left the reply register, and goes ahead of the reply once none
+  // is left. The count is taken in the first clk_x cycle after the write,
+  // from the reply and capture registers, and is held to the hits that still
+  // wait, so that hits lost in a reset drop out of it.
+  logic [1:0] write_seen;
+  logic [1:0] hits_waiting;
+  logic [1:0] hits_ahead     [2];
+  logic [1:0] hits_ahead_now [2];
+
+  assign hits_waiting = {1'b0, reply_valid} + {1'b0, hit_waiting};
+
+  always_ff @(posedge clk_x) begin
+    if (f_rst)
+      write_seen <= 2'd0;
+    else
+      write_seen <= write_pointer;
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if ((write_seen != write_pointer) & (write_seen[0] == slot[0]))
+        hits_ahead_now[slot] = hits_waiting;
+      else if (hits_ahead[slot] > hits_waiting)
+        hits_ahead_now[slot] = hits_waiting;
+      else
+        hits_ahead_now[slot] = hits_ahead[slot];
+    end
+  end
+
+  always_ff @(posedge clk_x) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (f_rst | x_rst)
+        hits_ahead[slot] <= 2'd0;
+      else if (reply_taken & (hits_ahead_now[slot] != 2'd0))
+        hits_ahead[slot] <= hits_ahead_now[slot] - 2'd1;
+      else
+        hits_ahead[slot] <= hits_ahead_now[slot];
+    end
+  end
+
+  assign fill_sector_first = hits_ahead_now[read_slot] == 2'd0;
 
 endmodule

@@ -21,6 +21,7 @@ module rxb_hit_in (
   output logic [10:0]  reply_tag,
   output logic         reply_full,
   output logic         reply_ack,
+  output logic         hit_waiting,
 
   output logic [31:0]  cfg_credit_limit,
   output logic [7:0]   cfg_age_threshold,
@@ -116,6 +117,7 @@ module rxb_hit_in (
   assign take = capture_pending & ~s_rst & ~x_rst & (~capture_forward | ~reply_valid | reply_pop);
   assign take_forward = take & capture_forward;
   assign take_config = take & capture_config;
+  assign hit_waiting = capture_pending & capture_forward & ~s_rst & ~x_rst;
 
   always_ff @(posedge clk_x) begin
     if (s_rst)

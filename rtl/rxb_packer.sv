@@ -19,6 +19,9 @@ module rxb_packer #(
   input  logic [255:0] fill_sector_data,
   input  logic [2:0]   fill_sector_cluster,
   input  logic [10:0]  fill_sector_tag,
+  input  logic         fill_sector_first,
+  input  logic [1:0]   fills_held,
+  input  logic         hit_waiting,
 
   output logic         sec_valid,
   input  logic         sec_ready,
@@ -45,6 +48,10 @@ module rxb_packer #(
   // written before j
   logic [PAIRS-1:0] written_before;
 
+  // timeout order, one bit per pair of places i < j: set while i timed out
+  // no later than j
+  logic [PAIRS-1:0] due_before;
+
   function automatic int pair(int low, int high);
     return low * (2 * PLACES - low - 1) / 2 + high - low - 1;
   endfunction
@@ -66,19 +73,71 @@ module rxb_packer #(
   logic [PLACES-1:0] due;
   logic [PLACES-1:0] fills;
   logic [PLACES-1:0] least_recent;
+  logic [PLACES-1:0] due_seen;
+  logic [PLACES-1:0] due_new;
+  logic [PAIRS-1:0]  due_before_now;
+  logic [PLACES-1:0] due_oldest;
 
   always_comb begin
     for (int p = 0; p < PLACES; p++) begin
       match[p] = place_valid[p] & (place_cluster[p] == reply_cluster) & (place_tag[p] == reply_tag);
       due[p] = place_valid[p] & (cfg_open_timeout != 8'd0) & (place_age[p] >= cfg_open_timeout);
       fills[p] = &(place_mask[p] | reply_mask);
-      least_recent[p] = 1'b1;
-      for (int q = 0; q < PLACES; q++) begin
-        if (q > p)
-          least_recent[p] = least_recent[p] & written_before[pair(p, q)];
-        else if (q < p)
-          least_recent[p] = least_recent[p] & ~written_before[pair(q, p)];
+    end
+    due_new = due & ~due_seen;
+    for (int i = 0; i < PLACES; i++) begin
+      for (int j = i + 1; j < PLACES; j++) begin
+        if (due_new[j])
+          due_before_now[pair(i, j)] = 1'b1;
+        else if (due_new[i])
+          due_before_now[pair(i, j)] = 1'b0;
+        else
+          due_before_now[pair(i, j)] = due_before[pair(i, j)];
       end
+    end
+    for (int p = 0; p < PLACES; p++) begin
+      least_recent[p] = 1'b1;
+      due_oldest[p] = due[p];
+      for (int q = 0; q < PLACES; q++) begin
+        if (q > p) begin
+          least_recent[p] = least_recent[p] & written_before[pair(p, q)];
+          due_oldest[p] = due_oldest[p] & (~due[q] | due_before_now[pair(p, q)]);
+        end
+        else if (q < p) begin
+          least_recent[p] = least_recent[p] & ~written_before[pair(q, p)];
+          due_oldest[p] = due_oldest[p] & (~due[q] | ~due_before_now[pair(q, p)]);
+        end
+      end
+    end
+  end
+
+  // arrival order of the waiting items
+  // A timed-out sector counts the hits and the fills that arrived no later
+  // than its timeout and have not yet left. The counts are taken in the
+  // first cycle of the timeout and held to what still waits, so that items
+  // lost in a reset drop out of them.
+  logic [1:0]        hits_waiting;
+  logic [1:0]        due_hits     [PLACES];
+  logic [1:0]        due_fills    [PLACES];
+  logic [1:0]        due_hits_now [PLACES];
+  logic [1:0]        due_fills_now[PLACES];
+  logic [PLACES-1:0] due_ahead_of_hit;
+  logic [PLACES-1:0] due_ahead_of_fill;
+
+  assign hits_waiting = {1'b0, reply_valid} + {1'b0, hit_waiting};
+
+  always_comb begin
+    for (int p = 0; p < PLACES; p++) begin
+      if (due_new[p] | (due_hits[p] > hits_waiting))
+        due_hits_now[p] = hits_waiting;
+      else
+        due_hits_now[p] = due_hits[p];
+      if (due_new[p] | (due_fills[p] > fills_held))
+        due_fills_now[p] = fills_held;
+      else
+        due_fills_now[p] = due_fills[p];
+      due_ahead_of_hit[p] = due_hits_now[p] == 2'd0;
+      due_ahead_of_fill[p] = due_fills_now[p] == 2'd0;
     end
   end
 
@@ -89,15 +148,22 @@ module rxb_packer #(
   logic              open_free;
   logic              displace;
   logic [PLACES-1:0] free_first;
-  logic [PLACES-1:0] due_first;
   logic [PLACES-1:0] victim;
   logic [PLACES-1:0] merge_stay;
   logic [PLACES-1:0] merge_leave;
   logic [PLACES-1:0] open_at;
   logic [PLACES-1:0] written;
+  logic              hit_out;
+  logic              hit_with_due;
+  logic              due_any;
+  logic              due_first_hit;
+  logic              due_first_fill;
+  logic              fill_first_hit;
   logic              hit_leave;
   logic              due_leave;
   logic              fill_leave;
+  logic              reply_taken;
+  logic              fill_done;
 
   assign reply_direct = reply_valid & (reply_full | reply_ack);
   assign reply_partial = reply_valid & ~reply_full & ~reply_ack;
@@ -106,22 +172,39 @@ module rxb_packer #(
   assign displace = reply_partial & ~(|match) & (&place_valid);
 
   assign free_first = ~place_valid & (place_valid + 1'b1);
-  assign due_first = due & (~due + 1'b1);
-  assign victim = (|due) ? due_first : least_recent;
+  assign due_any = |due;
+  assign victim = due_any ? due_oldest : least_recent;
 
   assign merge_leave = {PLACES{merge}} & match & (fills | due);
   assign merge_stay = {PLACES{merge}} & match & ~fills & ~due;
   assign open_at = ({PLACES{open_free}} & free_first) | ({PLACES{displace}} & victim);
   assign written = open_at | merge_stay;
 
-  // the reply's own result takes the output first, then a timed-out sector,
-  // then a fill sector
-  assign hit_leave = reply_direct | (|merge_leave) | displace;
-  assign due_leave = ~hit_leave & (|due);
-  assign fill_leave = ~hit_leave & ~(|due) & fill_sector_valid;
+  // the oldest of the reply's result, the first timed-out sector and the
+  // fill sector takes the output; a result that carries the timed-out
+  // sector (a merge into it, or its displacement) takes its turn too
+  assign hit_out = reply_direct | (|merge_leave) | displace;
+  assign hit_with_due = displace | (merge & (|(match & due_oldest)));
+  assign due_first_hit = |(due_oldest & due_ahead_of_hit);
+  assign due_first_fill = |(due_oldest & due_ahead_of_fill);
+  assign fill_first_hit = fill_sector_valid & fill_sector_first;
 
-  assign reply_ready = advance;
+  always_comb begin
+    if (hit_out & due_any & hit_with_due)
+      hit_leave = ~fill_first_hit | due_first_fill;
+    else
+      hit_leave = hit_out & ~(due_any & due_first_hit) & ~fill_first_hit;
+  end
+
+  assign due_leave = due_any & ~(hit_out & hit_with_due) & (~hit_out | due_first_hit) &
+                     (~fill_sector_valid | due_first_fill);
+  assign fill_leave = fill_sector_valid & ~hit_leave & ~due_leave;
+
+  // a reply that leaves its sector open needs no turn
+  assign reply_ready = advance & (hit_leave | ~hit_out);
+  assign reply_taken = reply_valid & reply_ready;
   assign fill_sector_ready = advance & fill_leave;
+  assign fill_done = fill_sector_ready & fill_sector_tag[0];
 
   // next output
   // The matched place and the victim are read out before the decision is
@@ -167,11 +250,11 @@ module rxb_packer #(
       merged_data[8*b +: 8] = reply_mask[b] ? reply_data[8*b +: 8] : match_data[8*b +: 8];
   end
 
-  assign send_merged = |merge_leave;
-  assign send_victim = displace | (|due);
+  assign send_merged = hit_leave & (|merge_leave);
+  assign send_victim = (hit_leave & displace) | due_leave;
 
   always_comb begin
-    if (reply_direct) begin
+    if (hit_leave & reply_direct) begin
       next_data = reply_data;
       next_mask = {32{reply_full}};
       next_cluster = reply_cluster;
@@ -205,7 +288,7 @@ module rxb_packer #(
     end
   end
 
-  assign leave = hit_leave | (|due) | fill_sector_valid;
+  assign leave = hit_leave | due_leave | fill_leave;
 
   always_ff @(posedge clk_x) begin
     if (x_rst) begin
@@ -239,12 +322,12 @@ module rxb_packer #(
     end
     else begin
       for (int p = 0; p < PLACES; p++) begin
-        if (advance & open_at[p]) begin
+        if (reply_taken & open_at[p]) begin
           place_valid[p] <= 1'b1;
           place_age[p] <= 8'd1;
         end
         else begin
-          if (advance & (merge_leave[p] | (due_leave & due_first[p])))
+          if ((reply_taken & merge_leave[p]) | (advance & due_leave & due_oldest[p]))
             place_valid[p] <= 1'b0;
           if (place_valid[p] & (place_age[p] != 8'hff))
             place_age[p] <= place_age[p] + 8'd1;
@@ -252,27 +335,58 @@ module rxb_packer #(
       end
       for (int i = 0; i < PLACES; i++) begin
         for (int j = i + 1; j < PLACES; j++) begin
-          if (advance & written[i])
+          if (reply_taken & written[i])
             written_before[pair(i, j)] <= 1'b0;
-          else if (advance & written[j])
+          else if (reply_taken & written[j])
             written_before[pair(i, j)] <= 1'b1;
         end
       end
     end
   end
 
+  // order state of the timed-out sectors
+  logic [PLACES-1:0] place_gone;
+
+  assign place_gone = ({PLACES{reply_taken}} & (open_at | merge_leave)) |
+                      ({PLACES{advance & due_leave}} & due_oldest);
+
+  always_ff @(posedge clk_x) begin
+    if (x_rst) begin
+      due_seen <= '0;
+      due_before <= '1;
+      for (int p = 0; p < PLACES; p++) begin
+        due_hits[p] <= 2'd0;
+        due_fills[p] <= 2'd0;
+      end
+    end
+    else begin
+      due_seen <= due & ~place_gone;
+      for (int p = 0; p < PLACES; p++) begin
+        if (reply_taken & (due_hits_now[p] != 2'd0))
+          due_hits[p] <= due_hits_now[p] - 2'd1;
+        else
+          due_hits[p] <= due_hits_now[p];
+        if (fill_done & (due_fills_now[p] != 2'd0))
+          due_fills[p] <= due_fills_now[p] - 2'd1;
+        else
+          due_fills[p] <= due_fills_now[p];
+      end
+      due_before <= due_before_now;
+    end
+  end
+
   always_ff @(posedge clk_x) begin
     for (int p = 0; p < PLACES; p++) begin
-      if (advance & open_at[p]) begin
+      if (reply_taken & open_at[p]) begin
         place_mask[p] <= reply_mask;
         place_cluster[p] <= reply_cluster;
         place_tag[p] <= reply_tag;
       end
-      else if (advance & merge_stay[p]) begin
+      else if (reply_taken & merge_stay[p]) begin
         place_mask[p] <= place_mask[p] | reply_mask;
       end
       for (int b = 0; b < 32; b++) begin
-        if (advance & written[p] & reply_mask[b])
+        if (reply_taken & written[p] & reply_mask[b])
           place_data[p][8*b +: 8] <= reply_data[8*b +: 8];
       end
     end

@@ -57,6 +57,8 @@ module rxb_port #(
   logic [10:0]  reply_tag;
   logic         reply_full;
   logic         reply_ack;
+  logic         reply_taken;
+  logic         hit_waiting;
   logic [31:0]  cfg_credit_limit;
   logic [7:0]   cfg_age_threshold;
   logic [7:0]   cfg_open_timeout;
@@ -81,6 +83,7 @@ module rxb_port #(
     .reply_tag         (reply_tag),
     .reply_full        (reply_full),
     .reply_ack         (reply_ack),
+    .hit_waiting       (hit_waiting),
     .cfg_credit_limit  (cfg_credit_limit),
     .cfg_age_threshold (cfg_age_threshold),
     .cfg_open_timeout  (cfg_open_timeout)
@@ -92,6 +95,10 @@ module rxb_port #(
   logic [255:0] fill_sector_data;
   logic [2:0]   fill_sector_cluster;
   logic [10:0]  fill_sector_tag;
+  logic         fill_sector_first;
+  logic [1:0]   fills_held;
+
+  assign reply_taken = reply_valid & reply_ready;
 
   rxb_fill_in u_fill_in (
     .clk_x               (clk_x),
@@ -103,11 +110,16 @@ module rxb_port #(
     .fill_header         (fill_header),
     .fill_data           (fill_data),
     .fill_credit         (fill_credit),
+    .reply_valid         (reply_valid),
+    .reply_taken         (reply_taken),
+    .hit_waiting         (hit_waiting),
     .fill_sector_valid   (fill_sector_valid),
     .fill_sector_ready   (fill_sector_ready),
     .fill_sector_data    (fill_sector_data),
     .fill_sector_cluster (fill_sector_cluster),
-    .fill_sector_tag     (fill_sector_tag)
+    .fill_sector_tag     (fill_sector_tag),
+    .fill_sector_first   (fill_sector_first),
+    .fills_held          (fills_held)
   );
 
   // packer
@@ -139,6 +151,9 @@ module rxb_port #(
     .fill_sector_data    (fill_sector_data),
     .fill_sector_cluster (fill_sector_cluster),
     .fill_sector_tag     (fill_sector_tag),
+    .fill_sector_first   (fill_sector_first),
+    .fills_held          (fills_held),
+    .hit_waiting         (hit_waiting),
     .sec_valid           (sec_valid),
     .sec_ready           (sec_ready),
     .sec_data            (sec_data),
