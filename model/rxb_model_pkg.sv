@@ -24,9 +24,9 @@ package rxb_model_pkg;
   localparam int AGE_THRESHOLD_RESET = 64;
   localparam int OPEN_TIMEOUT_RESET = 32;
 
-  // A limit write is used by picks that begin two cycles after the packet
-  // reaches clk_x. Arrivals up to this many cycles after the take may still
-  // have been picked under the old limit.
+  // A limit write is used by picks that begin three cycles after the packet
+  // is moved into clk_x. Arrivals up to this many cycles after the take may
+  // still have been picked under the old limit.
   localparam int CONFIG_SETTLE_CYCLES = 16;
 
   // what the model does with a hit packet when the slice sees it taken

@@ -141,7 +141,7 @@ module rxb_tb;
   int crd_queue_due[CLUSTERS][$];
   bit crd_hold[CLUSTERS];
   int crd_delay[CLUSTERS];
-  int crd_jitter = 0;
+  int crd_jitter[CLUSTERS];
   int crd_force[CLUSTERS];
   int crd_spurious[CLUSTERS];
   int crd_spurious_port[CLUSTERS];
@@ -201,6 +201,7 @@ module rxb_tb;
       cl_first_edge[c] = 0;
       crd_hold[c] = 1'b0;
       crd_delay[c] = 6;
+      crd_jitter[c] = 0;
       crd_force[c] = -1;
       crd_spurious[c] = -1;
       crd_spurious_port[c] = 0;
@@ -257,6 +258,7 @@ module rxb_tb;
     watch_clusters(n, u);
     watch_ports(u);
     drive_credits(u);
+    // a hit goes ahead of a fill taken at the same edge
     drive_hits(n, u);
     drive_fills(n, u);
   endfunction
@@ -439,7 +441,8 @@ module rxb_tb;
       return;
     end
     crd_queue_port[cluster].push_back(port);
-    crd_queue_due[cluster].push_back(first_edge + 2 + crd_delay[cluster] + (crd_jitter > 0 ? rnd.below(crd_jitter + 1) : 0));
+    crd_queue_due[cluster].push_back(first_edge + 2 + crd_delay[cluster] +
+                                     (crd_jitter[cluster] > 0 ? rnd.below(crd_jitter[cluster] + 1) : 0));
   endfunction
 
   // the cluster returns the credits it kept for one port
@@ -649,6 +652,8 @@ module rxb_tb;
     credits.take(port, 2);
     take_edge[packet.serial] = at;
     take_edge[packet.serial + 1] = at;
+    taken_order[2 * (port * CLUSTERS + cluster)].push_back(packet.serial);
+    taken_order[2 * (port * CLUSTERS + cluster)].push_back(packet.serial + 1);
   endfunction
 
   // traffic
@@ -982,10 +987,14 @@ module rxb_tb;
                  first_take[p]);
   endtask
 
+  // A lone sector is timed out from the cycle that begins open_timeout
+  // cycles after the one of its decision. It arrives at the packer as a full
+  // reply taken open_timeout cycles after it would, whose last beat leaves 11
+  // or 12 cycles after its take.
   function automatic void check_timeout(int serial, int timeout);
     int cycles;
     cycles = launch(serial) + 1 - taken_at(serial);
-    if (cycles < timeout + 6 || cycles > timeout + 18)
+    if (cycles < timeout + 11 || cycles > timeout + 12)
       fail($sformatf("a lone partial reply came back %0d cycles after it was taken, open_timeout %0d",
                      cycles, timeout));
   endfunction
@@ -1027,9 +1036,13 @@ module rxb_tb;
                        mc_credits[p], FILL_DEPTH));
     if (credits.total() != 0)
       fail($sformatf("%0d credits never returned", credits.total()));
-    // full hits and acknowledgements reach the entries in the order they are taken
+    // Full replies and fill sectors reach the entries in the order they are
+    // taken, and so do acknowledgements. The two kinds are checked apart
+    // because the pick prefers the kind sent in the previous slot and an aged
+    // entry of either kind goes first. Partial sectors are left out, since
+    // their turn is that of the decision or timeout that closes them.
     for (int i = 0; i < PORTS*CLUSTERS*2; i++)
-      check_order($sformatf("%s from port %0d to cluster %0d", i % 2 ? "acknowledgements" : "full sectors",
+      check_order($sformatf("%s from port %0d to cluster %0d", i % 2 ? "acknowledgements" : "full and fill sectors",
                             i / 2 / CLUSTERS, i / 2 % CLUSTERS), taken_order[i]);
     conclude();
   endtask
@@ -1194,9 +1207,10 @@ module rxb_tb;
     int cluster;
     real gbps;
     int streams[PORTS*CLUSTERS][$];
-    for (int c = 0; c < CLUSTERS; c++)
+    for (int c = 0; c < CLUSTERS; c++) begin
       crd_delay[c] = rnd.range(3, 12);
-    crd_jitter = 4;
+      crd_jitter[c] = 4;
+    end
     for (int i = 0; i < 240; i++)
       for (int p = 0; p < PORTS; p++) begin
         cluster = rnd.below(CLUSTERS);
@@ -1950,6 +1964,99 @@ module rxb_tb;
     drain(2000);
   endtask
 
+  // One port fills every entry with full replies for a slow cluster at a
+  // credit limit of 1, whose credits come back 12 to 16 cycles after beat 1,
+  // and keeps offering them. Two fills for a cluster with free credits then
+  // arrive while the port is closed most of the time. They go ahead of every
+  // reply taken after them, so they come back as soon as the few replies
+  // taken before them have been written.
+  localparam int ORDER_REPLIES = 400;
+
+  // The slow cluster frees an entry at most every 25 cycles (credit 16
+  // cycles after beat 1, a slot ending up to 4 cycles later, beat 0 at P+4).
+  // Up to three hits taken no later than a fill can still wait in the port
+  // (capture register, reply register and packer output), so sector 0 of
+  // the first fill takes the fourth entry freed after its take, within 100
+  // cycles, and leaves 9 cycles later. Each later sector takes the entry of
+  // the one before it and leaves 10 cycles after it, or 12 behind an item of
+  // the slow cluster, so the last beat of the second fill is back within
+  // 100 + 9 + 3 * 12 + 1 = 146 cycles of the first fill's take. The limit
+  // adds a cycle for each sector whose write waits behind a read of its bank.
+  localparam int FILL_RETURN_LIMIT = 150;
+
+  task automatic fill_order_case(int port, int slow, int quick);
+    int replies[$];
+    int fills[2];
+    int taken;
+    int arrived;
+    int start;
+    int open_edges;
+    int cycles;
+    int passed;
+    hit_packet_t restart;
+    crd_delay[slow] = 11;
+    crd_jitter[slow] = 4;
+    crd_delay[quick] = 0;
+    queue_config(port, slow, 1);
+    wait_port_sent(port, 50);
+    wait_cycles(10);
+    taken = hits_taken[port];
+    arrived = arrivals[port][slow];
+    for (int i = 0; i < ORDER_REPLIES; i++)
+      replies.push_back(queue_full(port, slow));
+
+    // the table fills once the port has taken ENTRIES more replies than came back
+    start = cycle;
+    while (hits_taken[port] - taken - (arrivals[port][slow] - arrived) < ENTRIES && cycle - start < 1000)
+      @(posedge clk_x);
+    wait_cycles(100);
+    open_edges = hits_taken[port];
+    wait_cycles(200);
+    open_edges = hits_taken[port] - open_edges;
+    if (4 * open_edges > 100 || hit_queue[port].size() == 0)
+      fail($sformatf("bench: port %0d took hits at %0d of 100 clk_s edges and has %0d replies left, so its table was not full",
+                     port, open_edges, hit_queue[port].size()));
+
+    fills[0] = queue_fill(port, quick);
+    fills[1] = queue_fill(port, quick);
+    wait_taken(fills[1], 40);
+    start = cycle;
+    while (launch(fills[1] + 1) < 0 && cycle - start < FILL_RETURN_LIMIT + 20)
+      @(posedge clk_x);
+
+    // the replies still queued go at the reset limit
+    queue_config(port, slow, CREDIT_LIMIT_RESET);
+    restart = hit_queue[port].pop_back();
+    hit_queue[port].push_front(restart);
+    crd_delay[slow] = 2;
+    crd_jitter[slow] = 0;
+    drain(3000);
+
+    // A reply taken after a fill is written after both its sectors. The
+    // quick cluster has credits and no other port sends to it, so they are
+    // eligible from their write and can be passed only by older aged
+    // entries. No such reply may come back first.
+    foreach (fills[k]) begin
+      cycles = launch(fills[k] + 1) + 1 - taken_at(fills[k]);
+      passed = 0;
+      foreach (replies[i])
+        if (taken_at(replies[i]) > taken_at(fills[k]) && launch(replies[i]) >= 0 &&
+            (launch(replies[i]) < launch(fills[k] + 1) || launch(fills[k] + 1) < 0))
+          passed++;
+      $display("  port %0d: fill for cluster %0d taken at edge %0d, last beat %0d cycles later, %0d replies taken after it came back first",
+               port, quick, taken_at(fills[k]), cycles, passed);
+      if (launch(fills[k] + 1) < 0)
+        fail($sformatf("port %0d: a fill taken at edge %0d with its table full never came back", port,
+                       taken_at(fills[k])));
+      else if (cycles > FILL_RETURN_LIMIT)
+        fail($sformatf("port %0d: a fill taken at edge %0d with its table full came back %0d cycles later, above %0d",
+                       port, taken_at(fills[k]), cycles, FILL_RETURN_LIMIT));
+      if (passed > 0)
+        fail($sformatf("port %0d: %0d replies for cluster %0d taken after the fill taken at edge %0d came back before it",
+                       port, passed, slow, taken_at(fills[k])));
+    end
+  endtask
+
   task automatic test_starve();
     full_table_case();
     bank_full_case();
@@ -1959,6 +2066,7 @@ module rxb_tb;
     join
     drain(2000);
     stopped_case();
+    fill_order_case(4, 0, 7);
   endtask
 
   // Each of seven rivals sends one item timed to meet a request of the
