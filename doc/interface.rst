@@ -396,7 +396,10 @@ partial reply whose decision leaves its sector open (a merge, or a new sector
 in a free place) takes no turn and does not wait for the output; its bytes
 leave with the sector, at the turn of whatever closes it. A partial reply
 that merges into a timed-out sector leaves with it at the earlier of their
-two turns. A fill's sectors are therefore written to entries before every
+two turns. A partial reply that would displace a sector waits while a fill
+that arrived before it is still there; a timed-out sector that it would
+displace leaves meanwhile at its own turn, and the reply then opens in the
+freed place. A fill's sectors are therefore written to entries before every
 hit taken after the fill, and the hit channel never waits for a timeout to
 free a place.
 

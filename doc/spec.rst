@@ -173,7 +173,10 @@ one in the reply register and one in the capture register, so each fill in
 the buffer counts in two bits the hits that arrived no later than it and have
 not yet left, and each timed-out sector counts both those hits and the fills
 ahead of it. An item goes ahead of the reply once its count of hits is zero.
-The counts cost 17 registers in ``rxb_top``'s partition.
+The head fill's order reaches the packer from a clk_x register, so that the
+enables of the open sectors' registers hold no term of clk_s or clk_f and
+synthesis keeps their clock gates. The order costs 18 registers in
+``rxb_top``'s partition.
 
 Write steering: the entry table keeps the lowest free row of each bank ready
 in registers. In a cycle in which the pick reads a data bank, a sector goes to

@@ -126,12 +126,14 @@ module rxb_fill_in (
   // Each fill counts the hits taken at or before its clk_f edge that have
   // not yet left the reply register, and goes ahead of the reply once none
   // is left. The count is taken in the first clk_x cycle after the write,
-  // from the reply and capture registers, and is held to the hits that still
-  // wait, so that hits lost in a reset drop out of it.
+  // from the reply and capture registers, and is cleared in a cycle in which
+  // no hit waits, so that a hit lost in a reset drops out of it before
+  // another can arrive.
   logic [1:0] write_seen;
   logic [1:0] hits_waiting;
-  logic [1:0] hits_ahead     [2];
-  logic [1:0] hits_ahead_now [2];
+  logic [1:0] hits_ahead      [2];
+  logic [1:0] hits_ahead_now  [2];
+  logic [1:0] hits_ahead_next [2];
 
   assign hits_waiting = {1'b0, reply_valid} + {1'b0, hit_waiting};
 
@@ -144,12 +146,14 @@ module rxb_fill_in (
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      if ((write_seen != write_pointer) & (write_seen[0] == slot[0]))
-        hits_ahead_now[slot] = hits_waiting;
-      else if (hits_ahead[slot] > hits_waiting)
+      if (((write_seen != write_pointer) & (write_seen[0] == slot[0])) | (hits_waiting == 2'd0))
         hits_ahead_now[slot] = hits_waiting;
       else
         hits_ahead_now[slot] = hits_ahead[slot];
+      if (reply_taken & (hits_ahead_now[slot] != 2'd0))
+        hits_ahead_next[slot] = hits_ahead_now[slot] - 2'd1;
+      else
+        hits_ahead_next[slot] = hits_ahead_now[slot];
     end
   end
 
@@ -157,13 +161,28 @@ module rxb_fill_in (
     for (int slot = 0; slot < 2; slot++) begin
       if (f_rst | x_rst)
         hits_ahead[slot] <= 2'd0;
-      else if (reply_taken & (hits_ahead_now[slot] != 2'd0))
-        hits_ahead[slot] <= hits_ahead_now[slot] - 2'd1;
       else
-        hits_ahead[slot] <= hits_ahead_now[slot];
+        hits_ahead[slot] <= hits_ahead_next[slot];
     end
   end
 
-  assign fill_sector_first = hits_ahead_now[read_slot] == 2'd0;
+  // The packer's place enables read the head fill's order, so it comes from
+  // a clk_x register: high while the fill at the head was held before the
+  // last edge and no hit is ahead of it. A fill in its first cycle has every
+  // waiting hit ahead of it, so it counts as behind the reply.
+  logic [1:0] fills_kept;
+  logic       next_slot;
+  logic       fill_done;
+
+  assign fill_done = fill_sector_valid & fill_sector_ready & read_half;
+  assign fills_kept = write_pointer - read_pointer - {1'b0, fill_done};
+  assign next_slot = read_slot ^ fill_done;
+
+  always_ff @(posedge clk_x) begin
+    if (f_rst | x_rst)
+      fill_sector_first <= 1'b0;
+    else
+      fill_sector_first <= (fills_kept != 2'd0) & (hits_ahead_next[next_slot] == 2'd0);
+  end
 
 endmodule

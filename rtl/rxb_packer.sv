@@ -114,8 +114,8 @@ module rxb_packer #(
   // arrival order of the waiting items
   // A timed-out sector counts the hits and the fills that arrived no later
   // than its timeout and have not yet left. The counts are taken in the
-  // first cycle of the timeout and held to what still waits, so that items
-  // lost in a reset drop out of them.
+  // first cycle of the timeout and cleared in a cycle in which nothing of
+  // their kind waits, so that items lost in a reset drop out of them.
   logic [1:0]        hits_waiting;
   logic [1:0]        due_hits     [PLACES];
   logic [1:0]        due_fills    [PLACES];
@@ -128,11 +128,11 @@ module rxb_packer #(
 
   always_comb begin
     for (int p = 0; p < PLACES; p++) begin
-      if (due_new[p] | (due_hits[p] > hits_waiting))
+      if (due_new[p] | (hits_waiting == 2'd0))
         due_hits_now[p] = hits_waiting;
       else
         due_hits_now[p] = due_hits[p];
-      if (due_new[p] | (due_fills[p] > fills_held))
+      if (due_new[p] | (fills_held == 2'd0))
         due_fills_now[p] = fills_held;
       else
         due_fills_now[p] = due_fills[p];
@@ -151,8 +151,6 @@ module rxb_packer #(
   logic [PLACES-1:0] victim;
   logic [PLACES-1:0] merge_stay;
   logic [PLACES-1:0] merge_leave;
-  logic [PLACES-1:0] open_at;
-  logic [PLACES-1:0] written;
   logic              hit_out;
   logic              hit_with_due;
   logic              due_any;
@@ -163,6 +161,10 @@ module rxb_packer #(
   logic              due_leave;
   logic              fill_leave;
   logic              reply_taken;
+  logic              hit_wait;
+  logic              hit_turn;
+  logic              hit_due;
+  logic [PLACES-1:0] place_write;
   logic              fill_done;
 
   assign reply_direct = reply_valid & (reply_full | reply_ack);
@@ -177,8 +179,6 @@ module rxb_packer #(
 
   assign merge_leave = {PLACES{merge}} & match & (fills | due);
   assign merge_stay = {PLACES{merge}} & match & ~fills & ~due;
-  assign open_at = ({PLACES{open_free}} & free_first) | ({PLACES{displace}} & victim);
-  assign written = open_at | merge_stay;
 
   // the oldest of the reply's result, the first timed-out sector and the
   // fill sector takes the output; a result that carries the timed-out
@@ -187,22 +187,32 @@ module rxb_packer #(
   assign hit_with_due = displace | (merge & (|(match & due_oldest)));
   assign due_first_hit = |(due_oldest & due_ahead_of_hit);
   assign due_first_fill = |(due_oldest & due_ahead_of_fill);
-  assign fill_first_hit = fill_sector_valid & fill_sector_first;
+  assign fill_first_hit = fill_sector_first;
+
+  // A displacement behind an older fill waits, and a timed-out sector that
+  // it would carry takes its own turn. The places are then written under an
+  // enable that a short term decides, so that their clock gates get it in
+  // time; a merge that stays and an open in a free place need no turn.
+  assign hit_wait = displace & fill_first_hit;
+  assign hit_turn = hit_out & ~hit_wait;
+  assign hit_due = hit_turn & due_any & hit_with_due;
 
   always_comb begin
-    if (hit_out & due_any & hit_with_due)
+    if (hit_due)
       hit_leave = ~fill_first_hit | due_first_fill;
     else
-      hit_leave = hit_out & ~(due_any & due_first_hit) & ~fill_first_hit;
+      hit_leave = hit_turn & ~(due_any & due_first_hit) & ~fill_first_hit;
   end
 
-  assign due_leave = due_any & ~(hit_out & hit_with_due) & (~hit_out | due_first_hit) &
+  assign due_leave = due_any & ~hit_due & (~hit_turn | due_first_hit) &
                      (~fill_sector_valid | due_first_fill);
   assign fill_leave = fill_sector_valid & ~hit_leave & ~due_leave;
 
-  // a reply that leaves its sector open needs no turn
   assign reply_ready = advance & (hit_leave | ~hit_out);
   assign reply_taken = reply_valid & reply_ready;
+  assign place_write = {PLACES{advance}} &
+                       (merge_stay | ({PLACES{open_free}} & free_first) |
+                        ({PLACES{displace & ~fill_first_hit}} & victim));
   assign fill_sector_ready = advance & fill_leave;
   assign fill_done = fill_sector_ready & fill_sector_tag[0];
 
@@ -288,7 +298,7 @@ module rxb_packer #(
     end
   end
 
-  assign leave = hit_leave | due_leave | fill_leave;
+  assign leave = hit_out | due_any | fill_sector_valid;
 
   always_ff @(posedge clk_x) begin
     if (x_rst) begin
@@ -322,7 +332,7 @@ module rxb_packer #(
     end
     else begin
       for (int p = 0; p < PLACES; p++) begin
-        if (reply_taken & open_at[p]) begin
+        if (place_write[p] & ~merge_stay[p]) begin
           place_valid[p] <= 1'b1;
           place_age[p] <= 8'd1;
         end
@@ -335,9 +345,9 @@ module rxb_packer #(
       end
       for (int i = 0; i < PLACES; i++) begin
         for (int j = i + 1; j < PLACES; j++) begin
-          if (reply_taken & written[i])
+          if (place_write[i])
             written_before[pair(i, j)] <= 1'b0;
-          else if (reply_taken & written[j])
+          else if (place_write[j])
             written_before[pair(i, j)] <= 1'b1;
         end
       end
@@ -347,7 +357,7 @@ module rxb_packer #(
   // order state of the timed-out sectors
   logic [PLACES-1:0] place_gone;
 
-  assign place_gone = ({PLACES{reply_taken}} & (open_at | merge_leave)) |
+  assign place_gone = (place_write & ~merge_stay) | ({PLACES{reply_taken}} & merge_leave) |
                       ({PLACES{advance & due_leave}} & due_oldest);
 
   always_ff @(posedge clk_x) begin
@@ -377,16 +387,16 @@ module rxb_packer #(
 
   always_ff @(posedge clk_x) begin
     for (int p = 0; p < PLACES; p++) begin
-      if (reply_taken & open_at[p]) begin
+      if (place_write[p] & ~merge_stay[p]) begin
         place_mask[p] <= reply_mask;
         place_cluster[p] <= reply_cluster;
         place_tag[p] <= reply_tag;
       end
-      else if (reply_taken & merge_stay[p]) begin
+      else if (place_write[p]) begin
         place_mask[p] <= place_mask[p] | reply_mask;
       end
       for (int b = 0; b < 32; b++) begin
-        if (reply_taken & written[p] & reply_mask[b])
+        if (place_write[p] & reply_mask[b])
           place_data[p][8*b +: 8] <= reply_data[8*b +: 8];
       end
     end
