@@ -16,9 +16,10 @@ HOLD_KINDS_JOBS := 2
 # each round as LEVEL-STAGE, with the stage whose database its script reads
 # The partition's 7_route repairs twice, on placement and on global routing
 # estimates, and saves no database between them, so both count as one round.
-HOLD_KINDS_ROUNDS := rxb_port-7_route rxb_port-8_eco rxb_top-9_hold rxb_top-10_eco_fast rxb_top-10_eco_slow rxb_top-10_eco_shift
+HOLD_KINDS_ROUNDS := rxb_port-7_route rxb_port-8_eco rxb_port-8_eco_shift rxb_top-9_hold rxb_top-10_eco_fast rxb_top-10_eco_slow rxb_top-10_eco_shift
 hold_kinds_from_rxb_port-7_route = 6_cts
 hold_kinds_from_rxb_port-8_eco = 7_route
+hold_kinds_from_rxb_port-8_eco_shift = 8_eco
 hold_kinds_from_rxb_top-9_hold = 8_setup
 hold_kinds_from_rxb_top-10_eco_fast = 10_route
 hold_kinds_from_rxb_top-10_eco_slow = 10_eco_fast
@@ -29,8 +30,9 @@ hold_kinds_config_rxb_port = $(PORT_CONFIG)
 hold_kinds_config_rxb_top = $(TOP_CONFIG)
 
 # the SS round repairs hold only where the FF round left a miss at SS, and
-# may find none
-HOLD_KINDS_MAY_ADD_NONE := rxb_top-10_eco_slow
+# the partition's shift round only where the functional rounds left a shift
+# miss, so both may find none
+HOLD_KINDS_MAY_ADD_NONE := rxb_top-10_eco_slow rxb_port-8_eco_shift
 
 HOLD_KINDS_TARGETS := $(addprefix hold-kinds-,$(HOLD_KINDS_ROUNDS))
 

@@ -1,5 +1,5 @@
 source flow/common/stage.tcl
-open_stage_corners 8_eco
+open_stage_corners 8_eco_shift
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]

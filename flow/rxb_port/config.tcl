@@ -13,6 +13,7 @@ set rtl_files {
 }
 set func_sdc constraints/rxb_port.func.sdc
 set shift_sdc constraints/rxb_port.shift.sdc
+set shift_deselected_sdc constraints/rxb_port.shift.deselected.sdc
 
 # synthesis
 set synth_sdc $func_sdc

@@ -5,7 +5,7 @@ PORT_SYNTH := $(BUILD)/synth/rxb_port
 PORT_RTL ?= $(strip $(shell tclsh <<< 'source $(PORT_CONFIG); puts $$rtl_files'))
 PORT_SDC := constraints/rxb_port.func.sdc constraints/rxb_port.shift.sdc
 PORT_COMMON := $(wildcard flow/common/*.tcl) $(PORT_CONFIG) tools/tools.mk
-PORT_STAGES := 1_floorplan 2_grid 3_scan 4_global_place 5_detail_place 6_cts 7_route 8_eco 9_finish
+PORT_STAGES := 1_floorplan 2_grid 3_scan 4_global_place 5_detail_place 6_cts 7_route 8_eco 8_eco_shift 9_finish
 
 # a scratch RTL list may stand in: make port-synth PORT_RTL="..."
 PORT_SYNTH_ENV := $(if $(filter command line,$(origin PORT_RTL)),RTL_FILES="$(PORT_RTL)")
@@ -34,7 +34,9 @@ $(PORT_BUILD)/5_detail_place.odb: $(PORT_BUILD)/4_global_place.odb
 $(PORT_BUILD)/6_cts.odb: $(PORT_BUILD)/5_detail_place.odb
 $(PORT_BUILD)/7_route.odb: $(PORT_BUILD)/6_cts.odb
 $(PORT_BUILD)/8_eco.odb: $(PORT_BUILD)/7_route.odb
-$(PORT_BUILD)/9_finish.odb: $(PORT_BUILD)/8_eco.odb
+$(PORT_BUILD)/8_eco_shift.odb: $(PORT_BUILD)/8_eco.odb
+$(PORT_BUILD)/9_finish.odb: $(PORT_BUILD)/8_eco_shift.odb
+$(PORT_BUILD)/8_eco_shift.odb: $(call content,port_shift_deselected,constraints/rxb_port.shift.deselected.sdc)
 
 $(foreach stage,$(PORT_STAGES),$(eval $(PORT_BUILD)/$(stage).odb: $(call content,port_$(stage),flow/rxb_port/$(stage).tcl $(PORT_COMMON) $(PORT_SDC))))
 
