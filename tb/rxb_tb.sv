@@ -1984,9 +1984,27 @@ module rxb_tb;
   // adds a cycle for each sector whose write waits behind a read of its bank.
   localparam int FILL_RETURN_LIMIT = 150;
 
+  // A partial reply for the quick cluster is taken among the slow replies
+  // while the port is still open, and its sector times out once the table
+  // is full. A full reply for the quick cluster follows the timeout.
+  localparam int TIMEOUT_REPLY_INDEX = 100;
+  localparam int ORDER_TIMEOUT = 120;
+
+  // The timed-out sector arrives at the edge that begins its first timed-out
+  // cycle, behind at most three hits that arrived no later (packer output,
+  // reply register and capture register). It takes the fourth entry freed
+  // after that edge, within 4 * 25 cycles, and its last beat follows 10
+  // cycles after the free as for the first fill above, or 11 if its write
+  // waits behind a read of its bank, so it is back within 100 + 11 cycles.
+  localparam int SECTOR_RETURN_LIMIT = 111;
+
   task automatic fill_order_case(int port, int slow, int quick);
     int replies[$];
     int fills[2];
+    int partial;
+    int later;
+    int due;
+    int full_edge;
     int taken;
     int arrived;
     int start;
@@ -1998,18 +2016,38 @@ module rxb_tb;
     crd_jitter[slow] = 4;
     crd_delay[quick] = 0;
     queue_config(port, slow, 1);
+    queue_config(port, REG_OPEN_TIMEOUT, ORDER_TIMEOUT);
     wait_port_sent(port, 50);
     wait_cycles(10);
     taken = hits_taken[port];
     arrived = arrivals[port][slow];
-    for (int i = 0; i < ORDER_REPLIES; i++)
+    for (int i = 0; i < ORDER_REPLIES; i++) begin
+      if (i == TIMEOUT_REPLY_INDEX)
+        partial = queue_partial(port, quick, next_partial_tag(port), random_mask());
       replies.push_back(queue_full(port, slow));
+    end
 
     // the table fills once the port has taken ENTRIES more replies than came back
     start = cycle;
     while (hits_taken[port] - taken - (arrivals[port][slow] - arrived) < ENTRIES && cycle - start < 1000)
       @(posedge clk_x);
-    wait_cycles(100);
+    full_edge = cycle;
+
+    // The port took the two replies behind the partial reply at the next two
+    // clk_s edges, so the reply was decided in the cycle after its take.
+    due = taken_at(partial) + 1 + ORDER_TIMEOUT;
+    if (taken_at(partial) < 0 || taken_at(replies[TIMEOUT_REPLY_INDEX + 1]) != taken_at(partial) + 4)
+      fail($sformatf("bench: port %0d was not open around the partial reply taken at edge %0d", port,
+                     taken_at(partial)));
+    if (due < full_edge + 16)
+      fail($sformatf("bench: port %0d: the sector timed out at edge %0d, before the table was full at edge %0d",
+                     port, due, full_edge));
+    wait_until_edge(due);
+    later = queue_full(port, quick);
+    restart = hit_queue[port].pop_back();
+    hit_queue[port].push_front(restart);
+
+    wait_until_edge(full_edge + 100);
     open_edges = hits_taken[port];
     wait_cycles(200);
     open_edges = hits_taken[port] - open_edges;
@@ -2025,6 +2063,7 @@ module rxb_tb;
       @(posedge clk_x);
 
     // the replies still queued go at the reset limit
+    queue_config(port, REG_OPEN_TIMEOUT, OPEN_TIMEOUT_RESET);
     queue_config(port, slow, CREDIT_LIMIT_RESET);
     restart = hit_queue[port].pop_back();
     hit_queue[port].push_front(restart);
@@ -2055,6 +2094,26 @@ module rxb_tb;
         fail($sformatf("port %0d: %0d replies for cluster %0d taken after the fill taken at edge %0d came back before it",
                        port, passed, slow, taken_at(fills[k])));
     end
+
+    // A hit taken after the timeout is written after the sector, which is
+    // eligible from its write, so no such hit may come back first.
+    cycles = launch(partial) + 1 - due;
+    passed = 0;
+    replies.push_back(later);
+    foreach (replies[i])
+      if (taken_at(replies[i]) > due && launch(replies[i]) >= 0 &&
+          (launch(replies[i]) < launch(partial) || launch(partial) < 0))
+        passed++;
+    $display("  port %0d: sector for cluster %0d timed out at edge %0d, last beat %0d cycles later, %0d hits taken after the timeout came back first",
+             port, quick, due, cycles, passed);
+    if (launch(partial) < 0)
+      fail($sformatf("port %0d: a sector that timed out at edge %0d with its table full never came back", port, due));
+    else if (launch(partial) < due || cycles > SECTOR_RETURN_LIMIT)
+      fail($sformatf("port %0d: a sector that timed out at edge %0d with its table full came back %0d cycles later, outside 1 to %0d",
+                     port, due, cycles, SECTOR_RETURN_LIMIT));
+    if (passed > 0)
+      fail($sformatf("port %0d: %0d hits taken after the timeout at edge %0d came back before its sector", port, passed,
+                     due));
   endtask
 
   task automatic test_starve();
@@ -2066,7 +2125,10 @@ module rxb_tb;
     join
     drain(2000);
     stopped_case();
-    fill_order_case(4, 0, 7);
+    fork
+      fill_order_case(3, 1, 6);
+      fill_order_case(4, 0, 7);
+    join
   endtask
 
   // Each of seven rivals sends one item timed to meet a request of the
