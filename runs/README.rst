@@ -500,6 +500,47 @@ markers.
      -
      - 7,688
 
+   * - ``packer-order-1``
+     - d1bebdb
+     - ``rxb_port``
+     - routed, sign-off slack and power; the packer without clock gates
+     - 0 (+43.6)
+     - 0
+     - +7.3 (FF)
+     - none
+     - 0
+     - 5,609
+   * - ``packer-order-2``
+     - 0de8b2f
+     - ``rxb_port``
+     - routed, sign-off slack PASS after the shift hold round
+     - 0 (+63.3)
+     - 0
+     - +7.5 (FF)
+     - none
+     - 0
+     - 5,570
+   * - ``release-1.4-first``
+     - d05d61f, clean checkout, no swap
+     - ``rxb_port``
+     - sign-off PASS, 28 passed, record passed
+     - 0 (+63.3)
+     - 0
+     - +7.5 (FF)
+     - none
+     - 0
+     - 5,570
+   * - ``release-1.4-first``
+     - d05d61f, clean checkout, no swap
+     - ``rxb_top``
+     - sign-off ended by a stop; 24 checks passed, none failed
+     - 0 (+92.1)
+     - 0
+     - +5.9 (FF)
+     - none
+     -
+     - 7,711
+
 Releases
 --------
 
@@ -578,6 +619,10 @@ Records
   selects it, the scan select proofs, the capture cycle, the ingress hold
   gap in flat timing, the margins, the SLVT cells and the hold cells by
   round and kind (``scan-trial-1`` to ``scan-record-2``).
+- ``release-1.4.rst``: the packer's arrival order, its clock gates, the
+  partition's shift hold round, the testbench case, the records and the
+  first release run, which a stop ended during the top's sign-off
+  (``packer-order-1``, ``packer-order-2``, ``release-1.4-first``).
 - ``release-1.3.rst``: release 1.3, the three RTL faults and their mends,
   the starting utilization of the first aging mend, the testbench cases,
   the top's credit inputs at sign-off, the records, and the figures of

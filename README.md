@@ -15,6 +15,24 @@ each port's SRAM column above its partition, and the beats running to the
 crossbar in the middle of the north strip. `doc/images/rxb_top_clock.png`
 shows its clock nets and `doc/images/rxb_port_routed.png` the partition.
 
+## Release 1.4, in progress
+
+The RTL on main mends one more fault of release 1.3 seen at the ports: a
+fill could wait at the packer behind every later reply while a slice kept
+its port full. The packer now gives its output to the reply's result, the
+fill sector and a timed-out sector in arrival order, the hit first in a tie
+(d1bebdb, with its clock gates kept by 2ea5a46), and the testbench's `starve`
+run holds fills and a timed-out sector to their turn on a full port
+(c169866, c4742c1). Both levels were laid out again (0de8b2f, whose
+partition layout adds a hold round in shift mode) and recorded (d05d61f).
+The release run, `make signoff` on a clean checkout of d05d61f, was ended by
+a stop of the machine during the top's sign-off (`release-1.4-first`,
+`runs/release-1.4.rst`): the partition signed off, and 24 checks of the top
+had passed and none had failed. Until that run is repeated, the figures
+below are release 1.3's, for commit 2c2692f.
+
+    SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 ## Release 1.3
 
 Release 1.3 is commit 2c2692f. Its figures come from one `make signoff`
@@ -100,6 +118,12 @@ behind each row.
 
 ### Open
 
+- Release 1.4 has no whole sign-off run: the top's verdict, its own checks,
+  the hand-off and the CI time on its commit were not reached
+  (`runs/release-1.4.rst`). In its partition's mutant draw two mutants of
+  the new packer logic survived the bench of d05d61f; the case of c4742c1
+  fails on one of them by hand (`hit_with_due` held at 1), and neither
+  level's draw was run again with it.
 - `rxb_top:sdc:*_delay/*` in `signoff/pending`: the fault of the sign-off
   command described above, tried again in this release. The row opens every
   budget of the top in both modes; `check-port-budgets` and flat timing
