@@ -393,8 +393,10 @@ Of items that arrive at one edge, the hit goes first, then the fill, then
 timed-out sectors from the lowest place. An item leaves only after every item
 that arrived before it, and a hit that waits holds the hits behind it. A
 partial reply whose decision leaves its sector open (a merge, or a new sector
-in a free place) takes no turn and does not wait for the output; its bytes
-leave with the sector, at the turn of whatever closes it. A partial reply
+in a free place) takes no turn: it does not wait behind an older item, but
+like every decision it waits while the packer's output is held because no
+entry can be written. Its bytes leave with the sector, at the turn of
+whatever closes it, and the sector's timeout counts from that decision. A partial reply
 that merges into a timed-out sector leaves with it at the earlier of their
 two turns. A partial reply that would displace a sector waits while a fill
 that arrived before it is still there; a timed-out sector that it would

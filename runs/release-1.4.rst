@@ -165,7 +165,13 @@ was stopped when less than 3 GiB stayed free.
 Not run
 -------
 
-The CI command was not run on these commits, and neither level's mutant
-check was run with the bench of c4742c1. Releases 1.0 to 1.3 build from
+The CI command was not run on these commits. With the bench of c4742c1 the
+mutant checks alone (``signoff run --only lock,design,bench,coverage,mutants``
+on 2ea5a46's RTL) caught 29 of 30 and 20 of 20 at the partition (survivor
+``port_0``) and 27 of 30 and 19 of 20 at the top. The top's survivors are
+``top_10``, ``top_93`` (``leave`` held at 1 in the output register's
+enable) and two of the new logic in partitions that the case does not
+drive: ``reply_taken`` held at 0 into ``u_port7.u_fill_in`` and a constant
+bit of ``u_port6.u_fill_in.hits_ahead``. They have no better test yet. Releases 1.0 to 1.3 build from
 their own commits; this work removed no file that they use. No ECO or metal
 change script is left over: every repair is a stage of both levels' flows.

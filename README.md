@@ -122,8 +122,13 @@ behind each row.
   the hand-off and the CI time on its commit were not reached
   (`runs/release-1.4.rst`). In its partition's mutant draw two mutants of
   the new packer logic survived the bench of d05d61f; the case of c4742c1
-  fails on one of them by hand (`hit_with_due` held at 1), and neither
-  level's draw was run again with it.
+  kills one of them (`hit_with_due` held at 1). With that bench the
+  partition's draw caught 29 of 30 and the top's 27 of 30; two top
+  survivors of the new logic (in `u_port6` and `u_port7.u_fill_in`) have no
+  better test yet.
+- Until the interface was corrected, it said that a partial reply which
+  leaves its sector open never waits for the output; it does wait while
+  the output is held, so its sector's timeout starts later then.
 - `rxb_top:sdc:*_delay/*` in `signoff/pending`: the fault of the sign-off
   command described above, tried again in this release. The row opens every
   budget of the top in both modes; `check-port-budgets` and flat timing
