@@ -73,11 +73,10 @@ set clock_max_skew 25
 # clock gates; sign-off allows 60 ps at the typical corner, where it reads
 # about a third less
 set clock_max_slew 55
-# the clk_s and clk_f trees come out shorter than clk_x's, so each gets one
-# buffer at its root that brings it to the mean register arrival of clk_x
+# the clk_s tree comes out shorter than clk_x's, so it gets one buffer at its
+# root that brings it to the mean register arrival of clk_x
 set clock_root_delay {
     clk_s after BUFx24_ASAP7_75t_R
-    clk_f before BUFx24_ASAP7_75t_R
 }
 # hold margins
 # Extraction moves the hold slack of the input ports' ends by no more than
