@@ -3,6 +3,7 @@ open_stage 10_eco_shift
 foreach file [top_macro_libs slow] { read_liberty $file }
 set ::clock_tree_built 1
 read_flow_constraints
+bound_resets_at_partitions
 set_propagated_clock [all_clocks]
 
 # SLVT back to RVT where no path needs it

@@ -3,6 +3,7 @@ source flow/common/scan.tcl
 open_stage 4_power
 foreach file $macro_libs { read_liberty $file }
 read_constraints $func_sdc
+bound_resets_at_partitions
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 

@@ -2,6 +2,7 @@ source flow/common/stage.tcl
 open_stage 5_global_place
 foreach file $macro_libs { read_liberty $file }
 read_constraints $func_sdc
+bound_resets_at_partitions
 set_dont_use $dont_use
 
 detailed_placement

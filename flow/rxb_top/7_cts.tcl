@@ -2,6 +2,7 @@ source flow/common/stage.tcl
 open_stage 6_detail_place
 foreach file [top_macro_libs slow] { read_liberty $file }
 read_flow_constraints
+bound_resets_at_partitions
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 # the platform prices clock wires at 51 ohm/um, some three times what the
@@ -35,6 +36,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 
 delete_clock -all
 read_flow_constraints
+bound_resets_at_partitions
 set_propagated_clock [all_clocks]
 balance_clock_branches 3
 detailed_placement

@@ -3,6 +3,7 @@ open_stage 7_cts
 foreach file [top_macro_libs slow] { read_liberty $file }
 set ::clock_tree_built 1
 read_flow_constraints
+bound_resets_at_partitions
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers

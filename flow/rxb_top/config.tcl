@@ -203,6 +203,22 @@ proc hold_inputs_at_partitions {} {
     set_clock_uncertainty -hold [expr {8 + $flat_ingress_gap}] [get_pins {u_port*/clk_s u_port*/clk_f}]
 }
 
+# The views credit the partition's clock tree to the setup arcs of its
+# reset pins, which -ignore_clock_latency does not grant in flat timing, so
+# the setup repair saw 156 ps to spare where flat timing read rst_f_n to
+# u_port0's first synchronizer stage 46 ps over the clk_x cycle. The setup
+# rounds bound the partitions' reset pins one mean tree latency shorter, and
+# half the partition's skew share more, since a first stage may sit that far
+# after the mean.
+set reset_tree_margin 13
+proc bound_resets_at_partitions {} {
+    global reset_tree_margin
+    foreach {port clock} {rst_s_n clk_s rst_f_n clk_f} {
+        set bound [expr {1176 - [inner_latency $clock] - $reset_tree_margin}]
+        set_max_delay $bound -ignore_clock_latency -from [get_ports $port] -to [get_pins u_port*/$port]
+    }
+}
+
 # routing
 set route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_iterations 100

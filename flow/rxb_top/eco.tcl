@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_constraints $eco_sdc
 if {[info exists eco_extra_sdc]} { read_constraints $eco_extra_sdc }
 if {$eco_sdc eq $func_sdc} { unset_case_analysis [get_ports $free_test_ports] }
+if {$eco_sdc eq $func_sdc} { bound_resets_at_partitions }
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
