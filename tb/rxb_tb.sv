@@ -1998,11 +1998,27 @@ module rxb_tb;
   // waits behind a read of its bank, so it is back within 100 + 11 cycles.
   localparam int SECTOR_RETURN_LIMIT = 111;
 
+  // With the slow cluster's credits held, the port stays closed. A credit
+  // that frees an entry and empties the reply path reopens it, and it then
+  // takes hits at two consecutive clk_s edges. The latency from such a credit
+  // to the first of them is measured once, and a later reopening is timed so
+  // that a fill for the quick cluster is taken at the edge of the first hit
+  // and a full reply for that cluster is the second.
+  localparam int SETTLE_CYCLES = 60;
+  localparam int CREDIT_GAP = 50;
+
   task automatic fill_order_case(int port, int slow, int quick);
     int replies[$];
     int fills[2];
     int partial;
     int later;
+    int older;
+    int tied_fill;
+    int tied_reply;
+    int reopen_latency;
+    int measured_edge;
+    int credit_edge;
+    int hits_before;
     int due;
     int full_edge;
     int taken;
@@ -2055,12 +2071,51 @@ module rxb_tb;
       fail($sformatf("bench: port %0d took hits at %0d of 100 clk_s edges and has %0d replies left, so its table was not full",
                      port, open_edges, hit_queue[port].size()));
 
+    // a full reply for the quick cluster, taken just before the fills
+    older = queue_full(port, quick);
+    restart = hit_queue[port].pop_back();
+    hit_queue[port].push_front(restart);
+    wait_taken(older, 100);
     fills[0] = queue_fill(port, quick);
     fills[1] = queue_fill(port, quick);
     wait_taken(fills[1], 40);
     start = cycle;
     while (launch(fills[1] + 1) < 0 && cycle - start < FILL_RETURN_LIMIT + 20)
       @(posedge clk_x);
+
+    // latency of a reopening
+    crd_hold[slow] = 1'b1;
+    wait_cycles(SETTLE_CYCLES);
+    reopen_latency = -1;
+    for (int attempt = 0; attempt < 4 && reopen_latency < 0; attempt++) begin
+      hits_before = hits_taken[port];
+      measured_edge = cycle + 2;
+      crd_force[slow] = measured_edge;
+      start = cycle;
+      while (hits_taken[port] == hits_before && cycle - start < CREDIT_GAP)
+        @(posedge clk_x);
+      if (hits_taken[port] > hits_before)
+        reopen_latency = last_hit_take[port] - measured_edge;
+      wait_until_edge(start + CREDIT_GAP);
+    end
+    if (reopen_latency < 0)
+      fail($sformatf("bench: port %0d never reopened on a credit of cluster %0d", port, slow));
+
+    // The reopening took two hits, so the next credit leaves the port closed
+    // and the one after it reopens the port.
+    crd_force[slow] = cycle + 2;
+    wait_cycles(CREDIT_GAP);
+    credit_edge = cycle + 2;
+    while ((credit_edge - measured_edge) % 2 != 0 || !f_edge(credit_edge + reopen_latency))
+      credit_edge++;
+    tied_reply = queue_full(port, quick);
+    restart = hit_queue[port].pop_back();
+    hit_queue[port].push_front(restart);
+    crd_force[slow] = credit_edge;
+    wait_until_edge(credit_edge + reopen_latency - 4);
+    tied_fill = queue_fill(port, quick);
+    wait_taken(tied_reply, CREDIT_GAP);
+    crd_hold[slow] = 1'b0;
 
     // the replies still queued go at the reset limit
     queue_config(port, REG_OPEN_TIMEOUT, OPEN_TIMEOUT_RESET);
@@ -2095,11 +2150,38 @@ module rxb_tb;
                        port, passed, slow, taken_at(fills[k])));
     end
 
+    // The reply taken at the clk_s edge after the fill that met the reopening
+    // is written after both its sectors, and both are for the quick cluster.
+    $display("  port %0d: fill for cluster %0d taken at edge %0d, last beat at edge %0d; full reply taken at edge %0d came back at edge %0d",
+             port, quick, taken_at(tied_fill), launch(tied_fill + 1) + 1, taken_at(tied_reply), launch(tied_reply));
+    if (taken_at(tied_reply) != taken_at(tied_fill) + 2)
+      fail($sformatf("bench: port %0d took the reply for cluster %0d at edge %0d, not at the clk_s edge after the fill at edge %0d",
+                     port, quick, taken_at(tied_reply), taken_at(tied_fill)));
+    if (launch(tied_fill + 1) < 0 || launch(tied_reply) < 0)
+      fail($sformatf("port %0d: the fill taken at edge %0d or the full reply taken at edge %0d never came back", port,
+                     taken_at(tied_fill), taken_at(tied_reply)));
+    else if (launch(tied_reply) < launch(tied_fill + 1))
+      fail($sformatf("port %0d: a full reply for cluster %0d taken at edge %0d came back before the fill taken at edge %0d",
+                     port, quick, taken_at(tied_reply), taken_at(tied_fill)));
+
+    // A full reply taken before a fill is written before its sectors, and
+    // both are for the quick cluster, so the reply must come back first.
+    $display("  port %0d: full reply for cluster %0d taken at edge %0d, came back at edge %0d, first fill sector at edge %0d",
+             port, quick, taken_at(older), launch(older), launch(fills[0]));
+    if (launch(older) < 0)
+      fail($sformatf("port %0d: a full reply taken at edge %0d with its table full never came back", port,
+                     taken_at(older)));
+    foreach (fills[k])
+      if (launch(fills[k]) >= 0 && launch(older) > launch(fills[k]))
+        fail($sformatf("port %0d: a fill taken at edge %0d came back before the full reply for cluster %0d taken at edge %0d",
+                       port, taken_at(fills[k]), quick, taken_at(older)));
+
     // A hit taken after the timeout is written after the sector, which is
     // eligible from its write, so no such hit may come back first.
     cycles = launch(partial) + 1 - due;
     passed = 0;
     replies.push_back(later);
+    replies.push_back(older);
     foreach (replies[i])
       if (taken_at(replies[i]) > due && launch(replies[i]) >= 0 &&
           (launch(replies[i]) < launch(partial) || launch(partial) < 0))
@@ -2125,9 +2207,19 @@ module rxb_tb;
     join
     drain(2000);
     stopped_case();
+    // Two rounds of four ports. The clusters of a round are disjoint, so no
+    // allocator sees two ports and each port keeps the timing of a port alone.
     fork
+      fill_order_case(2, 3, 4);
       fill_order_case(3, 1, 6);
       fill_order_case(4, 0, 7);
+      fill_order_case(5, 2, 5);
+    join
+    fork
+      fill_order_case(0, 6, 1);
+      fill_order_case(1, 7, 0);
+      fill_order_case(6, 4, 3);
+      fill_order_case(7, 5, 2);
     join
   endtask
 
