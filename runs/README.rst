@@ -533,14 +533,79 @@ markers.
    * - ``release-1.4-first``
      - d05d61f, clean checkout, no swap
      - ``rxb_top``
-     - sign-off ended by a stop; 24 checks passed, none failed
+     - sign-off OPEN on sdc alone, 29 passed, record passed; own clock
+       report FAIL (clk_x insertion 598.9 ps, limit 595)
      - 0 (+92.1)
      - 0
      - +5.9 (FF)
      - none
      -
      - 7,711
-
+   * - ``clock-root-1``
+     - 62cd7da
+     - ``rxb_top``
+     - routed on the partition without its clk_f root buffer; flat timing
+       on the flow's extraction FAIL on ``rst_f_n`` to ``u_port0`` (setup
+       -45.9 ps), clock report PASS (clk_x 558.0 ps)
+     - -45.9 (flat)
+     -
+     -
+     - none
+     -
+     -
+   * - ``reset-bound-1``
+     - f6e0dfd
+     - ``rxb_top``
+     - routed; flat timing on the flow's extraction PASS in every mode
+       (clk_x 580.4 ps); sign-off slack FAIL on one hold end (-1.3 ps, FF)
+     - 0 (+36.6 flat)
+     - 0
+     - -1.3 (FF)
+     - none
+     -
+     - 8,312
+   * - ``beat-hold-1``
+     - e6cd721
+     - ``rxb_top``
+     - routed, sign-off slack PASS (36 of 36), recorded in 80cff21
+     - 0 (+86.7)
+     - 0
+     - +1.5 (FF)
+     - none
+     -
+     - 8,312
+   * - ``beat-hold-1``
+     - e6cd721
+     - ``rxb_port``
+     - routed, sign-off slack PASS (30 of 30), recorded in 80cff21
+     - 0 (+53.0)
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0
+     - 5,577
+   * - ``release-1.4``
+     - 80cff21, clean checkout, no swap
+     - ``rxb_port``
+     - sign-off PASS, 28 passed, record passed
+     - 0 (+53.0)
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0
+     - 5,577
+   * - ``release-1.4``
+     - 80cff21, clean checkout, no swap
+     - ``rxb_top``
+     - sign-off OPEN on sdc alone, 29 passed, record passed; flat timing
+       PASS in three modes; own clock report FAIL (clk_x insertion 608.7
+       ps, limit 595)
+     - 0 (+86.7; +45.4 flat)
+     - 0
+     - +1.5 (FF; +1.5 flat)
+     - none
+     -
+     - 8,312
 Releases
 --------
 
@@ -586,6 +651,13 @@ layout that it builds, and the sign-off's record check compares the two.
        passed at both levels; own checks, flat timing in three modes and
        hand-off PASS
      - ``release-1.3.rst``
+   * - 1.4 (not made)
+     - 80cff21
+     - built without ``--record`` on a machine without swap: partition PASS
+       (28 passed), top OPEN (29 passed, sdc open as a ``tool:`` row), record
+       passed at both levels; flat timing met in three modes, but the clock
+       report FAIL on the clk_x insertion delay (608.7 ps, limit 595)
+     - ``release-1.4.rst``
 
 Records
 -------
@@ -619,10 +691,15 @@ Records
   selects it, the scan select proofs, the capture cycle, the ingress hold
   gap in flat timing, the margins, the SLVT cells and the hold cells by
   round and kind (``scan-trial-1`` to ``scan-record-2``).
-- ``release-1.4.rst``: the packer's arrival order, its clock gates, the
-  partition's shift hold round, the testbench case, the records and the
-  first release run, which a stop ended during the top's sign-off
-  (``packer-order-1``, ``packer-order-2``, ``release-1.4-first``).
+- ``release-1.4.rst``: release 1.4, the packer's arrival order and its
+  clock gates, the partition's shift hold round, the testbench cases and
+  the mutant that no port input reaches, the first release run and its
+  clock insertion miss, the layout changes for it (the clk_f root buffer,
+  the bound on the partitions' reset pins, the beat registers' hold), the
+  records, and the figures of ``make signoff`` and ``make handoff`` on a
+  clean checkout of 80cff21 (``packer-order-1``, ``packer-order-2``,
+  ``release-1.4-first``, ``clock-root-1``, ``reset-bound-1``,
+  ``beat-hold-1``, ``release-1.4``).
 - ``release-1.3.rst``: release 1.3, the three RTL faults and their mends,
   the starting utilization of the first aging mend, the testbench cases,
   the top's credit inputs at sign-off, the records, and the figures of

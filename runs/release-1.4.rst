@@ -1,14 +1,30 @@
 Release 1.4
 ===========
 
-The candidate for release 1.4 is commit d05d61f. It was cloned afresh beside
-the project with an empty build tree, on a machine without swap, and built
-with ``make signoff THREADS=8`` without ``--record`` from 10:07 on
-2026-12-23 (``release-1.4-first``). A stop of the machine ended that run
-during the top's sign-off, so the release has no verdict yet. Release 1.4 mends one fault of
-release 1.3's RTL that was seen at the ports, adds a testbench case for it,
-and lays both levels out again. The ports, the pins, the constraints and
-the partition's outline are those of release 1.3.
+The candidate for release 1.4 is commit 80cff21. It was cloned afresh into an empty folder
+with an empty build tree, on a machine without swap, and built with
+
+::
+
+    make signoff THREADS=8
+    make handoff HANDOFF_PORT_RUN=release-1.4 HANDOFF_TOP_RUN=release-1.4
+
+without ``--record`` from 17:46 on 2026-12-23 (``release-1.4``). The
+candidate mends one fault of release 1.3's RTL that was seen at the ports, adds
+testbench cases for it, and lays both levels out again. The ports, the
+pins, the sign-off constraints and the partition's outline are those of
+release 1.3. A first release run on d05d61f failed the clk_x insertion
+delay in the project's clock report, and the layout of both levels was
+changed for it (sections The first release run and Layout changes).
+
+The run signed off the partition, left the top OPEN on the sdc row alone
+with the record check passed at both levels, and failed one of the
+project's checks, so release 1.4 is not made::
+
+    SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rxb_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
+    clk_x_insertion_delay_ps                    608.7  <= 595         FAIL
+    failed: clocks-rxb_top-SS
 
 RTL change
 ----------
@@ -76,15 +92,20 @@ functional mode only. A round in shift mode on the routed database
 Testbench
 ---------
 
-``starve`` ends with the order case: one port fills its 128 entries with
+``starve`` ends with the order case, run on all eight ports in two rounds
+of four whose clusters are disjoint. One port fills its 128 entries with
 full replies for a cluster at a credit limit of 1 whose credits come back
 12 to 16 cycles late, a partial reply for a second cluster times out there
 (open_timeout 120), and two fills for that cluster arrive. Each fill must be
 back within 150 cycles of its take and the sector within 111 cycles of its
-timeout, and no hit taken after either may come back first. The case runs
-on ports 3 and 4 side by side. The order check over one port and cluster
-also takes fill sectors at their take edge, and a lone partial reply must
-come back ``open_timeout`` + 11 to + 12 cycles after its take.
+timeout, and no hit taken after either may come back first. Both directions
+of the order are held: a full reply for the second cluster taken just
+before the fills must come back before them, and a full reply taken at the
+clk_s edge after a fill that meets a reopening of the full port must come
+back after both its sectors. The order check over one port and cluster also
+takes fill sectors at their take edge, and a lone partial reply must come
+back ``open_timeout`` + 11 to + 12 cycles after its take. ``starve`` takes
+8,879 cycles (6,835 with the case on two ports).
 
 .. list-table::
    :header-rows: 1
@@ -103,75 +124,247 @@ come back ``open_timeout`` + 11 to + 12 cycles after its take.
      - 480 cycles; the sector 739 cycles after its timeout
      - 11; 25 behind the sector
 
+Five mutants of the new logic survived the bench of d05d61f, and four are
+now caught: in the partition's draw ``due_hits_now`` inverted and
+``hit_with_due`` held at 1, and in the top's ``hit_with_due`` held at 1 in
+``u_port3`` (all by the timed-out sector of c4742c1), and ``reply_taken``
+held at 0 into ``u_port7.u_fill_in`` (by the reopening check of a03804e,
+which fails on a hand copy of that mutant with "port 7: a full reply for
+cluster 2 taken at edge 8058 came back before the fill taken at edge
+8056"). One survives and cannot be caught at the ports: the top's
+mutant 17 inverts the slot address of slot 0's reset write in
+``u_port6.u_fill_in.hits_ahead``, so that a reset leaves that slot's count
+as it was. The count is read only with a held fill, and after either reset
+it is reloaded before it is read: a clk_x reset leaves no hit waiting in
+the first cycle, which reloads the count, and after a clk_f reset the fill
+buffer is empty and each new fill loads its slot in the cycle after its
+write. The sign-off's equivalence try on the survivors did not run (its
+synthesis ran out of memory beside other runs), and a proof at the unit's
+pins cannot hold, since there the count's inputs are free.
+
+Layout changes
+--------------
+
+The first release run (below) failed the project's clock report on the
+clk_x insertion delay, 598.9 ps at SS against the limit of 595, on a clk_f
+register of ``u_port4``'s fill buffer. The packer's new netlist makes the
+partition's clk_f tree longer than its clk_x tree (mean register arrival
+274.8 against 254.1 ps at SS after the tree), and the delay buffer that
+stood before the clk_f root to lengthen a once shorter tree put the clk_f
+view at 252.7 ps against 218.9 for clk_x. 62cd7da drops that buffer; the
+clk_s tree still comes out shorter and keeps its buffer. The views then
+give 219.3, 222.5 and 219.4 ps for clk_x, clk_s and clk_f.
+
+On that layout flat timing on the flow's extraction failed setup at SS by
+45.9 ps from ``rst_f_n`` to ``u_port0``'s first synchronizer stage, through
+27 buffers (1,183.2 ps), where the flow read 155.9 ps to spare. The views
+credit the partition's clock tree to the setup arcs of the reset pins,
+which ``-ignore_clock_latency`` does not grant in flat timing, so the top's
+setup repair had let the reset net grow. f6e0dfd bounds the partitions'
+reset pins in the top's setup rounds one mean tree latency and 13 ps
+shorter than the clk_x cycle (943.6 ps for ``rst_f_n``); the path then
+took 647.6 ps to the pin, and flat timing on the flow's extraction passed
+every mode at SS and FF with the clock report at 580.4 ps (crossing skew
+10.5 ps, against 38.6 on d05d61f).
+
+The sign-off's slack check on that layout failed hold at FF by 1.3 ps from
+``u_bank2.read_cluster[3]`` to ``u_xbar.first_beat[26]``, an end that the
+banks feed across the trunk's branches, where the sign-off's extraction
+reads up to 16 ps under the flow's. e6cd721 pads the crossbar's 128 beat
+registers 12 ps more in the routed hold round at FF; the slack check then
+passed 36 of 36 items, with the worst hold +1.5 ps on
+``u_bank2.read_cluster[3]`` to ``u_xbar.gen_alloc[3].ahead[1]``.
+
+The later clk_f view moves the fill ingress budgets, and the top's cell
+area rose from 7,710.7 to 8,311.7 um2; the hold cells by class were not
+counted before the release (section Release figures).
+
 Records
 -------
 
 ``runs/signoff.csv`` was renewed with ``signoff run --record --only`` on the
-layout of 0de8b2f (d05d61f): the partition's size, placement, routing,
+layout of e6cd721 (80cff21): the partition's size, placement, routing,
 power, slack, constrained and exceptions, and the top's size, placement,
-routing and slack. The top's power and ends keep release 1.3's records.
+routing and slack. The top's power and ends keep their earlier records. The
+release run rebuilt the partition byte for byte (the same MD5 sums of
+``5_detail_place.def``, ``6_cts.def`` and ``9_finish.def``).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - figure
-     - ``rxb_port``
-     - ``rxb_top``
+     - ``rxb_port`` (release 1.3)
+     - ``rxb_top`` (release 1.3)
    * - worst setup (func, SS)
-     - +63.3 ps (+44.8)
-     - +92.1 ps (+104.9)
+     - +53.0 ps (+44.8)
+     - +86.7 ps (+104.9)
    * - worst hold (FF)
-     - +7.5 ps (+6.0)
-     - +5.9 ps (+3.3)
+     - +6.0 ps (+6.0)
+     - +1.5 ps (+3.3)
    * - power (TT, workload)
-     - 8.75 mW (8.69); 9.25 mW on d1bebdb without the packer's clock gates
+     - 8.77 mW (8.69); 9.25 mW on d1bebdb without the packer's clock gates
      - not renewed
    * - synthesized cells, cell area
-     - 28,097 (27,804), 5,569.8 um2 (5,536.7)
-     - 17,647, 7,710.7 um2 (7,742.8)
+     - 28,097 (27,804), 5,576.7 um2 (5,536.7)
+     - 17,647, 8,311.7 um2 (7,742.8)
    * - timed and excepted ends
      - 16,403 and 13,797 (16,367, 13,761)
      - not renewed
 
-Flat timing on the flow's extraction of the same DEFs (``make
-flat-timing-routed``) passed in every mode at both corners. On the layout
-of d1bebdb it read setup +27.1 ps at func SS and clk_x insertion 568.5 ps
-with 91.0 ps skew; the figures of 0de8b2f were not read out before the
-stop.
-
 The first release run
 ---------------------
 
-``release-1.4-first`` reached these verdicts before the stop::
+``release-1.4-first`` built d05d61f from 10:07 to 13:41 (3 h 34 min) and
+ended before the machine's stop, which an earlier note of this record had
+taken to have ended it; its log was read only afterwards. ``make signoff``
+failed on one own check, and ``make handoff`` passed::
 
     SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN rxb_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
+    clk_x_insertion_delay_ps                    598.9  <= 595         FAIL
+    failed: clocks-rxb_top-SS
 
-The partition's mutant check caught 28 of 30 (93.3%) and 19 of 20 control
-mutants. Beside the known survivor ``port_0`` two of the new packer logic
-survived: ``due_new[p] | (hits_waiting == 2'd0)`` inverted in
-``due_hits_now``, and ``hit_with_due`` held at 1, which the case of c4742c1
-(added after d05d61f) fails on by hand. The top's sign-off had passed 24 checks and failed none at 12:35, when
-these records were written (lock, size, structure, design, placement,
-crossings, equiv, rtl, grid, bench, lvs, coverage, power, parasitics,
-electrical, slack, corners, ir, macros, gatesim, routing, exceptions, clocks
-and constrained); its mutants, DRC deck, sdc audit and record check, the
-project's checks and ``make handoff`` had not ended, and the stop ended
-them. Used memory peaked at 45,173 MiB of 48,330 with no swap, while a
-sign-off run of the bench's mutants ran beside the top's sign-off; that run
-was stopped when less than 3 GiB stayed free.
+Both record checks passed (20 of 20), the top's DRC deck passed in
+10,402 s, and the ten flat timing runs passed. The mutant checks caught 28
+of 30 and 19 of 20 at the partition and 26 of 30 (86.7%) and 19 of 20 at
+the top, with the bench of d05d61f. Used memory peaked at 45,173 MiB of
+48,330 with no swap, while a sign-off run of the bench's mutants ran
+beside the top's sign-off.
+
+The release run
+---------------
+
+``release-1.4`` rebuilt both levels byte for byte (the routed DEFs of both
+have the MD5 sums of the recorded layout) and gave these figures, release
+1.3's in brackets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``rxb_port``
+     - ``rxb_top``
+   * - sign-off
+     - PASS, 28 passed
+     - OPEN on sdc alone, 29 passed
+   * - worst setup, hold (sign-off)
+     - +53.0 ps, +6.0 ps (+44.8, +6.0)
+     - +86.7 ps, +1.5 ps (+104.9, +3.3)
+   * - power, TT, workload
+     - 8.77 mW (8.69)
+     - 264.9 mW (261.9), 222.4 mW in the SRAMs
+   * - IR drop
+     - 0.297% (0.270%)
+     - 0.624% (0.531%)
+   * - mutants
+     - 29 of 30, 20 of 20 (29, 20)
+     - 28 of 30, 20 of 20 (29, 20); survivors 10 and 17
+   * - DRC
+     - 0
+     - 0, deck in 11,811 s (10,402 s for d05d61f)
+
+The sdc row's items read a -min of up to +0.2194 ns on ``fill_data`` and
++0.2225 ns on ``hit_data``, the partition's clk_f and clk_s latency at SS,
+and up to +0.044 ns in shift mode.
+
+Flat timing on the sign-off's extraction met setup and hold in every mode
+at SS and FF: setup +45.4 ps (func SS), hold +1.5 ps (func and capture FF),
++4.5 ps in shift (FF). The clock report failed one item:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, SS
+     - ``release-1.4``
+     - on the flow's extraction of f6e0dfd
+   * - clk_x insertion (limit 595 ps)
+     - **608.7 ps**, ``u_port4/u_entry_table.rank[39][0]``
+     - 580.4 ps
+   * - clk_s and clk_f insertion (limit 714 ps)
+     - 606.3 and 605.5 ps
+     - 575.5 and 575.2 ps
+   * - skew clk_x / clk_s / clk_f
+     - 90.5 / 56.9 / 64.4 ps
+     - 83.8 / 50.5 / 57.8 ps
+   * - crossing registers, worst skew
+     - 11.1 ps
+     - 10.5 ps
+
+The partitions' clock pins, as the report's gate sets give them, show
+where the delay grew. The partition's own clk_x tree is unchanged (219.3 ps
+in the views, 218.9 for d05d61f), but the trunk reaches the east half
+later:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clk_x at the pin, SS
+     - d05d61f (sign-off)
+     - 80cff21 (sign-off)
+     - f6e0dfd (flow)
+   * - ``u_port0`` to ``u_port3``
+     - 324.2 to 336.0 ps
+     - 327.2 to 335.9 ps
+     - 303.3 to 315.7 ps
+   * - ``u_port4``, ``u_port5``
+     - 339.3, 335.7 ps
+     - 375.2, 372.7 ps
+     - 345.0, 342.8 ps
+   * - ``u_port6``, ``u_port7``
+     - 325.0, 324.3 ps
+     - 353.5, 351.6 ps
+     - 328.8, 328.0 ps
+
+The first layout of 62cd7da, built before the bound on the reset pins,
+read 558.0 ps on the flow's extraction; the trunk's branches to the east
+half grew with the top's placement of f6e0dfd. Why they grew, and why the
+sign-off's extraction reads the trunk 28 ps longer than the flow's here
+(17 ps in release 1.3), was not read before this record was written.
+Until it is, the flow's extraction is no guide to the limit, and the clock
+report must be run on the sign-off's extraction.
+
+Own checks
+----------
+
+``make signoff`` ran every project check after the sign-off. Every one
+passed except the clock report above: the ten flat timing runs,
+``check-layout`` (starting utilization 52.86%, channels 11.772 um),
+``sim-checks`` (scan shift through the partition's chains of 5,525, 310 and
+1,059 flops and the top's of 49,664, 2,480 and 8,472; four-state with 6 and
+56 control outputs known for 300 cycles after reset; each bad input
+failing as it must), ``check-exceptions``, ``check-deselected`` (every
+item of both levels in both modes), ``check-port-budgets`` and
+``mutant-proofs``. ``make handoff`` then passed, with the abstract check
+met::
+
+    rxb_port    sign-off PASS, on 32 inputs that match the files and the commit; run release-1.4
+    rxb_top     sign-off OPEN, on 36 inputs that match the files and the commit; run release-1.4
+    abstract    PASS, every item met (abstract.txt)
+
+Hold cells, counted by ``make hold-buffers`` on the same routed DEFs:
+partition 1,481 (115.8 um2; 1,749 in release 1.3), top 8,086 (615.0 um2;
+7,981), 4,037 of them on ``fill_data`` and 1,973 on ``hit_data``, 40.3%
+fewer than release 1.1's 13,541 against the 70% aimed at. The partition's
+``port-eqcheck`` on the same netlist passed ("rxb_port netlist equals the
+RTL"). Neither is run by ``make signoff``.
+
+Time and memory
+---------------
+
+``make signoff`` took 4 h 15 min of wall time at 8 threads (17:46 to
+22:02) and ended with exit 2 for the failed clock report; the top's DRC
+deck took 11,811 s. The machine had 48,330 MiB of memory and no swap. Used
+memory, sampled every 15 s, peaked at 41,586 MiB during the top's
+sign-off, 14.0% free against the 10% required; nothing else ran beside it.
 
 Not run
 -------
 
-The CI command was not run on these commits. With the bench of c4742c1 the
-mutant checks alone (``signoff run --only lock,design,bench,coverage,mutants``
-on 2ea5a46's RTL) caught 29 of 30 and 20 of 20 at the partition (survivor
-``port_0``) and 27 of 30 and 19 of 20 at the top. The top's survivors are
-``top_10``, ``top_93`` (``leave`` held at 1 in the output register's
-enable) and two of the new logic in partitions that the case does not
-drive: ``reply_taken`` held at 0 into ``u_port7.u_fill_in`` and a constant
-bit of ``u_port6.u_fill_in.hits_ahead``. They have no better test yet. Releases 1.0 to 1.3 build from
-their own commits; this work removed no file that they use. No ECO or metal
-change script is left over: every repair is a stage of both levels' flows.
+The CI command was not run on these commits before they landed. Releases
+1.0 to 1.3 build from their own commits; this work removed no file that
+they use. No ECO or metal change script is left over: every repair is a
+stage of both levels' flows.

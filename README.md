@@ -20,18 +20,44 @@ shows its clock nets and `doc/images/rxb_port_routed.png` the partition.
 The RTL on main mends one more fault of release 1.3 seen at the ports: a
 fill could wait at the packer behind every later reply while a slice kept
 its port full. The packer now gives its output to the reply's result, the
-fill sector and a timed-out sector in arrival order, the hit first in a tie
-(d1bebdb, with its clock gates kept by 2ea5a46), and the testbench's `starve`
-run holds fills and a timed-out sector to their turn on a full port
-(c169866, c4742c1). Both levels were laid out again (0de8b2f, whose
-partition layout adds a hold round in shift mode) and recorded (d05d61f).
-The release run, `make signoff` on a clean checkout of d05d61f, was ended by
-a stop of the machine during the top's sign-off (`release-1.4-first`,
-`runs/release-1.4.rst`): the partition signed off, and 24 checks of the top
-had passed and none had failed. Until that run is repeated, the figures
-below are release 1.3's, for commit 2c2692f.
+fill sectors and the timed-out sectors in arrival order, the hit first in a
+tie, and `hit_ready` is also low while a reply waits behind an older fill or
+timed-out sector (interface, section Packer). The testbench's `starve` run
+holds fills and a timed-out sector to their turn on a full port, on every
+port. The layout changed with the new netlist: the partition's clk_f tree
+lost the delay buffer at its root, the top's setup rounds bound the
+partitions' reset pins by their tree latency, and the top pads the
+crossbar's beat registers for hold (`runs/release-1.4.rst`).
+
+The candidate 80cff21 was built with `make signoff` and `make handoff` on a
+clean checkout from an empty build tree (`release-1.4`). The partition
+signed off and the top is OPEN on the sdc row alone, with the record check
+passed at both levels, but one of the project's checks **failed**: flat
+timing on the sign-off's extraction reads the clk_x insertion delay at
+608.7 ps against the limit of 595, on `u_port4`'s registers. The trunk
+reaches `u_port4` and `u_port5` some 36 ps later than in the first
+candidate, whose layout read 598.9 ps; the cause was not read. Release
+1.4 is therefore not made, and the figures of the last release, 1.3, stand
+below.
 
     SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rxb_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
+    clk_x_insertion_delay_ps                    608.7  <= 595         FAIL
+
+| figure | `release-1.4` on 80cff21 (release 1.3) |
+|---|---|
+| bench: return, hit, credit, random | 108.84 GB/s, 12 cycles, 4 cycles, 58.57 GB/s (the same) |
+| partition sign-off | PASS, 28 passed; setup +53.0 ps, hold +6.0 ps (+44.8, +6.0) |
+| top sign-off | OPEN on sdc alone, 29 passed; setup +86.7 ps, hold +1.5 ps (+104.9, +3.3) |
+| flat timing, three modes, SS and FF | met: setup +45.4 ps, hold +1.5 ps (func and capture FF), +4.5 ps in shift (+42.4, +3.3, +7.5) |
+| insertion delay, flat, SS | clk_x 608.7 ps, **over 595**; clk_s 606.3, clk_f 605.5 ps (585.0, 545.3, 585.0) |
+| skew, flat, SS | 90.5 / 56.9 / 64.4 ps; crossing registers 11.1 ps (76.5 / 30.0 / 35.3; 37.4) |
+| power, TT, workload | partition 8.77 mW, top 264.9 mW (8.69, 261.9) |
+| IR drop | partition 0.297%, top 0.624% (0.270%, 0.531%) |
+| mutants | partition 29 of 30 and 20 of 20, top 28 of 30 and 20 of 20 (29 of 30 and 20 of 20 at both) |
+| hold cells | partition 1,481, top 8,086 (1,749, 7,981) |
+| starting utilization | 52.86% (52.44%), inside the band of 1 point around 52% |
+| DRC | 0 at both levels |
 
 ## Release 1.3
 
@@ -118,17 +144,14 @@ behind each row.
 
 ### Open
 
-- Release 1.4 has no whole sign-off run: the top's verdict, its own checks,
-  the hand-off and the CI time on its commit were not reached
-  (`runs/release-1.4.rst`). In its partition's mutant draw two mutants of
-  the new packer logic survived the bench of d05d61f; the case of c4742c1
-  kills one of them (`hit_with_due` held at 1). With that bench the
-  partition's draw caught 29 of 30 and the top's 27 of 30; two top
-  survivors of the new logic (in `u_port6` and `u_port7.u_fill_in`) have no
-  better test yet.
-- Until the interface was corrected, it said that a partial reply which
-  leaves its sector open never waits for the output; it does wait while
-  the output is held, so its sector's timeout starts later then.
+- Release 1.4 is not made: its candidate 80cff21 fails the clk_x insertion
+  delay (608.7 ps flat on the sign-off's extraction, limit 595), while the
+  flow's extraction of f6e0dfd's layout, whose clock nets are the same,
+  read 580.4 ps, so the flow does not see the miss. The top's hold is +1.5 ps at sign-off. One mutant of the
+  top's draw (17, a reset write's slot address in `u_port6.u_fill_in`)
+  cannot be caught at the ports, and has no proof (`runs/release-1.4.rst`,
+  section Testbench). CI was not run on these commits before they landed.
+
 - `rxb_top:sdc:*_delay/*` in `signoff/pending`: the fault of the sign-off
   command described above, tried again in this release. The row opens every
   budget of the top in both modes; `check-port-budgets` and flat timing
