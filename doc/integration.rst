@@ -24,8 +24,8 @@ release 1.2, which timed each scan flop input only in the mode that selects
 it and added the capture mode (section Scan).
 
 The RTL on main differs from release 1.3 in the packer, which gives its
-output to fills, timed-out sectors and the reply's result in arrival order
-(interface, section Packer). Its candidate release, 80cff21, misses the
+output to the hits, fills and timed-out sectors at it in the order in which
+they arrived (interface, section Packer). Its candidate release, 80cff21, misses the
 clk_x insertion delay limit in flat timing (608.7 ps against 595, run
 ``release-1.4``, ``runs/release-1.4.rst``), so its views are not handed off
 as a release and the figures below remain release 1.3's.

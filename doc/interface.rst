@@ -373,7 +373,7 @@ A sector is timed out in every cycle in which ``open_timeout`` is not 0 and
 at least that many cycles have passed since it opened. Until it leaves, it
 merges as in the cycle of its timeout.
 
-Items take the packer's output in the order in which they arrive:
+Each item arrives at one edge:
 
 .. list-table::
    :header-rows: 1
@@ -389,11 +389,17 @@ Items take the packer's output in the order in which they arrive:
    * - timed-out sector
      - the clk_x edge that begins the first cycle in which it is timed out
 
-Of items that arrive at one edge, the hit goes first, then the fill, then
-timed-out sectors from the lowest place. An item leaves only after every item
-that arrived before it, and a hit that waits holds the hits behind it. A
-partial reply whose decision leaves its sector open (a merge, or a new sector
-in a free place) takes no turn: it does not wait behind an older item, but
+Items at the packer take its output in the order in which they arrived. A
+hit is at the packer from the edge that moves it into clk_x, or from the edge
+at which the hit ahead of it leaves the reply register. A fill is there from
+its clk_f edge, and a timed-out sector from the edge that begins its first
+timed-out cycle. Of items that arrived at one edge, the hit goes first, then
+the fill, then timed-out sectors from the lowest place. An item at the packer
+goes ahead of a hit that arrived no later but is not yet there, so a hit
+taken at a fill's clk_f edge can be written between the fill's two sectors.
+Hits leave in the order in which they were taken, so a hit that waits holds
+the hits behind it. A partial reply whose decision leaves its sector open (a
+merge, or a new sector in a free place) takes no turn: it does not wait behind an older item, but
 like every decision it waits while the packer's output is held because no
 entry can be written. Its bytes leave with the sector, at the turn of
 whatever closes it, and the sector's timeout counts from that decision. A partial reply

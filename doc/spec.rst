@@ -167,8 +167,8 @@ The ingress side also gives the store side the configuration
 that cycle, and the packer then holds its output; the hit path backs up into
 ``hit_ready``.
 
-The packer keeps the arrival order of the items that wait for its output
-(Pintail-RXB interface, section Packer). At most two hits wait ahead of it,
+The packer gives its output to the items at it in the order in which they
+arrived (Pintail-RXB interface, section Packer). At most two hits wait ahead of it,
 one in the reply register and one in the capture register, so each fill in
 the buffer counts in two bits the hits that arrived no later than it and have
 not yet left, and each timed-out sector counts both those hits and the fills

@@ -49,8 +49,8 @@ specification's section on the RTL freeze requires.
        advanced only as an entry freed, and by then the reply register had
        been refilled. Each fill in the buffer and each timed-out sector now
        counts the hits (and a timed-out sector the fills) that arrived no
-       later than it, and the oldest item leaves first, the hit first in a
-       tie
+       later than it, and the oldest item at the packer leaves first, the
+       hit first among items of one edge
      - d1bebdb
    * - synthesis of d1bebdb keeps no clock gate in the packer (829 gates
        against 979), and the partition's power on the workload rises from

@@ -19,9 +19,12 @@ shows its clock nets and `doc/images/rxb_port_routed.png` the partition.
 
 The RTL on main mends one more fault of release 1.3 seen at the ports: a
 fill could wait at the packer behind every later reply while a slice kept
-its port full. The packer now gives its output to the reply's result, the
-fill sectors and the timed-out sectors in arrival order, the hit first in a
-tie, and `hit_ready` is also low while a reply waits behind an older fill or
+its port full. The packer now gives its output to the hits, fill sectors
+and timed-out sectors at it in the order in which they arrived, the hit
+first among items of one edge; a fill or a timed-out sector can still go
+ahead of a hit taken no later that has not yet reached the packer, so a hit
+taken at a fill's edge can be written between the fill's two sectors.
+`hit_ready` is also low while a reply waits behind an older fill or
 timed-out sector (interface, section Packer). The testbench's `starve` run
 holds fills and a timed-out sector to their turn on a full port, on every
 port. The layout changed with the new netlist: the partition's clk_f tree
