@@ -276,8 +276,8 @@ clk_x enters on the south edge between partitions 3 and 4. A buffer at the
 pin drives the channel up to the clock mux, which stands where that channel
 meets the clock channel above the partitions. From the mux a binary trunk
 runs along the clock channel to one tap per partition: every way passes five
-SLVT BUFx24 and the same length of wire, routed on M5 to M7 at twice the
-width and spacing. Each tap drives the partition's gate set, three SLVT
+SLVT BUFx24 and the same length of wire, routed on M5 to M7 at the
+default width and twice the spacing. Each tap drives the partition's gate set, three SLVT
 ICGx4 side by side over the partition's clock pins with their clock inputs
 on that one net, each reaching its pin through an equal SLVT BUFx16f. The
 partition's clk_x, clk_s and clk_f pins therefore leave together; the flat

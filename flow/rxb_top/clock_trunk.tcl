@@ -377,10 +377,12 @@ proc build_clock_trunk {} {
     }
     global_connect
 
-    # the trunk's wires at twice the width and spacing
+    # the trunk's wires keep the default width at a wider spacing: the
+    # router draws no wider wire on M5 to M7 and, given one, drops the
+    # rule's spacing with it
     global trunk_mux trunk_rule
     $mux swapMaster [[ord::get_db] findMaster $trunk_mux]
-    create_ndr -name clock_trunk_rule -width $trunk_rule -spacing $trunk_rule
+    create_ndr -name clock_trunk_rule -spacing $trunk_rule
     foreach net $trunk_nets { assign_ndr -ndr clock_trunk_rule -net [$net getName] }
 
     global trunk_gate_sets

@@ -120,7 +120,7 @@ set free_test_ports {scan_en}
 
 # clock tree
 # The trunk is built by hand (flow/rxb_top/clock_trunk.tcl): SLVT buffers no
-# more than 160 um apart on M5 to M7 at twice the width and spacing, and the
+# more than 160 um apart on M5 to M7 at twice the spacing, and the
 # mux and the gates at the taps in SLVT at four times the smallest drive,
 # each gate of a set with an equal driver at its partition pin.
 # Under each tap the tree builder hangs the top's registers from copies of
