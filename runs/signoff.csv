@@ -22,16 +22,16 @@ rxb_top,bench_cycles,829
 rxb_top,bench_hit_latency_cycles,12
 rxb_top,bench_random_throughput_gbps,58.57
 rxb_top,bench_throughput_gbps,108.84
-rxb_top,cell_area_um2,8311.65
+rxb_top,cell_area_um2,8448.56
 rxb_top,core_area_um2,239225
 rxb_top,die_area_um2,240218
 rxb_top,excepted_endpoints,17788
 rxb_top,exceptions,17
-rxb_top,hold_slack_ns,0.001476
+rxb_top,hold_slack_ns,0.004166
 rxb_top,max_delays_ns,1.176
 rxb_top,period_ns,1.176
 rxb_top,power_mw,260.442
-rxb_top,setup_slack_ns,0.086674
+rxb_top,setup_slack_ns,0.088108
 rxb_top,synth_cells,17647
 rxb_top,timed_endpoints,31534
-rxb_top,wire_length_um,1.13796e+06
+rxb_top,wire_length_um,1.13825e+06
