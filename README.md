@@ -214,10 +214,13 @@ through `$FLOW_HOME`. The protocol models need Rumur, and the proof of
 is the test command that CI runs through `.ci/run`: the testbench, coverage
 and the mutants at both levels beside the partition's placement, its
 equivalence proof and floorplan check, and the early sign-off of both
-levels. With its function runs beside the layout and early runs it passed
-in 23 minutes on a clean clone of c97ed1c (37 minutes at b3fff7a, 65
-minutes one after another at 710fda9), against an aim of 20. The top's early run, whose constraint audit
-searches the paths of every port twice, takes most of it.
+levels. The top's mutant check runs beside its bench and coverage checks:
+it takes the longest, since the model for its proofs takes about a quarter
+of an hour on one core. So split, it passed in 24 minutes on a clean clone
+of 95ba8cd with this split, from an empty HOME, with four threads of flat timing beside it
+for 15 of those minutes (CI took 1,865 s on 805986f with the top's three
+checks in one run; 23 minutes on a clean clone of c97ed1c, 37 at b3fff7a,
+65 one after another at 710fda9), against an aim of 20.
 
     make signoff
 
