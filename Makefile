@@ -44,7 +44,7 @@ include checks/hold_kinds.mk
 CI_OUT := $(BUILD)/ci
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
-.PHONY: ci ci-function ci-function-rxb_top ci-function-rxb_port ci-mutants-rxb_top ci-layout ci-early
+.PHONY: ci ci-function ci-function-rxb_top ci-function-rxb_port ci-mutants-rxb_top ci-layout ci-early ci-early-rxb_port ci-early-rxb_top
 # the function runs go beside the layout and early runs, five threads each
 CI_THREADS ?= 5
 ci:
@@ -71,10 +71,17 @@ ci-layout:
 	$(MAKE) port-eqcheck check-floorplan
 
 # the top's early run reads the synthesis netlist, whose partitions are black
-# boxes without views or inner clock trees
-ci-early: ci-layout
-	$(MAKE) top-synth
+# boxes without views or inner clock trees, so it needs nothing of the
+# partition's layout and runs beside it: its constraint audit, on one core,
+# takes the longest of the early runs
+ci-early:
+	$(MAKE) -j2 ci-early-rxb_port ci-early-rxb_top
+
+ci-early-rxb_port: ci-layout
 	$(SIGNOFF_RUN) signoff/rxb_port.toml --early $(PORT_BUILD)/5_detail_place.def --out $(CI_OUT)/rxb_port_early
+
+ci-early-rxb_top:
+	$(MAKE) top-synth
 	$(SIGNOFF_RUN) signoff/rxb_top.toml --early $(TOP_SYNTH)/rxb_top.v -D port_views=constraints/unplaced_port \
 	    --out $(CI_OUT)/rxb_top_early
 
