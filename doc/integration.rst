@@ -10,25 +10,22 @@ inside it. The ports and their protocol are given in the interface document
 specification (Pintail-RXB specification). These notes give what the chip
 needs to place, clock, reset, supply, time and test the block.
 
-The views described here are those of release 1.3 (commit 2c2692f), which
+The views described here are those of release 1.4 (commit c2b418b), which
 ``make handoff`` built after ``make signoff`` on a clean checkout of that
-commit (run ``release-1.3``). Measured figures are
+commit (run ``release-1.4-3``). Measured figures are
 collected in the table of measured figures at the end, each with its run and
 commit, and the text refers to them by name.
 
-Release 1.3 mends three faults seen at the ports (``runs/release-1.3.rst``):
-a cluster stopped with a credit limit of 0 can no longer close a port, an
-entry's age counts its whole wait, and a clk_x reset no longer cuts an item
-at a cluster port. The ports, pins, constraints and outline are those of
-release 1.2, which timed each scan flop input only in the mode that selects
-it and added the capture mode (section Scan).
-
-The RTL on main differs from release 1.3 in the packer, which gives its
-output to the hits, fills and timed-out sectors at it in the order in which
-they arrived (interface, section Packer). Its candidate release, 80cff21, misses the
-clk_x insertion delay limit in flat timing (608.7 ps against 595, run
-``release-1.4``, ``runs/release-1.4.rst``), so its views are not handed off
-as a release and the figures below remain release 1.3's.
+Release 1.4 differs from release 1.3 in the packer, which gives its output
+to the hits, fills and timed-out sectors at it in the order in which they
+arrived (interface, section Packer; ``runs/release-1.4.rst``), and in the
+layout of both levels. Release 1.3 mended three faults seen at the ports
+(``runs/release-1.3.rst``): a cluster stopped with a credit limit of 0 can
+no longer close a port, an entry's age counts its whole wait, and a clk_x
+reset no longer cuts an item at a cluster port. The ports, pins,
+constraints and outline are those of release 1.2, which timed each scan
+flop input only in the mode that selects it and added the capture mode
+(section Scan).
 
 Hand-off views
 --------------
@@ -608,7 +605,7 @@ Measured figures
 ----------------
 
 SS is 0.63 V and 100 C with 5% derates and 3% setup uncertainty. Every figure
-comes from the run ``release-1.3`` of commit 2c2692f (``runs/release-1.3.rst``)
+comes from the run ``release-1.4-3`` of commit c2b418b (``runs/release-1.4.rst``)
 unless another run is named. Flat timing reads the sign-off's netlists and
 parasitics.
 
@@ -620,55 +617,55 @@ parasitics.
      - value
      - source
    * - partition sign-off
-     - PASS, 28 checks passed; worst setup +44.8 ps (func, SS), worst hold
+     - PASS, 28 checks passed; worst setup +53.0 ps (func, SS), worst hold
        +6.0 ps (func, FF)
      - sign-off
    * - top sign-off
-     - OPEN on sdc alone, 29 checks passed; worst setup +104.9 ps (func,
-       SS), worst hold +3.3 ps (func, FF)
+     - OPEN on sdc alone, 29 checks passed; worst setup +88.1 ps (func,
+       SS), worst hold +4.2 ps (func, FF)
      - sign-off
    * - top port budgets
      - every budget equal to its figure in both modes, before the
        partitions' latency
      - ``check-port-budgets``
    * - flat setup and hold, functional, shift and capture mode, SS and FF
-     - worst setup +42.4 ps (func, SS), worst hold +3.3 ps (func and
-       capture, FF), +7.5 ps in shift (FF)
+     - worst setup +45.4 ps (func, SS), worst hold +3.9 ps (func and
+       capture, FF), +7.7 ps in shift (FF)
      - ``flat-timing``
    * - flat insertion delay, SS
-     - clk_x 585.0 ps (limit 595), clk_s 545.3 ps, clk_f 585.0 ps (limit 714)
+     - clk_x 571.0 ps (limit 595), clk_s 562.4 ps, clk_f 561.7 ps (limit 714)
      - ``flat-timing``
    * - flat skew within each domain, SS
-     - clk_x 76.5 ps, clk_s 30.0 ps, clk_f 35.3 ps
+     - clk_x 64.9 ps, clk_s 23.3 ps, clk_f 30.8 ps
      - ``flat-timing``
    * - a partition's three clock pins
-     - within 8.8 ps at SS and 4.9 ps at FF (limit 10 ps)
+     - within 7.7 ps at SS and 4.6 ps at FF (limit 10 ps)
      - ``flat-timing``
    * - crossing registers
-     - 10,920, worst skew to clk_x -37.4 ps, no untimed crossing
+     - 10,920, worst skew 11.1 ps, no untimed crossing
      - ``flat-timing``
    * - SRAM clock minus its writers, SS
-     - -134.0 to -68.2 ps (about -60 planned)
+     - -123.3 to -58.0 ps (about -60 planned)
      - ``flat-timing``
    * - partition inner latency (mean register clock arrival from its pin)
-     - slow 228.7 / 196.7 / 237.3 ps (clk_x / clk_s / clk_f)
+     - slow 219.3 / 222.5 / 219.4 ps (clk_x / clk_s / clk_f)
      - partition views
    * - clk_x pin to the partitions' clock pins, SS
-     - 298 to 316 ps
-     - ``top-trunk-3`` (285aebf, the same trunk)
+     - 317.0 to 331.4 ps
+     - ``flat-timing`` (gate sets)
    * - checks that each mode's deselection file removes
-     - partition 6,876 SI (func) and 6,873 D (shift); top 5,472 (func)
+     - partition 6,894 SI (func) and 6,891 D (shift); top 5,472 (func)
        and 12,237 (shift)
      - ``check-deselected``
    * - power, TT, workload
-     - partition 8.69 mW; top 261.9 mW, of which 221.8 mW in the SRAMs
+     - partition 8.77 mW; top 265.6 mW, the partitions and SRAMs included
      - sign-off
    * - IR drop
-     - partition 0.270% (VDD) and 0.257% (VSS); top 0.516% and 0.531%;
-       summed 0.787% and 0.788% (limits 1%, 2%, 3%)
+     - partition 0.297% (VDD) and 0.245% (VSS); top 0.637% and 0.541%;
+       summed 0.934% and 0.785% (limits 1%, 2%, 3%)
      - sign-off, ``check-ir``
    * - scan chains, top
-     - 49,520, 2,480 and 8,472 flops, intact
+     - 49,664, 2,480 and 8,472 flops, intact
      - ``sim-scan-top``
    * - channels between partitions
      - 11.772 um (limit 12 um)
@@ -698,16 +695,16 @@ figures in the run records.
        of the top. ``check-port-budgets`` holds each budget to its figure,
        and flat timing times the paths against them; both pass.
    * - hold cells at the top
-     - 7,981 (13,541 in release 1.1), 6,628 of them on the partitions'
+     - 8,029 (13,541 in release 1.1), 6,488 of them on the partitions'
        ingress pins for the gap by which flat timing reads those pins under
-       the partitions' views; 41% fewer, against 70% aimed at. Hold is met
-       by +3.3 ps at the top's worst end
+       the partitions' views; 40.7% fewer, against 70% aimed at. Hold is met
+       by +4.2 ps at the top's worst end
    * - partition placement
      - a trial that holds ``scan_en`` at 0 during the timing-driven
        placement (``runs/release-1.2.rst``, section Partition placement) is
        not in this release
    * - SRAM clocks
-     - up to 134 ps ahead of their writers, against about 60 ps planned
+     - up to 123 ps ahead of their writers, against about 60 ps planned
    * - header bank abstract
      - laid out from a copy of the kit's abstract with its rails pulled back
    * - size

@@ -606,6 +606,41 @@ markers.
      - none
      -
      - 8,312
+   * - ``trunk-spacing-1``
+     - 1f45213
+     - ``rxb_top``
+     - routed with the trunk at twice the spacing; sign-off slack PASS,
+       recorded in 95ba8cd; clock report PASS on the sign-off's extraction
+       of the top (clk_x insertion 571.0 ps), flat timing PASS in three
+       modes
+     - 0 (+88.1; +36.6 flat)
+     - 0
+     - +4.2 (FF; +3.9 flat)
+     - none
+     - 0
+     - 8,449
+   * - ``release-1.4-3``
+     - c2b418b, clean checkout, no swap
+     - ``rxb_port``
+     - sign-off PASS, 28 passed, record passed
+     - 0 (+53.0)
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0
+     - 5,577
+   * - ``release-1.4-3``
+     - c2b418b, clean checkout, no swap
+     - ``rxb_top``
+     - sign-off OPEN on sdc alone, 29 passed, record passed; flat timing
+       PASS in three modes; own clock report PASS (clk_x insertion 571.0
+       ps); every own check and the hand-off PASS
+     - 0 (+88.1; +45.4 flat)
+     - 0
+     - +4.2 (FF; +3.9 flat)
+     - none
+     - 0
+     - 8,449
 Releases
 --------
 
@@ -651,12 +686,14 @@ layout that it builds, and the sign-off's record check compares the two.
        passed at both levels; own checks, flat timing in three modes and
        hand-off PASS
      - ``release-1.3.rst``
-   * - 1.4 (not made)
-     - 80cff21
+   * - 1.4
+     - c2b418b
      - built without ``--record`` on a machine without swap: partition PASS
        (28 passed), top OPEN (29 passed, sdc open as a ``tool:`` row), record
-       passed at both levels; flat timing met in three modes, but the clock
-       report FAIL on the clk_x insertion delay (608.7 ps, limit 595)
+       passed at both levels; own checks, flat timing in three modes, the
+       clock report and hand-off PASS. The candidates d05d61f and 80cff21
+       failed the clock report on the clk_x insertion delay (598.9 and
+       608.7 ps, limit 595)
      - ``release-1.4.rst``
 
 Records
@@ -696,10 +733,12 @@ Records
   the mutant that no port input reaches, the first release run and its
   clock insertion miss, the layout changes for it (the clk_f root buffer,
   the bound on the partitions' reset pins, the beat registers' hold), the
-  records, and the figures of ``make signoff`` and ``make handoff`` on a
-  clean checkout of 80cff21 (``packer-order-1``, ``packer-order-2``,
+  second release run and the trunk's spacing rule that the router dropped,
+  the records, and the figures of ``make signoff`` and ``make handoff`` on
+  a clean checkout of c2b418b (``packer-order-1``, ``packer-order-2``,
   ``release-1.4-first``, ``clock-root-1``, ``reset-bound-1``,
-  ``beat-hold-1``, ``release-1.4``).
+  ``beat-hold-1``, ``release-1.4``, ``trunk-spacing-1``,
+  ``release-1.4-3``).
 - ``release-1.3.rst``: release 1.3, the three RTL faults and their mends,
   the starting utilization of the first aging mend, the testbench cases,
   the top's credit inputs at sign-off, the records, and the figures of

@@ -1,30 +1,30 @@
 Release 1.4
 ===========
 
-The candidate for release 1.4 is commit 80cff21. It was cloned afresh into an empty folder
+Release 1.4 is commit c2b418b. It was cloned afresh into an empty folder
 with an empty build tree, on a machine without swap, and built with
 
 ::
 
     make signoff THREADS=8
-    make handoff HANDOFF_PORT_RUN=release-1.4 HANDOFF_TOP_RUN=release-1.4
+    make handoff HANDOFF_PORT_RUN=release-1.4-3 HANDOFF_TOP_RUN=release-1.4-3
 
-without ``--record`` from 17:46 on 2026-12-23 (``release-1.4``). The
-candidate mends one fault of release 1.3's RTL that was seen at the ports, adds
-testbench cases for it, and lays both levels out again. The ports, the
+without ``--record`` from 00:56 on 2026-12-24 (``release-1.4-3``). The
+release mends one fault of release 1.3's RTL that was seen at the ports,
+adds testbench cases for it, and lays both levels out again. The ports, the
 pins, the sign-off constraints and the partition's outline are those of
-release 1.3. A first release run on d05d61f failed the clk_x insertion
-delay in the project's clock report, and the layout of both levels was
-changed for it (sections The first release run and Layout changes).
+release 1.3. Two earlier candidates failed the clk_x insertion delay in the
+project's clock report, d05d61f (``release-1.4-first``) and 80cff21
+(``release-1.4``), and the layout was changed for each (sections Layout
+changes and The clock trunk's spacing).
 
 The run signed off the partition, left the top OPEN on the sdc row alone
-with the record check passed at both levels, and failed one of the
-project's checks, so release 1.4 is not made::
+with the record check passed at both levels, and passed every project
+check and the hand-off::
 
     SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF OPEN rxb_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
-    clk_x_insertion_delay_ps                    608.7  <= 595         FAIL
-    failed: clocks-rxb_top-SS
+    clk_x_insertion_delay_ps                    571.0  <= 595         PASS
 
 RTL change
 ----------
@@ -179,15 +179,93 @@ The later clk_f view moves the fill ingress budgets, and the top's cell
 area rose from 7,710.7 to 8,311.7 um2; the hold cells by class were not
 counted before the release (section Release figures).
 
+The clock trunk's spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second release run, on 80cff21 (section The second release run),
+failed the clock report again: clk_x insertion 608.7 ps, on ``u_port4``'s
+registers, with the trunk reaching ``u_port4`` and ``u_port5`` some 36 ps
+later than on d05d61f. The trunk's cells and wire lengths were the same on
+both halves; its wires were not. The trunk's non-default rule asked for
+twice the width and spacing on M5 to M7. The router draws no wire wider
+than the default on those layers, and it wrote every trunk segment at the
+default width and without the rule's spacing, so the trunk took whatever
+neighbours the channel gave it. East of the clock pin, where the channel
+carries more signal wire, M6 held about 1,860 to 2,370 um of other nets
+within 1 um of the trunk's track in each 100 um of the die's width, against
+1,100 to 1,200 um to the west. On the flow's extraction of 80cff21 the
+segments of equal length read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - net, SS
+     - west
+     - east
+     - east, 1f45213
+   * - repeater output, 154 um
+     - 22.4 fF
+     - 32.2 fF
+     - 20.6 fF (west 19.9)
+   * - second level, 303 um
+     - 44.4 fF
+     - 58.4 fF
+     - 41.2 fF (west 38.5)
+   * - tap net of two partitions, 178 um (west), 173 um (east)
+     - 19.4 fF
+     - 24.6 fF
+     - 23.7 fF (west 19.6)
+   * - clk_x at the partitions' pins
+     - 324.4 to 338.2 ps
+     - 350.2 to 369.1 ps
+     - 316.8 to 330.5 ps (all eight)
+
+1f45213 gives the trunk's rule twice the spacing at the default width, which
+the router keeps (285 um of the trunk's wire, near pins, is still written
+without it, against all of it before). Only the top's stages from the
+clock tree on were run again; detailed routing ended with no violation.
+On the sign-off's extraction of the top (``signoff run --only slack``) and
+the flow's of the partition, the clock report (``trunk-spacing-1``) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, SS
+     - 80cff21 (``release-1.4``)
+     - 1f45213 (``trunk-spacing-1``)
+   * - clk_x insertion (limit 595 ps)
+     - 608.7 ps
+     - 571.0 ps
+   * - clk_s and clk_f insertion (limit 714 ps)
+     - 606.3 and 605.5 ps
+     - 562.1 and 561.8 ps
+   * - skew clk_x / clk_s / clk_f
+     - 90.5 / 56.9 / 64.4 ps
+     - 64.9 / 23.1 / 30.5 ps
+   * - crossing registers, worst skew
+     - 11.1 ps
+     - 10.5 ps
+   * - gate set alignment (limit 10 ps)
+     -
+     - 7.7 ps
+
+Flat timing of the top on the same inputs passed in every mode at SS and
+FF, with the worst setup +36.6 ps (func SS) and the worst hold +3.9 ps
+(func FF); the sign-off's slack check passed with setup +88.1 ps and hold
++4.2 ps. The top's cell area rose from 8,311.7 to 8,448.6 um2.
+
 Records
 -------
 
-``runs/signoff.csv`` was renewed with ``signoff run --record --only`` on the
-layout of e6cd721 (80cff21): the partition's size, placement, routing,
-power, slack, constrained and exceptions, and the top's size, placement,
-routing and slack. The top's power and ends keep their earlier records. The
-release run rebuilt the partition byte for byte (the same MD5 sums of
-``5_detail_place.def``, ``6_cts.def`` and ``9_finish.def``).
+``runs/signoff.csv`` was renewed with ``signoff run --record --only``: on
+the layout of e6cd721 (80cff21) the partition's size, placement, routing,
+power, slack, constrained and exceptions, and on the layout of 1f45213
+(95ba8cd) the top's size, placement, routing and slack. The top's power and
+ends keep their earlier records. The release run rebuilt both levels byte
+for byte (the MD5 sums of both routed DEFs are those of the recorded
+layouts).
 
 .. list-table::
    :header-rows: 1
@@ -198,16 +276,16 @@ release run rebuilt the partition byte for byte (the same MD5 sums of
      - ``rxb_top`` (release 1.3)
    * - worst setup (func, SS)
      - +53.0 ps (+44.8)
-     - +86.7 ps (+104.9)
+     - +88.1 ps (+104.9)
    * - worst hold (FF)
      - +6.0 ps (+6.0)
-     - +1.5 ps (+3.3)
+     - +4.2 ps (+3.3)
    * - power (TT, workload)
      - 8.77 mW (8.69); 9.25 mW on d1bebdb without the packer's clock gates
      - not renewed
    * - synthesized cells, cell area
      - 28,097 (27,804), 5,576.7 um2 (5,536.7)
-     - 17,647, 8,311.7 um2 (7,742.8)
+     - 17,647, 8,448.6 um2 (7,742.8)
    * - timed and excepted ends
      - 16,403 and 13,797 (16,367, 13,761)
      - not renewed
@@ -232,12 +310,23 @@ the top, with the bench of d05d61f. Used memory peaked at 45,173 MiB of
 48,330 with no swap, while a sign-off run of the bench's mutants ran
 beside the top's sign-off.
 
-The release run
----------------
+The second release run
+----------------------
 
-``release-1.4`` rebuilt both levels byte for byte (the routed DEFs of both
-have the MD5 sums of the recorded layout) and gave these figures, release
-1.3's in brackets:
+``release-1.4`` built 80cff21 on a clean checkout from 17:46 to 22:02 on
+2026-12-23, with ``make signoff THREADS=8`` and ``make handoff``. It
+signed off the partition, left the top OPEN on the sdc row alone with the
+record check passed at both levels, and failed the project's clock
+report::
+
+    SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rxb_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
+    clk_x_insertion_delay_ps                    608.7  <= 595         FAIL
+    failed: clocks-rxb_top-SS
+
+It rebuilt both levels byte for byte (the routed DEFs of both have the MD5
+sums of the recorded layout) and gave these figures, release 1.3's in
+brackets:
 
 .. list-table::
    :header-rows: 1
@@ -321,14 +410,14 @@ later:
 
 The first layout of 62cd7da, built before the bound on the reset pins,
 read 558.0 ps on the flow's extraction; the trunk's branches to the east
-half grew with the top's placement of f6e0dfd. Why they grew, and why the
-sign-off's extraction reads the trunk 28 ps longer than the flow's here
-(17 ps in release 1.3), was not read before this record was written.
-Until it is, the flow's extraction is no guide to the limit, and the clock
-report must be run on the sign-off's extraction.
+half grew with the top's placement of f6e0dfd. The 28 ps between the
+sign-off's column and the flow's compare two layouts: on the flow's
+extraction of 80cff21 itself the trunk reached ``u_port4`` at 369.1 ps,
+6.1 ps under the sign-off's reading. Why the branches grew is given in
+section The clock trunk's spacing.
 
-Own checks
-----------
+Own checks of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran every project check after the sign-off. Every one
 passed except the clock report above: the ten flat timing runs,
@@ -352,14 +441,135 @@ fewer than release 1.1's 13,541 against the 70% aimed at. The partition's
 ``port-eqcheck`` on the same netlist passed ("rxb_port netlist equals the
 RTL"). Neither is run by ``make signoff``.
 
-Time and memory
----------------
+Time and memory of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` took 4 h 15 min of wall time at 8 threads (17:46 to
 22:02) and ended with exit 2 for the failed clock report; the top's DRC
 deck took 11,811 s. The machine had 48,330 MiB of memory and no swap. Used
 memory, sampled every 15 s, peaked at 41,586 MiB during the top's
 sign-off, 14.0% free against the 10% required; nothing else ran beside it.
+
+The release run
+---------------
+
+``release-1.4-3`` built c2b418b from 00:56 to 04:43 (``make signoff``, 3 h
+47 min at 8 threads, exit 0) and ran ``make handoff`` after it (exit 0).
+Both levels were rebuilt byte for byte from the empty build tree: the
+routed DEFs have the MD5 sums of the layouts built for the records
+(``9_finish.def`` 2d7315c1..., ``11_finish.def`` 759a01e6...).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``rxb_port`` (release 1.3)
+     - ``rxb_top`` (release 1.3)
+   * - sign-off
+     - PASS, 28 passed
+     - OPEN on sdc alone, 29 passed
+   * - worst setup, hold (sign-off)
+     - +53.0 ps, +6.0 ps (+44.8, +6.0)
+     - +88.1 ps, +4.2 ps (+104.9, +3.3)
+   * - power, TT, workload
+     - 8.77 mW (8.69)
+     - 265.6 mW (261.9)
+   * - IR drop, VDD
+     - 0.297% (0.270%)
+     - 0.637% (0.531%)
+   * - coverage, lines and branches
+     - 100%
+     - 100%
+   * - mutants, all and control
+     - 29 of 30, 20 of 20 (29, 20); survivor 0
+     - 28 of 30, 19 of 20 (29, 20); survivors 10, 17 and 93
+   * - DRC
+     - 0
+     - 0, deck in 10,593 s (11,811 s on 80cff21)
+
+The sdc row's items read a -min of up to +0.2194 ns on ``fill_data`` and
++0.2225 ns on ``hit_data``, the partition's clk_f and clk_s latency at SS,
+and up to +0.020 ns in shift mode (+0.044 ns on 80cff21). The top's
+control draw holds survivor 93, the packer's output fields loading on every
+advance, which release 1.3's draw did not hold and the second release run
+did not report; ``mutant-proofs`` proves it equal to the RTL at the
+packer's pins (``tests/mutants/top_93_survivor.diff``) and its control
+different. The sign-off did not try the survivors for differences that no
+output uses ("the design is too large"). Survivor 17 has no proof (section
+Testbench).
+
+Flat timing on the sign-off's extraction met setup and hold in every mode
+at SS and FF: setup +45.4 ps (func SS, in a partition), hold +3.9 ps (func
+and capture FF), +7.7 ps in shift (FF). The clock report passed every
+item:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, SS
+     - ``release-1.4-3``
+     - ``release-1.3``
+   * - clk_x insertion (limit 595 ps)
+     - 571.0 ps
+     - 585.0 ps
+   * - clk_s and clk_f insertion (limit 714 ps)
+     - 562.4 and 561.7 ps
+     - 545.3 and 585.0 ps
+   * - skew clk_x / clk_s / clk_f (limit 100 ps)
+     - 64.9 / 23.3 / 30.8 ps
+     - 76.5 / 30.0 / 35.3 ps
+   * - crossing registers, worst skew
+     - 11.1 ps
+     - 37.4 ps
+   * - a partition's three clock pins (limit 10 ps)
+     - 7.7 ps (4.6 ps at FF)
+     - 8.8 ps (4.9 ps at FF)
+   * - clk_x at the partitions' pins
+     - 317.0 to 331.4 ps
+     -
+   * - SRAM clocks ahead of their writers
+     - 58.0 to 123.3 ps
+     - 68.2 to 134.0 ps
+
+Own checks
+~~~~~~~~~~
+
+``make signoff`` ran every project check after the sign-off, and every one
+passed: the ten flat timing runs and the four clock reports,
+``check-layout`` (SLVT 2.31% partition, 0.17% top, 1.91% flat; starting
+utilization 52.86%; channels 11.772 um; IR summed 0.934% VDD and 0.785%
+VSS), ``sim-checks`` (scan shift through the partition's chains of 5,525,
+310 and 1,059 flops and the top's of 49,664, 2,480 and 8,472; four-state
+with 6 and 56 control outputs known for 300 cycles after reset; each bad
+input failing as it must), ``check-exceptions`` (6,894 of 6,894 and 5,464
+of 5,464 scan flops take their select from ``scan_en`` through buffers;
+the reset synchronizer proved by k-induction), ``check-deselected``
+(partition 6,894 SI checks in func and 6,891 D checks in shift, top 5,472
+and 12,237, nothing else removed), ``check-port-budgets`` and
+``mutant-proofs`` (``top_10``, ``top_93`` and ``port_0`` equal to the RTL at
+their unit's pins, their controls different). ``make handoff`` then passed,
+with the abstract check met (1,207 pin names, 1,231 pin shapes)::
+
+    rxb_port    sign-off PASS, on 32 inputs that match the files and the commit; run release-1.4-3
+    rxb_top     sign-off OPEN, on 36 inputs that match the files and the commit; run release-1.4-3
+    abstract    PASS, every item met (abstract.txt)
+
+Hold cells, counted by ``make hold-buffers`` on the same routed DEFs after
+the run: partition 1,481 (115.8 um2; 1,749 in release 1.3), top 8,029
+(611.8 um2; 7,981), 4,026 of them on ``fill_data`` and 1,971 on
+``hit_data``, 40.7% fewer than release 1.1's 13,541 against the 70% aimed
+at. Standard cells: partition 33,066, top 62,413. ``make hold-buffers`` is
+not run by ``make signoff``.
+
+Time and memory
+~~~~~~~~~~~~~~~
+
+The top's sign-off took 2 h 57 min (01:28 to 04:25), its DRC deck 10,593 s.
+The machine had 48,330 MiB of memory and no swap. Used memory, sampled
+every 10 s, peaked at 36,810 MiB during the top's sign-off, 23.8% free
+against the 10% required; nothing else ran beside it.
 
 Not run
 -------

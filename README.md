@@ -15,52 +15,152 @@ each port's SRAM column above its partition, and the beats running to the
 crossbar in the middle of the north strip. `doc/images/rxb_top_clock.png`
 shows its clock nets and `doc/images/rxb_port_routed.png` the partition.
 
-## Release 1.4, in progress
+## Release 1.4
 
-The RTL on main mends one more fault of release 1.3 seen at the ports: a
-fill could wait at the packer behind every later reply while a slice kept
-its port full. The packer now gives its output to the hits, fill sectors
-and timed-out sectors at it in the order in which they arrived, the hit
-first among items of one edge; a fill or a timed-out sector can still go
-ahead of a hit taken no later that has not yet reached the packer, so a hit
-taken at a fill's edge can be written between the fill's two sectors.
-`hit_ready` is also low while a reply waits behind an older fill or
-timed-out sector (interface, section Packer). The testbench's `starve` run
-holds fills and a timed-out sector to their turn on a full port, on every
-port. The layout changed with the new netlist: the partition's clk_f tree
+Release 1.4 is commit c2b418b. Its figures come from one `make signoff`
+and `make handoff` on a clean checkout of that commit, from an empty build
+tree, without `--record`, on a machine without swap (`release-1.4-3`,
+`runs/release-1.4.rst`). The commit carries in `runs/signoff.csv` the
+records of the same layout (the partition's renewed on 80cff21, the top's
+on 95ba8cd), and the record check passed at both levels. Release 1.3
+(2c2692f, `runs/release-1.3.rst`) stands in brackets beside each figure
+that moved.
+
+Release 1.4 mends one more fault of release 1.3 seen at the ports: a fill
+could wait at the packer behind every later reply while a slice kept its
+port full. The packer now gives its output to the hits, fill sectors and
+timed-out sectors at it in the order in which they arrived, the hit first
+among items of one edge; a fill or a timed-out sector can still go ahead of
+a hit taken no later that has not yet reached the packer, so a hit taken at
+a fill's edge can be written between the fill's two sectors. `hit_ready` is
+also low while a reply waits behind an older fill or timed-out sector
+(interface, section Packer). The testbench's `starve` run holds fills and
+a timed-out sector to their turn on a full port, on every port. The ports,
+the pins, the constraints and the partition's outline are those of release
+1.3. The layout changed with the new netlist: the partition's clk_f tree
 lost the delay buffer at its root, the top's setup rounds bound the
-partitions' reset pins by their tree latency, and the top pads the
-crossbar's beat registers for hold (`runs/release-1.4.rst`).
+partitions' reset pins by their tree latency, the top pads the crossbar's
+beat registers for hold, and the top's clock trunk is routed at twice the
+spacing. Two earlier candidates, d05d61f and 80cff21, missed the clk_x
+insertion delay limit in flat timing (598.9 and 608.7 ps against 595): on
+80cff21 the router had dropped the trunk's spacing rule, and the trunk's
+east half ran among more signal wire.
 
-The candidate 80cff21 was built with `make signoff` and `make handoff` on a
-clean checkout from an empty build tree (`release-1.4`). The partition
-signed off and the top is OPEN on the sdc row alone, with the record check
-passed at both levels, but one of the project's checks **failed**: flat
-timing on the sign-off's extraction reads the clk_x insertion delay at
-608.7 ps against the limit of 595, on `u_port4`'s registers. The trunk
-reaches `u_port4` and `u_port5` some 36 ps later than in the first
-candidate, whose layout read 598.9 ps; the cause was not read. Release
-1.4 is therefore not made, and the figures of the last release, 1.3, stand
-below.
+The design is **not signed off**. The partition signs off. The top is OPEN
+on one check, sdc, listed in `signoff/pending` as a fault of the sign-off
+command; its other 29 checks pass:
 
     SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF OPEN rxb_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
-    clk_x_insertion_delay_ps                    608.7  <= 595         FAIL
 
-| figure | `release-1.4` on 80cff21 (release 1.3) |
-|---|---|
-| bench: return, hit, credit, random | 108.84 GB/s, 12 cycles, 4 cycles, 58.57 GB/s (the same) |
-| partition sign-off | PASS, 28 passed; setup +53.0 ps, hold +6.0 ps (+44.8, +6.0) |
-| top sign-off | OPEN on sdc alone, 29 passed; setup +86.7 ps, hold +1.5 ps (+104.9, +3.3) |
-| flat timing, three modes, SS and FF | met: setup +45.4 ps, hold +1.5 ps (func and capture FF), +4.5 ps in shift (+42.4, +3.3, +7.5) |
-| insertion delay, flat, SS | clk_x 608.7 ps, **over 595**; clk_s 606.3, clk_f 605.5 ps (585.0, 545.3, 585.0) |
-| skew, flat, SS | 90.5 / 56.9 / 64.4 ps; crossing registers 11.1 ps (76.5 / 30.0 / 35.3; 37.4) |
-| power, TT, workload | partition 8.77 mW, top 264.9 mW (8.69, 261.9) |
-| IR drop | partition 0.297%, top 0.624% (0.270%, 0.531%) |
-| mutants | partition 29 of 30 and 20 of 20, top 28 of 30 and 20 of 20 (29 of 30 and 20 of 20 at both) |
-| hold cells | partition 1,481, top 8,086 (1,749, 7,981) |
-| starting utilization | 52.86% (52.44%), inside the band of 1 point around 52% |
-| DRC | 0 at both levels |
+The top has no clk_s or clk_f register of its own, so its hit, fill and scan
+budgets count from the partitions' registers, as the specification requires.
+The sign-off cannot see registers inside a hardened block and reads those
+budgets from the partitions' clock pins. Its sdc check holds every port of
+the top in one item per direction and mode, so the pending row leaves every
+budget of the top unjudged by it, the cluster, credit and `div_sync`
+budgets included. Two of the project's checks stand in: `check-port-budgets`
+holds every input and output delay of the top in both modes to the
+specification's figure, or to the configuration's where the specification
+leaves the port open, before the partitions' latency moves them, and flat
+timing, which refers each moved budget to the partition's registers, times
+the paths against them in functional, shift and capture mode. Every
+project check that `make signoff` runs after the sign-off passed in the
+release run.
+
+| target | limit | measured (release 1.3 in brackets) | run, commit |
+|---|---|---|---|
+| sustained return throughput | at least 108.5 GB/s | 108.84 GB/s | bench `workload`, `release-1.4-3` |
+| full-sector hit to last beat | at most 15 cycles | 12 | bench `latency`, `release-1.4-3` |
+| returned credit to pick | at most 5 cycles | 4 | bench `latency`, `release-1.4-3` |
+| random-destination throughput | reported only | 58.57 GB/s | bench `random`, `release-1.4-3` |
+| partition sign-off, both modes, SS/TT/FF | PASS | PASS, 28 passed (setup +53.0 ps, hold +6.0 ps) (+44.8, +6.0) | sign-off, `release-1.4-3` |
+| top sign-off, both modes, SS/TT/FF | PASS | OPEN on sdc alone, a `tool:` row; 29 checks passed (setup +88.1 ps, hold +4.2 ps) (+104.9, +3.3) | sign-off, `release-1.4-3` |
+| top port budgets against their figures | every budget equal to its figure | every budget of both modes equal to its figure (hit 850 ps, fill 1,900, cluster 520, credit and `div_sync` 470, shift 3,900) | `check-port-budgets`, `release-1.4-3` |
+| each scan flop input timed only in the mode that selects it | every deselected check listed, nothing else removed | partition 6,894 SI (func) and 6,891 D (shift) (6,876, 6,873), top 5,472 and 12,237, nothing else removed | `check-deselected`, `release-1.4-3` |
+| scan select of every scan flop from `scan_en` | buffers only | 6,894 of 6,894 (6,876) and 5,464 of 5,464 | `check-exceptions`, `release-1.4-3` |
+| flat setup and hold, functional, shift and capture mode, SS and FF | met | worst setup +45.4 ps (func SS) (+42.4), worst hold +3.9 ps (func and capture FF) (+3.3), +7.7 ps in shift (FF) (+7.5) | `flat-timing`, `release-1.4-3` |
+| insertion delay, clk_x (flat, SS) | at most 595 ps | 571.0 ps (585.0) | `flat-timing`, `release-1.4-3` |
+| insertion delay, clk_s and clk_f (flat, SS) | at most 714 ps | 562.4 and 561.7 ps (545.3, 585.0) | `flat-timing`, `release-1.4-3` |
+| skew within each domain (flat, SS) | at most 100 ps | 64.9 / 23.3 / 30.8 ps (76.5 / 30.0 / 35.3) | `flat-timing`, `release-1.4-3` |
+| skew at crossing registers | at most 100 ps | worst 11.1 ps over 10,920 registers (37.4), no untimed crossing | `flat-timing`, `release-1.4-3` |
+| a partition's three clock pins (flat) | within 10 ps | 7.7 ps at SS, 4.6 ps at FF (8.8, 4.9) | `flat-timing`, `release-1.4-3` |
+| SRAM clocks ahead of their writers | about 60 ps | 58.0 to 123.3 ps (68.2 to 134.0 ps) | `flat-timing`, `release-1.4-3` |
+| hold cells, partition | reported | 1,481, 115.8 um2 (1,749, 133.0 um2) | `hold-buffers`, `release-1.4-3` layout |
+| hold cells, top | at least 70% fewer than release 1.1 | 8,029, 611.8 um2 (7,981, 605.4 um2): 40.7% fewer than release 1.1's 13,541, **missed** | `hold-buffers`, `release-1.4-3` layout |
+| standard cells, partition and top | reported | 33,066 and 62,413 (33,145, 60,888) | `hold-buffers`, `release-1.4-3` layout |
+| power at TT on the workload | reported | partition 8.77 mW (8.69), top 265.6 mW (261.9) | sign-off, `release-1.4-3` |
+| partition starting utilization, outline | 52%, 139.86 x 69.93 um | 52.86% (52.44%), 139.86 x 69.93 um | `check-outline`, `release-1.4-3` |
+| channels between partitions | at most 12 um | 11.772 um | `check-channels`, `release-1.4-3` |
+| SLVT share | at most 35% | 2.31% partition (1.88%), 0.17% top (0.21%), 1.91% flat (1.57%) | `check-slvt`, `release-1.4-3` |
+| static IR drop | 1% partition, 2% top, 3% summed | partition 0.297% (0.270%), top 0.637% (0.531%), summed 0.934% (0.788%) | sign-off, `check-ir`, `release-1.4-3` |
+| top sign-off's memory at the jobs that `make signoff` gives it (4) | at least 10% of 48,330 MiB free, no swap | peak 36,810 MiB used, 23.8% free (37,932 MiB) | memory samples, `release-1.4-3` |
+| coverage (both benches) | 90% lines and branches | 100% lines and branches at both levels | sign-off, `release-1.4-3` |
+| mutants, each level | 85% all, 70% control | partition 96.7% all (29 of 30) and 100% control (20 of 20), top 93.3% (28 of 30) and 95% (19 of 20) (96.7% and 100% at both); survivors `port_0`, `top_10` and `top_93` proved equal at their unit's pins, `top_17` not proved | sign-off, `mutant-proofs`, `release-1.4-3` |
+| scan shift through every chain | all chains intact | 49,664, 2,480 and 8,472 flops (49,520), intact | `sim-scan-top`, `release-1.4-3` |
+| four-state, no unknown control output after reset | none | none of 56 (top) and 6 (partition), on the RTL and the netlists | `sim-xstate-top`, `sim-xstate-port`, `release-1.4-3` |
+| false paths inside one clock | a proof or assertion each | the reset synchronizers' cut paths proved by k-induction and traced in both netlists, functional `scan_out` traced, each removed scan flop check traced to the input that its mode deselects | `check-exceptions`, `check-deselected`, `release-1.4-3` |
+
+Timing is at SS 0.63 V 100 C with 5% derates and 3% setup uncertainty, and
+hold also at FF. The SRAM views are typical-only, so every figure that
+involves an SRAM is an estimate. The run records in `runs/` give the figures
+behind each row.
+
+### Open
+
+- One mutant of the top's draw (17, a reset write's slot address in
+  `u_port6.u_fill_in`) cannot be caught at the ports, and has no proof: a
+  proof at its unit's pins cannot hold, since there the count's inputs are
+  free (`runs/release-1.4.rst`, section Testbench).
+- The router draws no wire wider than the default on M5 to M7, so the
+  trunk's rule asks for spacing alone; 285 um of the trunk's wire near pins
+  is still written without it.
+- `rxb_top:sdc:*_delay/*` in `signoff/pending`: the fault of the sign-off
+  command described above, tried again in this release. The row opens every
+  budget of the top in both modes; `check-port-budgets` and flat timing
+  stand in, and neither checks the latency move against the sign-off's own
+  reading. The top's sign-off was not run with `--release`, whose bars
+  allow nothing open.
+- The top's hold cells are 40.7% fewer than release 1.1's, not the 70% aimed
+  at. 6,488 of the 8,029 sit on the partitions' ingress pins, where they
+  cover the gap by which flat timing reads those pins under the
+  partitions' views (`runs/scan-modes.rst`, section Hold cells).
+- Hold is met with little in hand at the top: +4.2 ps at sign-off and
+  +3.9 ps in flat timing. The
+  sign-off's extraction reads some ends up to 16 ps lower than the flow's;
+  the credit inputs are now padded for it (`runs/release-1.3.rst`, section
+  The top's credit inputs), other ends are not.
+- The top's functional hold rounds leave `scan_en` free, so they still pad
+  SI ends against clk_x (1,068 top register SI cells); whether the shift
+  round alone would pad the same ends was not tried.
+- The partitions' `scan_in[1]` and `scan_in[2]` stay timed in functional
+  mode at the top: with them cut, the sign-off's exception audit fails its
+  item on clk_s and clk_f, whose only paths at the top they are.
+- The trial that holds `scan_en` at 0 during the partition's placement
+  (`port-scan-en-held`, `PLACE_SCAN_EN_HELD=1`) is not in this release.
+- The SRAM clocks lead their writers by more than the 60 ps planned,
+  because the trunk's balancing reads placement estimates (specification,
+  section Clock trees).
+- The header banks are laid out from a copy of the kit's abstract whose M4
+  supply rails start 0.24 um in from the pin edge (`flow/rxb_top/header_view.py`).
+- The partition is about a quarter larger than the 22,000 instances
+  estimated (`runs/trial-netlist.rst`), and the locked planned sizes
+  (44,000 and 36,000 cells) are twice the requirements' estimates.
+- Drawn mutants survive the testbench: `port_0` in the partition's draw,
+  `top_10` and `top_93` (the packer's output fields loading on every
+  advance, in the control draw) in the top's, and `top_17` above; one hand
+  mutant of the aging change (marking entries at
+  254 ticks instead of 255) survives its cases. The drawn survivors but
+  `top_17` are proved equal to the RTL at their unit's pins by `make mutant-proofs`,
+  whose controls with a real fault at the same place differ.
+- The proof of the reset synchronizer in `check-exceptions` assumes that a
+  reset pin holds each level for at least three edges, and that nothing
+  outside the block reads `scan_out` in functional mode is not checked
+  (specification, section Timing exceptions).
+- The CI command was not run on the release commit 2c2692f itself; it
+  passed in 23 minutes on a clean clone of c97ed1c, which differs from it
+  only in documents, run records and the pending row's reason, and the release's own `make
+  signoff` ran the same bench, coverage and mutant checks.
 
 ## Release 1.3
 
@@ -85,120 +185,8 @@ cases and closes fifteen gaps and errors that a reader of it alone met. The
 ports, the pins, the constraints and the partition's outline are those of
 release 1.2.
 
-The design is **not signed off**. The partition signs off. The top is OPEN
-on one check, sdc, listed in `signoff/pending` as a fault of the sign-off
-command; its other 29 checks pass:
-
-    SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF OPEN rxb_top (not signed off): 29 passed; open: sdc; not applicable: frozen, antenna, rebuilt, faults
-
-The top has no clk_s or clk_f register of its own, so its hit, fill and scan
-budgets count from the partitions' registers, as the specification requires.
-The sign-off cannot see registers inside a hardened block and reads those
-budgets from the partitions' clock pins. Its sdc check holds every port of
-the top in one item per direction and mode, so the pending row leaves every
-budget of the top unjudged by it, the cluster, credit and `div_sync`
-budgets included. Two of the project's checks stand in: `check-port-budgets`
-holds every input and output delay of the top in both modes to the
-specification's figure, or to the configuration's where the specification
-leaves the port open, before the partitions' latency moves them, and flat
-timing, which refers each moved budget to the partition's registers, times
-the paths against them in functional, shift and capture mode. Every
-project check that `make signoff` runs after the sign-off passed in the
-release run.
-
-| target | limit | measured (release 1.3) | run, commit |
-|---|---|---|---|
-| sustained return throughput | at least 108.5 GB/s | 108.84 GB/s | bench `workload`, `release-1.3` |
-| full-sector hit to last beat | at most 15 cycles | 12 | bench `latency`, `release-1.3` |
-| returned credit to pick | at most 5 cycles | 4 | bench `latency`, `release-1.3` |
-| random-destination throughput | reported only | 58.57 GB/s | bench `random`, `release-1.3` |
-| partition sign-off, both modes, SS/TT/FF | PASS | PASS, 28 passed (setup +44.8 ps, hold +6.0 ps) (+56.0, +7.8) | sign-off, `release-1.3` |
-| top sign-off, both modes, SS/TT/FF | PASS | OPEN on sdc alone, a `tool:` row; 29 checks passed (setup +104.9 ps, hold +3.3 ps) (+80.2, +3.9) | sign-off, `release-1.3` |
-| top port budgets against their figures | every budget equal to its figure | every budget of both modes equal to its figure (hit 850 ps, fill 1,900, cluster 520, credit and `div_sync` 470, shift 3,900) | `check-port-budgets`, `release-1.3` |
-| each scan flop input timed only in the mode that selects it | every deselected check listed, nothing else removed | partition 6,876 SI (func) and 6,873 D (shift) (6,875, 6,872), top 5,472 and 12,237, nothing else removed | `check-deselected`, `release-1.3` |
-| scan select of every scan flop from `scan_en` | buffers only | 6,876 of 6,876 (6,875) and 5,464 of 5,464 | `check-exceptions`, `release-1.3` |
-| flat setup and hold, functional, shift and capture mode, SS and FF | met | worst setup +42.4 ps (func SS) (+54.1), worst hold +3.3 ps (func and capture FF) (+3.8), +7.5 ps in shift (FF) (+5.0) | `flat-timing`, `release-1.3` |
-| insertion delay, clk_x (flat, SS) | at most 595 ps | 585.0 ps (594.1) | `flat-timing`, `release-1.3` |
-| insertion delay, clk_s and clk_f (flat, SS) | at most 714 ps | 545.3 and 585.0 ps (589.4, 594.1) | `flat-timing`, `release-1.3` |
-| skew within each domain (flat, SS) | at most 100 ps | 76.5 / 30.0 / 35.3 ps (63.7 / 30.3 / 26.3) | `flat-timing`, `release-1.3` |
-| skew at crossing registers | at most 100 ps | worst -37.4 ps over 10,920 registers (-12.9), no untimed crossing | `flat-timing`, `release-1.3` |
-| a partition's three clock pins (flat) | within 10 ps | 8.8 ps at SS, 4.9 ps at FF (9.0, 5.0) | `flat-timing`, `release-1.3` |
-| SRAM clocks ahead of their writers | about 60 ps | 68.2 to 134.0 ps (79.6 to 144.5 ps) | `flat-timing`, `release-1.3` |
-| hold cells, partition | reported | 1,749, 133.0 um2 (2,082, 158.2 um2) | `hold-buffers`, `release-1.3` layout |
-| hold cells, top | at least 70% fewer than release 1.1 | 7,981, 605.4 um2 (8,226, 620.6 um2): 41.1% fewer than release 1.1's 13,541, 41.7% less area, **missed** | `hold-buffers`, `release-1.3` layout |
-| standard cells, partition and top | reported | 33,145 and 60,888 (32,965, 61,369) | `hold-buffers`, `release-1.3` layout |
-| power at TT on the workload | reported | partition 8.69 mW (8.46), top 261.9 mW (260.4), 221.8 mW of it in the SRAMs | sign-off, `release-1.3` |
-| partition starting utilization, outline | 52%, 139.86 x 69.93 um | 52.44% (52.06%), 139.86 x 69.93 um | `check-outline`, `release-1.3` |
-| channels between partitions | at most 12 um | 11.772 um | `check-channels`, `release-1.3` |
-| SLVT share | at most 35% | 1.88% partition (2.24%), 0.21% top (0.34%), 1.57% flat (1.88%) | `check-slvt`, `release-1.3` |
-| static IR drop | 1% partition, 2% top, 3% summed | partition 0.270% (0.300%), top 0.531% (0.575%), summed 0.788% (0.872%) | sign-off, `check-ir`, `release-1.3` |
-| top sign-off's memory at the jobs that `make signoff` gives it (4) | at least 10% of 48,330 MiB free, no swap | peak 37,932 MiB, 21.5% free (41,468 MiB) | memory samples, `release-1.3` |
-| coverage (both benches) | 90% lines and branches | 100% lines and branches at both levels | sign-off, `release-1.3` |
-| mutants, each level | 85% all, 70% control | partition and top 96.7% all (29 of 30) and 100% control (20 of 20) (top 19 of 20); each survivor proved equal at its unit's pins | sign-off, `mutant-proofs`, `release-1.3` |
-| scan shift through every chain | all chains intact | 49,520, 2,480 and 8,472 flops (49,512), intact | `sim-scan-top`, `release-1.3` |
-| four-state, no unknown control output after reset | none | none of 56 (top) and 6 (partition), on the RTL and the netlists | `sim-xstate-top`, `sim-xstate-port`, `release-1.3` |
-| false paths inside one clock | a proof or assertion each | the reset synchronizers' cut paths proved by k-induction and traced in both netlists, functional `scan_out` traced, each removed scan flop check traced to the input that its mode deselects | `check-exceptions`, `check-deselected`, `release-1.3` |
-
-Timing is at SS 0.63 V 100 C with 5% derates and 3% setup uncertainty, and
-hold also at FF. The SRAM views are typical-only, so every figure that
-involves an SRAM is an estimate. The run records in `runs/` give the figures
-behind each row.
-
-### Open
-
-- Release 1.4 is not made: its candidate 80cff21 fails the clk_x insertion
-  delay (608.7 ps flat on the sign-off's extraction, limit 595), while the
-  flow's extraction of f6e0dfd's layout, whose clock nets are the same,
-  read 580.4 ps, so the flow does not see the miss. The top's hold is +1.5 ps at sign-off. One mutant of the
-  top's draw (17, a reset write's slot address in `u_port6.u_fill_in`)
-  cannot be caught at the ports, and has no proof (`runs/release-1.4.rst`,
-  section Testbench). CI was not run on these commits before they landed.
-
-- `rxb_top:sdc:*_delay/*` in `signoff/pending`: the fault of the sign-off
-  command described above, tried again in this release. The row opens every
-  budget of the top in both modes; `check-port-budgets` and flat timing
-  stand in, and neither checks the latency move against the sign-off's own
-  reading. The top's sign-off was not run with `--release`, whose bars
-  allow nothing open.
-- The top's hold cells are 41% fewer than release 1.1's, not the 70% aimed
-  at. 6,628 of the 7,981 sit on the partitions' ingress pins, where they
-  cover the gap by which flat timing reads those pins under the
-  partitions' views (`runs/scan-modes.rst`, section Hold cells).
-- Hold is met with little in hand at the top: +3.3 ps at sign-off. The
-  sign-off's extraction reads some ends up to 16 ps lower than the flow's;
-  the credit inputs are now padded for it (`runs/release-1.3.rst`, section
-  The top's credit inputs), other ends are not.
-- The top's functional hold rounds leave `scan_en` free, so they still pad
-  SI ends against clk_x (1,068 top register SI cells); whether the shift
-  round alone would pad the same ends was not tried.
-- The partitions' `scan_in[1]` and `scan_in[2]` stay timed in functional
-  mode at the top: with them cut, the sign-off's exception audit fails its
-  item on clk_s and clk_f, whose only paths at the top they are.
-- The trial that holds `scan_en` at 0 during the partition's placement
-  (`port-scan-en-held`, `PLACE_SCAN_EN_HELD=1`) is not in this release.
-- The SRAM clocks lead their writers by more than the 60 ps planned,
-  because the trunk's balancing reads placement estimates (specification,
-  section Clock trees).
-- The header banks are laid out from a copy of the kit's abstract whose M4
-  supply rails start 0.24 um in from the pin edge (`flow/rxb_top/header_view.py`).
-- The partition is about a quarter larger than the 22,000 instances
-  estimated (`runs/trial-netlist.rst`), and the locked planned sizes
-  (44,000 and 36,000 cells) are twice the requirements' estimates.
-- One mutant of each level's draw survives the testbench (`port_0` and
-  `top_10` in `tests/mutants`; `top_93`, a survivor of release 1.2's
-  draw, is not in this one and keeps its proof), and one hand mutant of the aging change (marking entries at
-  254 ticks instead of 255) survives its cases. The drawn survivors are
-  proved equal to the RTL at their unit's pins by `make mutant-proofs`,
-  whose controls with a real fault at the same place differ.
-- The proof of the reset synchronizer in `check-exceptions` assumes that a
-  reset pin holds each level for at least three edges, and that nothing
-  outside the block reads `scan_out` in functional mode is not checked
-  (specification, section Timing exceptions).
-- The CI command was not run on the release commit 2c2692f itself; it
-  passed in 23 minutes on a clean clone of c97ed1c, which differs from it
-  only in documents, run records and the pending row's reason, and the release's own `make
-  signoff` ran the same bench, coverage and mutant checks.
+Its verdicts and figures are in `runs/release-1.3.rst` and stand in
+brackets in the table above.
 
 ## Building
 
@@ -229,11 +217,11 @@ signs off the top, and then runs the project's own checks
 (`checks/README.rst`) on what the sign-off left. It runs outside CI, at 8
 threads (`make signoff THREADS=8`), and needs the machine's memory to itself
 but no swap: the top's sign-off runs at 4 jobs (`SIGNOFF_TOP_JOBS`), at
-which its peak was 37,932 of the machine's 48,330 MiB in `release-1.3`,
-21.5% free (41,468 MiB in `release-1.2`); at 6 jobs it reached 46,139 MiB
+which its peak was 36,810 of the machine's 48,330 MiB in `release-1.4-3`,
+23.8% free (37,932 MiB in `release-1.3`); at 6 jobs it reached 46,139 MiB
 (`scan-record`), and release 1.1's needed swap. Run nothing heavy beside
-it. From a clean checkout of 2c2692f it took 4 h 2 min (release 1.2: 2 h 6
-min), 3 h 11 min of it in the top's sign-off, most of that in its DRC deck
+it. From a clean checkout of c2b418b it took 3 h 47 min (release 1.3: 4 h 2
+min), 2 h 57 min of it in the top's sign-off, most of that in its DRC deck
 and constraint audit.
 
     make handoff
@@ -244,7 +232,7 @@ manifest (`doc/integration.rst`, section Hand-off views).
 Other targets: `make port-views` and `make top-gds` build each level,
 `make model` runs the protocol models, and `make help` lists the rest.
 `PLACE_SCAN_EN_HELD=1 make port-views` builds the partition of the trial
-`port-scan-en-held`, which is not part of release 1.3. Build
+`port-scan-en-held`, which is not part of release 1.4. Build
 outputs go to `build/`, which is not part of the repository.
 
 ## Contents
