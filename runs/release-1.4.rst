@@ -574,7 +574,12 @@ against the 10% required; nothing else ran beside it.
 Not run
 -------
 
-The CI command was not run on these commits before they landed. Releases
+``make ci`` passed on clean clones from an empty HOME: 24 min on 95ba8cd
+with the top's mutant check split from its bench and coverage (and four
+threads of flat timing beside it), 27 min 52 s on c2b418b and 27 min 44 s
+on 034a855, which also runs the top's early run beside the partition's;
+its constraint audit took 1,627 s there against 927 s on 95ba8cd, on a
+busier machine. CI is slower than release 1.3's 23 minutes. Releases
 1.0 to 1.3 build from their own commits; this work removed no file that
 they use. No ECO or metal change script is left over: every repair is a
 stage of both levels' flows.

@@ -157,10 +157,12 @@ behind each row.
   reset pin holds each level for at least three edges, and that nothing
   outside the block reads `scan_out` in functional mode is not checked
   (specification, section Timing exceptions).
-- The CI command was not run on the release commit 2c2692f itself; it
-  passed in 23 minutes on a clean clone of c97ed1c, which differs from it
-  only in documents, run records and the pending row's reason, and the release's own `make
-  signoff` ran the same bench, coverage and mutant checks.
+- CI is slower than release 1.3's 23 minutes: `make ci` took 27 min 44 s
+  on a clean clone of 034a855 and 27 min 52 s on the release commit
+  c2b418b. Its longest parts are the top's mutant check, whose model for
+  the mutants' proofs takes 15 to 18 minutes on one core, and the top's
+  early constraint audit on one core; neither was made faster here, and
+  no check was dropped for time.
 
 ## Release 1.3
 
@@ -202,13 +204,16 @@ through `$FLOW_HOME`. The protocol models need Rumur, and the proof of
 is the test command that CI runs through `.ci/run`: the testbench, coverage
 and the mutants at both levels beside the partition's placement, its
 equivalence proof and floorplan check, and the early sign-off of both
-levels. The top's mutant check runs beside its bench and coverage checks:
-it takes the longest, since the model for its proofs takes about a quarter
-of an hour on one core. So split, it passed in 24 minutes on a clean clone
-of 95ba8cd with this split, from an empty HOME, with four threads of flat timing beside it
-for 15 of those minutes (CI took 1,865 s on 805986f with the top's three
-checks in one run; 23 minutes on a clean clone of c97ed1c, 37 at b3fff7a,
-65 one after another at 710fda9), against an aim of 20.
+levels. The top's mutant check runs beside its bench and coverage checks,
+and the top's early run beside the partition's layout and early run. The
+two longest parts run on one core each: the mutant check's model for its
+proofs (15 to 18 minutes) and the top's early constraint audit (15 to 27
+minutes, the more the busier the machine). On a clean clone of 034a855
+from an empty HOME it passed in 27 min 44 s (27 min 52 s on c2b418b with
+the top's early run after the partition's; 24 min on 95ba8cd with four
+threads of flat timing beside it; 1,865 s in CI on 805986f with the top's
+three function checks in one run; 23 minutes on a clean clone of c97ed1c),
+against an aim of 20 and the 23 minutes of release 1.3's CI.
 
     make signoff
 
