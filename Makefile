@@ -44,18 +44,25 @@ include checks/hold_kinds.mk
 CI_OUT := $(BUILD)/ci
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
-.PHONY: ci ci-function ci-function-rxb_top ci-function-rxb_port ci-mutants-rxb_top ci-layout ci-early ci-early-rxb_port ci-early-rxb_top
-# the function runs go beside the layout and early runs, five threads each
+.PHONY: ci ci-side ci-function-rxb_top ci-function-rxb_port ci-mutants-rxb_top ci-layout ci-early-rxb_port ci-early-rxb_top
+# Two parts of CI each wait on one core for most of their time: the top's
+# mutant check, whose model for the mutants' proofs takes about a quarter of
+# an hour, and the top's early run, whose constraint audit in shift mode
+# takes as long. They start at once at the normal priority. Every other part
+# runs beside them at a lower one (CI_SIDE), so that it takes only the cores
+# they leave. The top's mutant check runs on CI_MUTANT_THREADS: its mutants
+# run once the model is built, when only the audit is left beside them
 CI_THREADS ?= 5
+CI_MUTANT_THREADS ?= 10
+CI_SIDE := nice -n 10
 ci:
-	$(MAKE) -j2 THREADS=$(CI_THREADS) ci-function ci-early
+	$(MAKE) -j3 THREADS=$(CI_THREADS) ci-mutants-rxb_top ci-early-rxb_top ci-side
 	$(MAKE) check-port-budgets check-port-budgets-cases
 
-# the two levels' function runs go side by side, each on THREADS cores. The
-# top's mutant check runs beside its bench and coverage checks, since its
-# model for the mutants' proofs takes about a quarter of an hour on one core
-ci-function:
-	$(MAKE) -j3 ci-function-rxb_top ci-mutants-rxb_top ci-function-rxb_port
+# the partition's function run, the top's bench and coverage, and the
+# partition's placement, equivalence proof and early run
+ci-side:
+	$(CI_SIDE) $(MAKE) -j3 ci-function-rxb_top ci-function-rxb_port ci-early-rxb_port
 
 ci-function-rxb_port:
 	$(SIGNOFF_RUN) signoff/rxb_port.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rxb_port
@@ -64,22 +71,18 @@ ci-function-rxb_top:
 	$(SIGNOFF_RUN) signoff/rxb_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/rxb_top
 
 ci-mutants-rxb_top:
-	$(SIGNOFF_RUN) signoff/rxb_top.toml --only mutants --out $(CI_OUT)/rxb_top_mutants
+	signoff run -j $(CI_MUTANT_THREADS) signoff/rxb_top.toml --only mutants --out $(CI_OUT)/rxb_top_mutants
 
 ci-layout:
 	$(MAKE) port-place
 	$(MAKE) port-eqcheck check-floorplan
 
-# the top's early run reads the synthesis netlist, whose partitions are black
-# boxes without views or inner clock trees, so it needs nothing of the
-# partition's layout and runs beside it: its constraint audit, on one core,
-# takes the longest of the early runs
-ci-early:
-	$(MAKE) -j2 ci-early-rxb_port ci-early-rxb_top
-
 ci-early-rxb_port: ci-layout
 	$(SIGNOFF_RUN) signoff/rxb_port.toml --early $(PORT_BUILD)/5_detail_place.def --out $(CI_OUT)/rxb_port_early
 
+# the top's early run reads the synthesis netlist, whose partitions are black
+# boxes without views or inner clock trees, so it needs nothing of the
+# partition's layout
 ci-early-rxb_top:
 	$(MAKE) top-synth
 	$(SIGNOFF_RUN) signoff/rxb_top.toml --early $(TOP_SYNTH)/rxb_top.v -D port_views=constraints/unplaced_port \
