@@ -48,11 +48,14 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 # Two parts of CI each wait on one core for most of their time: the top's
 # mutant check, whose model for the mutants' proofs takes about a quarter of
 # an hour, and the top's early run, whose constraint audit in shift mode
-# takes as long. They start at once at the normal priority. Every other part
-# runs beside them at a lower one (CI_SIDE), so that it takes only the cores
-# they leave. The top's mutant check runs on CI_MUTANT_THREADS: its mutants
-# run once the model is built, when only the audit is left beside them
-CI_THREADS ?= 5
+# takes 13 minutes alone and up to twice as long on a busy machine. They
+# start at once at the normal priority. Every other part runs beside them at
+# a lower one (CI_SIDE) and on fewer threads (CI_THREADS each), so that it
+# takes only the cores they leave and loads the machine's memory less. The
+# top's mutant check runs on CI_MUTANT_THREADS: its mutants run once the
+# model is built, when little else is left beside them
+CI_THREADS ?= 3
+CI_EARLY_THREADS ?= 6
 CI_MUTANT_THREADS ?= 10
 CI_SIDE := nice -n 10
 ci:
@@ -85,7 +88,7 @@ ci-early-rxb_port: ci-layout
 # partition's layout
 ci-early-rxb_top:
 	$(MAKE) top-synth
-	$(SIGNOFF_RUN) signoff/rxb_top.toml --early $(TOP_SYNTH)/rxb_top.v -D port_views=constraints/unplaced_port \
+	signoff run -j $(CI_EARLY_THREADS) signoff/rxb_top.toml --early $(TOP_SYNTH)/rxb_top.v -D port_views=constraints/unplaced_port \
 	    --out $(CI_OUT)/rxb_top_early
 
 # the whole sign-off, outside CI: the partition to GDS and its sign-off, the
