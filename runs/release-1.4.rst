@@ -574,12 +574,48 @@ against the 10% required; nothing else ran beside it.
 Not run
 -------
 
-``make ci`` passed on clean clones from an empty HOME: 24 min on 95ba8cd
-with the top's mutant check split from its bench and coverage (and four
-threads of flat timing beside it), 27 min 52 s on c2b418b and 27 min 44 s
-on 034a855, which also runs the top's early run beside the partition's;
-its constraint audit took 1,627 s there against 927 s on 95ba8cd, on a
-busier machine. CI is slower than release 1.3's 23 minutes. Releases
+``make ci`` on the release commit took 27 min 52 s on a clean clone, more
+than release 1.3's 23 minutes; section CI time gives the change made after
+the release and its times. Releases
 1.0 to 1.3 build from their own commits; this work removed no file that
 they use. No ECO or metal change script is left over: every repair is a
 stage of both levels' flows.
+
+CI time
+-------
+
+CI is not part of the release build, and its order was changed after the
+release. All times below are of ``.ci/run`` on a clean clone from an empty
+HOME, with nothing else running on the machine, unless said otherwise.
+
+======== ============================================================ ===========
+commit   order                                                        time
+======== ============================================================ ===========
+c2b418b  the top's mutant check beside its bench and coverage, the    27 min 52 s
+         top's early run after the partition's layout
+034a855  as c2b418b, the top's early run beside the partition's       27 min 44 s
+         layout
+0dc38e7  as 034a855 (CI on landing)                                   1,352 s
+371a7db  the two longest runs first, every other run at a lower       24 min 42 s
+         priority on 5 threads, the top's mutants on 10 threads
+cb7e5e6  as 371a7db, the other runs on 3 threads each                 21 min 18 s
+cb7e5e6  the same commit again                                        19 min 5 s
+======== ============================================================ ===========
+
+Two runs wait on one core for most of their time: the top's mutant check,
+whose model for the mutants' proofs took 16.6, 16.3, 15.3 and 13.5 minutes
+in the runs of 034a855, 371a7db and cb7e5e6 (twice), and the top's early
+run, whose constraint audit in shift mode took 23.8, 21.5, 18.9 and 13.7
+minutes. Alone on an idle machine, repeated from its command file of the
+034a855 run, the audit took 13 min 0 s with a peak of 616 MiB. Priority
+did not help it: with the other runs at a lower priority on 5 threads it
+still took 21.5 minutes, and with them on 3 threads 18.9 and 13.7, which
+points to the machine's memory rather than its cores as what they share.
+The partition's function run, the longest of the others, ended at 739 and
+746 s on 3 threads.
+
+The two rows of cb7e5e6 differ by 2 min 13 s with nothing else changed, so
+a figure within about two minutes of another does not rank them. CI keeps
+1.7 to 3.9 minutes of the 23 minutes in hand, and the top's mutant check
+(1,231 and 1,125 s) sets its floor.
+

@@ -157,12 +157,13 @@ behind each row.
   reset pin holds each level for at least three edges, and that nothing
   outside the block reads `scan_out` in functional mode is not checked
   (specification, section Timing exceptions).
-- CI is slower than release 1.3's 23 minutes: `make ci` took 27 min 44 s
-  on a clean clone of 034a855 and 27 min 52 s on the release commit
-  c2b418b. Its longest parts are the top's mutant check, whose model for
-  the mutants' proofs takes 15 to 18 minutes on one core, and the top's
-  early constraint audit on one core; neither was made faster here, and
-  no check was dropped for time.
+- CI keeps 1.7 to 3.9 minutes in hand against release 1.3's 23 minutes,
+  and met the aim of 20 minutes in one of two runs. Its time follows the
+  load on the machine: one commit, cb7e5e6, took 21 min 18 s and 19 min
+  5 s on two clean clones. The top's mutant check
+  took 1,231 and 1,125 s of those, most of it in the model for its proofs
+  on one core, so a busier machine has little room; no check was dropped
+  for time.
 
 ## Release 1.3
 
@@ -202,17 +203,16 @@ through `$FLOW_HOME`. The protocol models need Rumur, and the proof of
     make ci
 
 is the test command that CI runs through `.ci/run`: the testbench, coverage
-and the mutants at both levels beside the partition's placement, its
-equivalence proof and floorplan check, and the early sign-off of both
-levels. The top's mutant check runs beside its bench and coverage checks,
-and the top's early run beside the partition's layout and early run. The
-two longest parts run on one core each: the mutant check's model for its
-proofs (15 to 18 minutes) and the top's early constraint audit (15 to 27
-minutes, the more the busier the machine). On a clean clone of 034a855
-from an empty HOME it passed in 27 min 44 s (27 min 52 s on c2b418b with
-the top's early run after the partition's; 24 min on 95ba8cd with four
-threads of flat timing beside it; 1,865 s in CI on 805986f with the top's
-three function checks in one run; 23 minutes on a clean clone of c97ed1c),
+and the mutants at both levels, the partition's placement, its equivalence
+proof and floorplan check, and the early sign-off of both levels. Two parts
+each wait on one core for most of their time: the top's mutant check, whose
+model for the mutants' proofs took 13.5 to 15.3 minutes, and the top's early
+run, whose constraint audit in shift mode took 13 minutes alone on an idle
+machine and up to 24 minutes beside other runs. Both start at once at the
+normal priority; the other parts run beside them at a lower priority on 3
+threads each, so that they load the machine's memory less. On two clean
+clones of cb7e5e6 from an empty HOME, with nothing else running, it passed
+in 21 min 18 s and 19 min 5 s (`runs/release-1.4.rst`, section CI time),
 against an aim of 20 and the 23 minutes of release 1.3's CI.
 
     make signoff
