@@ -45,15 +45,14 @@ CI_OUT := $(BUILD)/ci
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
 .PHONY: ci ci-side ci-function-rxb_top ci-function-rxb_port ci-mutants-rxb_top ci-layout ci-early-rxb_port ci-early-rxb_top
-# Two parts of CI each wait on one core for most of their time: the top's
-# mutant check, whose model for the mutants' proofs takes about a quarter of
-# an hour, and the top's early run, whose constraint audit in shift mode
-# takes 13 minutes alone and up to twice as long on a busy machine. They
-# start at once at the normal priority. Every other part runs beside them at
-# a lower one (CI_SIDE) and on fewer threads (CI_THREADS each), so that it
-# takes only the cores they leave and loads the machine's memory less. The
-# top's mutant check runs on CI_MUTANT_THREADS: its mutants run once the
-# model is built, when little else is left beside them
+# the top's mutant check and early run each wait on one core for most of
+# their time, the first on its model for the mutants' proofs, the second on
+# its constraint audit in shift mode, which takes 13 minutes alone and up to
+# twice as long on a busy machine. They start at once at the normal
+# priority. Every other part runs beside them at a lower one (CI_SIDE) and on
+# fewer threads (CI_THREADS each), so that it takes only the cores they leave
+# and loads the machine's memory less. The mutants themselves run once the
+# model is built, when little else is left, on CI_MUTANT_THREADS
 CI_THREADS ?= 3
 CI_EARLY_THREADS ?= 6
 CI_MUTANT_THREADS ?= 10
