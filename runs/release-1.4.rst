@@ -600,16 +600,17 @@ c2b418b  the top's mutant check beside its bench and coverage, the    27 min 52 
          priority on 5 threads, the top's mutants on 10 threads
 cb7e5e6  as 371a7db, the other runs on 3 threads each                 21 min 18 s
 cb7e5e6  the same commit again                                        19 min 5 s
+7870f55  as cb7e5e6, a comment and the documents changed              19 min 27 s
 ======== ============================================================ ===========
 
 Two runs wait on one core for most of their time: the top's mutant check,
-whose model for the mutants' proofs took 16.6, 16.3, 15.3 and 13.5 minutes
-in the runs of 034a855, 371a7db and cb7e5e6 (twice), and the top's early
-run, whose constraint audit in shift mode took 23.8, 21.5, 18.9 and 13.7
-minutes. Alone on an idle machine, repeated from its command file of the
+whose model for the mutants' proofs took 16.6, 16.3, 15.3, 13.5 and 13.8
+minutes in the runs of 034a855, 371a7db, cb7e5e6 (twice) and 7870f55, and
+the top's early run, whose constraint audit in shift mode took 23.8, 21.5,
+18.9, 13.7 and 13.9 minutes. Alone on an idle machine, repeated from its command file of the
 034a855 run, the audit took 13 min 0 s with a peak of 616 MiB. Priority
 did not help it: with the other runs at a lower priority on 5 threads it
-still took 21.5 minutes, and with them on 3 threads 18.9 and 13.7, which
+still took 21.5 minutes, and with them on 3 threads 18.9, 13.7 and 13.9, which
 points to the machine's memory rather than its cores as what they share.
 The partition's function run, the longest of the others, ended at 739 and
 746 s on 3 threads.
@@ -617,5 +618,5 @@ The partition's function run, the longest of the others, ended at 739 and
 The two rows of cb7e5e6 differ by 2 min 13 s with nothing else changed, so
 a figure within about two minutes of another does not rank them. CI keeps
 1.7 to 3.9 minutes of the 23 minutes in hand, and the top's mutant check
-(1,231 and 1,125 s) sets its floor.
+(1,231, 1,125 and 1,150 s in the last three rows) sets its floor.
 

@@ -158,7 +158,7 @@ behind each row.
   outside the block reads `scan_out` in functional mode is not checked
   (specification, section Timing exceptions).
 - CI keeps 1.7 to 3.9 minutes in hand against release 1.3's 23 minutes,
-  and met the aim of 20 minutes in one of two runs. Its time follows the
+  and met the aim of 20 minutes in two of three runs. Its time follows the
   load on the machine: one commit, cb7e5e6, took 21 min 18 s and 19 min
   5 s on two clean clones. The top's mutant check
   took 1,231 and 1,125 s of those, most of it in the model for its proofs
@@ -204,16 +204,17 @@ through `$FLOW_HOME`. The protocol models need Rumur, and the proof of
 
 is the test command that CI runs through `.ci/run`: the testbench, coverage
 and the mutants at both levels, the partition's placement, its equivalence
-proof and floorplan check, and the early sign-off of both levels. Two parts
-each wait on one core for most of their time: the top's mutant check, whose
-model for the mutants' proofs took 13.5 to 15.3 minutes, and the top's early
-run, whose constraint audit in shift mode took 13 minutes alone on an idle
-machine and up to 24 minutes beside other runs. Both start at once at the
-normal priority; the other parts run beside them at a lower priority on 3
-threads each, so that they load the machine's memory less. On two clean
-clones of cb7e5e6 from an empty HOME, with nothing else running, it passed
-in 21 min 18 s and 19 min 5 s (`runs/release-1.4.rst`, section CI time),
-against an aim of 20 and the 23 minutes of release 1.3's CI.
+proof and floorplan check, and the early sign-off of both levels. On two
+clean clones of cb7e5e6 from an empty HOME, with nothing else running, it
+passed in 21 min 18 s and 19 min 5 s, and in 19 min 27 s on 7870f55, which
+changes only a comment and documents (`runs/release-1.4.rst`, section CI
+time). The aim is 20 minutes, and release 1.3's CI took 23. Two parts each
+wait on one core for most of their time: the top's mutant check, whose
+model for the mutants' proofs took 13.5 to 15.3 minutes in those runs, and
+the top's early run, whose constraint audit in shift mode took 13 minutes
+alone on an idle machine and up to 24 minutes beside other runs. Both start
+at once at the normal priority. The other parts run beside them at a lower
+priority on 3 threads each, so that they load the machine's memory less.
 
     make signoff
 
