@@ -157,13 +157,9 @@ behind each row.
   reset pin holds each level for at least three edges, and that nothing
   outside the block reads `scan_out` in functional mode is not checked
   (specification, section Timing exceptions).
-- CI keeps 1.7 to 3.9 minutes in hand against release 1.3's 23 minutes,
-  and met the aim of 20 minutes in two of three runs. Its time follows the
-  load on the machine: one commit, cb7e5e6, took 21 min 18 s and 19 min
-  5 s on two clean clones. The top's mutant check
-  took 1,231 and 1,125 s of those, most of it in the model for its proofs
-  on one core, so a busier machine has little room; no check was dropped
-  for time.
+- CI has little time in hand against release 1.3's 23 minutes, and its
+  time follows the load on the machine (section Building). The top's mutant
+  check sets its floor, and no check was dropped for time.
 
 ## Release 1.3
 
